@@ -93,6 +93,14 @@ Framing rules:
 * Lines after line 479 and before the next ``cam_sof`` are dropped, and
   LONG_FRAMES counts the frame once.
 
+Both pixels of every beat are taken, so a line of ``n`` beats holds
+``2n`` pixels. A line that a ``cam_sof`` cuts off before its ``cam_eol``
+is missing like the lines after it, and it does not count as a short
+line. The beat with ``cam_sof`` is taken once the walker has finished
+epoch 479 of the frame before (at once after a reset or a soft reset),
+for every frame and not only after a short one, because lines 0 and 1
+of the new frame replace lines 456 and 457 of the old one.
+
 Line ``n`` of a frame may be written once the walker has finished epoch
 ``n - 2`` (lines 0 and 1 at any time in the frame). Line ``n`` replaces
 line ``n - 24``, whose last user is epoch ``n - 2``. Until that epoch has
@@ -110,9 +118,15 @@ knows a footprint, the range of source lines ``[lo, hi]`` that it needs.
 The footprint comes from three probes, which are lane mappings of the
 row's first pixel, its middle pixel (first + (width - 1) div 2) and its
 last pixel. With ``y0 = sy >> 6`` clamped to 0..479 for each probe, ``lo``
-is the smallest ``y0`` and ``hi`` is the largest ``y0`` plus one,
-clamped to 479. The walker requests the probes of a row as soon as the
-row becomes the strip's cursor.
+is the smallest ``y0`` minus one, clamped to 0, and ``hi`` is the
+largest ``y0`` plus two, clamped to 479. The walker requests the probes
+of a row as soon as the row becomes the strip's cursor.
+
+The extra line on each side is for the pixels between the probes. A
+row's source curve can bulge one line beyond its probes. Without the
+margin the reference geometry puts 37 pixels outside the window, in
+middle rows of the front face and in the down face (reference model,
+workload case).
 
 The frame runs in epochs 0 to 479. Epoch ``e`` starts when line ``e``
 has ended (or is missing) and epoch ``e - 1`` has finished. During epoch
@@ -127,7 +141,9 @@ when it reaches the strip, which costs time only.
 A row whose lines span more than 23 is emitted once its first line
 would otherwise leave the window, and its pixels outside the window are
 padding. The supported range is a worst front-face row of at most 22
-source lines.
+source lines. With the reference lens that is a roll of about 1 degree.
+The reference model finds no pixel outside the window up to 1 degree and
+66 pixels at 1.5 degrees.
 
 Frame start and configuration commit
 ------------------------------------
@@ -137,6 +153,9 @@ The walker starts a frame when the fill has seen the frame's
 lanes, the coordinate FIFOs, the filter and the output FIFO are empty,
 then copies every shadow register into the active set in one cycle and
 clears PENDING. The frame is then rendered entirely with the active set.
+The fill writes no line of a frame into the cache before the walker has
+started that frame, so a short line is completed with the padding value
+of the set that renders its frame.
 The first segment of a frame has the frame-start flag in its header and
 the last has the frame-end flag.
 
@@ -192,8 +211,9 @@ For a pixel that takes image data, ``x0 = sx >> 6``, ``fx = sx & 63``,
 ``x1`` on lines ``y0`` and ``y1``: up to four banks, one word each.
 
 If ``y0`` or ``y1`` is outside the epoch's resident lines, the pixel is
-padding and sets the sticky OUT_OF_WINDOW status bit. If either line is
-missing (a short frame), the pixel is padding without the status bit.
+padding and sets the sticky OUT_OF_WINDOW status bit. If both lines are
+in the window and either is missing (a short frame), the pixel is
+padding without the status bit.
 
 The output is
 
@@ -267,10 +287,13 @@ Corner detector
 ^^^^^^^^^^^^^^^
 
 The detector sees each partition's front-face segments (face code 0) as
-they enter the top, and it takes one 2-pixel link beat per cycle from
-the partitions in turn. It runs FAST-9 on each camera's 328x328 front
+they enter the top. It takes their pixel beats two at a time, a group of
+four pixels starting at a column that is a multiple of four, from the
+partitions in turn. It runs FAST-9 on each camera's 328x328 front
 face, in raster order. A segment with frame-start or row 0 of the front
-face starts that camera's detector at row 0.
+face starts that camera's detector at row 0. The detector needs the
+front face in ascending row order, so ORDER bit 0 must be clear in every
+partition while the detector is enabled.
 
 For a centre ``p = I(x, y)`` with ``3 <= x <= 324`` and ``3 <= y <= 324``
 and the 16 circle points, in order,
@@ -300,12 +323,74 @@ freely and no record is made.
 
 The six line delays of each camera are kept in three 512x64 macros. A
 192-bit word across the three macros holds four columns of six lines,
-two lines per macro. For every four pixels of a camera the detector
-reads a whole word in one cycle and, in the next, writes the new line
-over the oldest slot, a 32-bit half of one macro under its bit mask. The
-two macros that are idle in that write cycle hold the two score rows
-that the suppression needs, in the words that the line delays leave
-free (4 cameras x 82 words are pixels).
+two lines per macro. Row ``y`` goes to slot ``y mod 6``, which is the
+32-bit half ``(y mod 6) mod 2`` of macro ``(y mod 6) div 2``, with column
+``4g + i`` in bits ``8i+7:8i`` of the half, at address ``82c + g`` for
+camera ``c``.
+
+The suppression keeps one row per camera in the words that the line
+delays leave free (4 cameras x 82 words are pixels). For each column it
+holds ``M``, the largest score of the column and its two neighbours in
+the row, and a candidate bit ``C``, set where the score beats the three
+above and the left neighbour and ties or beats the right one. A
+candidate's ``M`` is its own score, so a candidate of row ``y - 1`` is
+reported when its ``M`` is at least the ``M`` of its column in row ``y``.
+Group ``g`` keeps ``M`` of column ``4g + i`` in bits ``13i+11:13i`` and
+``C`` in bit ``13i+12`` of the word at address ``328 + 41c + (g div 2)``
+of macro ``g mod 2``. Two full score rows would take 656 words where the
+macros have 552 free, and the two macros that are idle while a line is
+written change from row to row, so the score row is read and rewritten
+in a cycle of its own.
+
+Each group of camera ``c``, row ``y``, starting in cycle ``s``, goes
+through these cycles. The centres of the group are ``(4g - 3 + i, y - 3)``
+and its reports are for ``(4g - 4 + i, y - 4)``, ``i`` = 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Macros
+     - Detector
+   * - ``s``
+     - read word ``82c + g`` of all three
+     - takes both beats
+   * - ``s + 1``
+     - write row ``y`` into its slot under the bit mask
+     - read data at the macro outputs
+   * - ``s + 2``
+     - read the score word of group ``g - 1``, write the camera's
+       pending score word (group ``g - 2``)
+     - read data registered, FAST-9 on two centres
+   * - ``s + 3``
+     - free for the next group
+     - FAST-9 on the other two centres
+   * - ``s + 4``
+     -
+     - score word registered, first two scores
+   * - ``s + 5``
+     -
+     - last two scores
+   * - ``s + 6``
+     -
+     - ``M`` and ``C`` of group ``g - 1``, kept as the camera's pending
+       score word
+   * - ``s + 7``
+     -
+     - reports of group ``g - 1`` in row ``y - 4``
+   * - ``s + 8``
+     -
+     - records to the corner FIFO, one a cycle
+
+A group starts at least three cycles after the previous one, and at
+least five after the previous group of its camera, so its pending score
+word is ready in its score cycle. The detector therefore peaks at four
+pixels in three cycles across the cameras (1.33 per cycle), against the
+0.54 per cycle that four front faces need at 160 frames per second. A
+row ends with a step ``g = 82`` that takes no pixels and settles column
+324, and row 327 is followed by a row 328 of 83 such steps whose scores
+are all zero, which reports row 324. No two adjacent positions are
+both reported, so a group gives at most two records.
 
 Register port
 ^^^^^^^^^^^^^

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below has its failing case, the
+fix made to the plan and the test or run that covers it. Findings R2-1
+to R2-4 come from a second reading of the plan and the requirements.
+The status column says whether that coverage exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The 512x64 macro's slow clock-to-output of 6.42 to 6.56 ns
+       leaves 0.37 to 0.50 ns after OCV, uncertainty and setup, so any
+       byte select or long wire before the first register fails on
+       every read bit.
+     - High
+     - Read data is registered at the macro pins with nothing in front,
+       and the SRAM clock pins run about 0.5 ns early.
+     - Placed slow-corner timing at both levels, with the SRAM read
+       paths in the run record.
+   * - DR-2
+     - An address-copy register, a FIFO without bypass and a separate
+       select stage make coordinate-to-pixel six or seven cycles
+       against the walker's five.
+     - High
+     - The macro's input register ends the issue loop, FIFOs bypass
+       when empty, and select merges with the first interpolation:
+       four cycles.
+     - An assertion in the filter on the latency of conflict-free
+       pixels, active in every bench run.
+   * - DR-3
+     - An arbiter that streams a segment at its partition's rate gives
+       about 1.68 pixels per cycle against 1.54 needed, less 11% of
+       headers.
+     - High
+     - One complete 64-pixel segment is buffered per partition and only
+       complete segments are granted, at eight pixels a beat.
+     - ``face_px_per_cycle`` of the workload run, at least 0.4 for
+       every camera.
+   * - DR-4
+     - The 3x3 suppression needs two score rows per stream, about
+       11,800 bits, and the three line-delay macros have no bandwidth
+       left for them.
+     - High
+     - Rotating line slots written under bit masks, with the score rows
+       in the two macros idle in each write cycle.
+     - The cycle table in the specification; the ``fastcorners`` run
+       against the reference model, with adjacent corners and ties.
+   * - DR-5
+     - A 3 degree roll or a 20 degree pitch makes a front-face row span
+       25 to 30 source lines, so the fill either overwrites a needed
+       line or waits forever.
+     - High
+     - Supported range stated (at most 22 lines); the walker never waits
+       for a line the window cannot hold; such pixels are padding with
+       a sticky status bit.
+     - The ``roll5`` run: padding, OUT_OF_WINDOW and a flowing camera.
+   * - DR-6
+     - A shift burst that starts at another phase loses a bit at a
+       partition crossing.
+     - High
+     - The ring counter holds phase 0 while ``scan_en`` is low; bursts
+       are whole five-phase cycles.
+     - The chain shift simulation with one, two and three capture
+       cycles between loads (not built yet).
+   * - DR-7
+     - A configuration update of about 50 writes straddles a frame
+       start about 2% of the time and renders a mixed frame.
+     - High
+     - Shadow registers, a commit applied at the next frame start, a
+       pending bit.
+     - The ``commit`` run.
+   * - DR-8
+     - A short frame leaves the walker waiting forever, the only reset
+       drops all cameras, and a long line writes into the next line.
+     - High
+     - Start of frame closes a frame with padding, end of line closes a
+       line, error counters, a per-partition soft reset.
+     - The ``framing`` run: short line, long line and short frame, each
+       followed by a correct frame.
+   * - DR-9
+     - In capture, ``scan_out`` comes from a latch that opens on the
+       falling edge and misses a 40% output budget by about 1.8 ns.
+     - Medium
+     - ``scan_out`` is strobed only in shift; its capture-mode timing
+       has a written exception at both levels.
+     - Capture-mode timing at both levels.
+   * - DR-10
+     - Power from unpaced cameras runs a partition about four times
+       faster than 150 fps and overstates IR drop.
+     - Medium
+     - The workload run paces all cameras at 160 fps.
+     - The workload run, and the power and IR checks at both levels.
+   * - DR-11
+     - The top's 18,000 cells do not fit a 0.28 mm band at 63%.
+     - Medium
+     - A 0.30 mm band sized from cell area, 10 um channels, a 15 um
+       south strip, a 3.64 mm by 1.94 mm block; utilization defined
+       over the placeable core.
+     - The project's utilization script at both levels.
+   * - DR-12
+     - A separate register-domain shift group of about 85 flops cannot
+       be balanced within 5% over 16 segments.
+     - Medium
+     - One top group on phase 4 for both domains, with a lockup where a
+       segment passes from the register tree to the core tree.
+     - The chain balance and lockup check.
+   * - DR-13
+     - SRAM input hold costs about 29,000 um2 of delay cells, most of
+       the 2% hold-buffer budget.
+     - Medium
+     - Early SRAM clocks, bit masks tied high on whole-word writes, and
+       the register tree built to the core tree's delay in test mode.
+     - The hold-buffer area script in every mode (not built yet).
+   * - R2-1
+     - A soft reset in mid-segment leaves the top waiting for the rest
+       of a segment that never comes, and it then reads pixels as
+       headers.
+     - High
+     - The partition raises ``rect_flush`` during its soft reset, and
+       the arbiter and detector drop that partition's partial segment.
+     - The reset run, with a soft reset inside a front-face segment.
+   * - R2-2
+     - Writing a new set while a commit is pending renders a frame with
+       a mix of both sets.
+     - High
+     - Any shadow write cancels a pending commit; a write in the copy
+       cycle wins.
+     - The ``commit`` run and the configuration unit test.
+   * - R2-3
+     - A copy at a frame start changes pixels of the previous frame that
+       are still in the lanes.
+     - High
+     - The walker waits for an empty datapath before the copy.
+     - The ``commit`` run with frames back to back.
+   * - R2-4
+     - The north-south drop in the partitions' straps, between the
+       TopMetal2 taps, is counted by neither level's IR run.
+     - Medium
+     - An IR run on the merged grid of both levels, fed only at the six
+       taps per rail and held to 1.6% at workload and shift power.
+     - Not built yet; listed in ``signoff/pending``.

@@ -1,0 +1,204 @@
+Mudstone-LDC implementation plan
+================================
+
+Mudstone-LDC rectifies four 640x480 fisheye cameras into cube faces and
+runs a FAST-9 corner detector on the front faces, in IHP SG13G2 at
+128 MHz. This plan covers the levels, clocks, floorplan, power and the
+main budgets, with the figures derived. The function is in
+``doc/specification.rst`` and the ports and registers in
+``doc/interface.rst``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Planned cells
+     - SRAMs
+   * - ``ldc_partition`` (x4)
+     - camera fill, line cache, face walker, two ray lanes, fetch issue,
+       bilinear filter, output FIFO, configuration
+     - 26,000
+     - 4 x RM_IHPSG13_1P_512x64
+   * - ``mudstone_ldc``
+     - output arbiter, FAST-9 detector, corner FIFO, register port,
+       test controller
+     - 18,000
+     - 3 x RM_IHPSG13_1P_512x64, 1 x RM_IHPSG13_1P_256x32
+
+The partition is hardened once and placed four times. The number of
+lanes (``LANES``, 1 or 2) is a parameter of ``ldc_partition`` with its
+default in the RTL. The first synthesis sets it nearest the planned
+size.
+
+Throughput
+----------
+
+A frame per camera is 328 x 328 + 4 x 328 x 168 = 328,000 face pixels.
+At 150 frames per second that is 49.2 Mpixel/s, or 0.384 pixels per
+core cycle. The walker follows the camera, so a partition needs only to
+emit the pixels that each new source line completes before the next
+line arrives. On average that is 683 face pixels per line, against
+about 3,300 that two lanes can issue in the 1,667 cycles of a line at
+160 frames per second. The measured figure is ``face_px_per_cycle``
+from the workload run, which paces all cameras at 160 frames per second
+and so expects about 0.41.
+
+The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
+64-pixel segment leaves in nine beats, so the arbiter has about five
+times the bandwidth it needs. The detector takes two pixels per cycle
+against 4 x 107,584 front-face pixels per frame, 0.54 per cycle at
+160 frames per second.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Source
+   * - ``core_clk``
+     - 7.8125 ns
+     - func
+     - port
+   * - ``reg_clk``
+     - 20 ns
+     - func
+     - port, asynchronous to core_clk
+   * - ``test_clk``
+     - 10 ns
+     - shift, capture
+     - port
+   * - ``shift_ph0`` to ``shift_ph4``
+     - 50 ns, high 5 ns
+     - shift
+     - test_clk through the test controller's gates, 10 ns apart
+
+A partition has one clock port. Its constraints call that clock
+``core_clk`` in func, ``shift_clk`` in shift and ``test_clk`` in
+capture. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps on
+every clock, with 5% derating early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+The phases are spaced 10 ns apart so that the shift currents of the
+five groups never add. Partition ``k`` shifts on phase ``k`` and the
+top on phase 4. A chain runs from the top through partitions 3, 2, 1
+and 0, from later phases to earlier ones, so in every shift cycle a
+group captures before the group that feeds it launches. A lockup latch
+ends every segment and holds the data for the half cycle in which the
+next group's clock is high.
+
+SRAM read path
+--------------
+
+The 512x64 macro's clock-to-output is 6.4 to 6.6 ns at the slow corner,
+against a 7.8125 ns cycle less 0.25 ns of uncertainty and 5% derating.
+Only a flop's setup fits after it. So every read-data bit is captured in
+a flop at the macro pins, in the partitions and in the detector. The
+SRAM clock pins are tapped about 0.5 ns ahead of the surrounding
+registers, which gives the capture 0.5 ns more and takes 0.5 ns off the
+macros' input hold (0.85 ns on address and 0.99 ns on data at slow).
+
+The coordinate-to-pixel latency is four cycles: issue with the macro's
+own address register, read-data capture, byte select with the
+horizontal interpolation, then the vertical interpolation.
+
+Floorplan
+---------
+
+The block is about 3.64 mm by 1.94 mm. The partitions stand in a row
+along the south edge, each about 0.90 mm by 1.62 mm, with 10 um channels
+between them and a 15 um strip along the south edge for the camera port
+buffers. The top band, about 0.30 mm high, runs along the north edge.
+
+Inside a partition the four banks stand upright (191 um wide, 784 um
+tall) in two columns of two, one against the west edge and one against
+the east edge, with their pin edges facing a central column of about
+480 um. Data flows from south to north in that column: camera fill at
+the south, walker and lanes in the middle, fetch issue and the filter
+between the banks' address pins, the output FIFO at the north. Camera
+pins are on the south edge and all other pins on the north edge, on
+Metal4 and Metal5.
+
+The partition width follows from the banks: 2 x 191.34 um of macros,
+two halos and the 480 um column give about 0.90 mm. Its height is two
+banks, 2 x 784.48 um, plus halos, about 1.62 mm. That is 1.46 mm2, 4%
+over the 1.4 mm2 estimate, because two stacked banks set the height.
+
+In the top band the three line-delay macros stand side by side near the
+middle, keeping their 192-bit word together, and the FIFO macro stands
+next to the corner outputs. Their pin edges face the logic strip along
+the north edge. The register port and the test controller sit at the
+west end beside their ports. The band height is sized from the top's
+cell area at 63% utilization after the macros and their halos.
+
+Utilization is standard-cell area over the placeable core, which leaves
+out macros, partitions, their halos and the port-buffer strips. The
+target is 63% at both levels.
+
+Routing layers
+--------------
+
+Partition signals use Metal1 to Metal5, and its grid uses Metal5 and
+TopMetal1. Top-level signals use up to TopMetal1, and cross the
+partitions and macros there where they must. TopMetal2 carries only
+supply.
+
+Power
+-----
+
+Each rail enters at six TopMetal2 taps, three on the north edge and
+three on the south edge. TopMetal2 straps run east-west, the top's and
+partitions' TopMetal1 straps carry the current north-south, and Metal5
+joins the SRAMs' supply pins, which run on Metal4. TopMetal2 lines wider
+than 5 um keep 5 um apart where they run side by side for more than
+50 um.
+
+The static drop limit is 2% per rail at 1.25 times the workload power,
+which is 1.6% at the workload power itself. The drops of the two levels
+add, so the partition gets 1.0% and the top 0.6%. Both shares apply to
+the functional workload and to the shift run.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Insertion delay, core_clk pin to every sink, slow corner
+     - at most 5.1 ns: about 1.5 ns of top trunk and clock mux, 2 ns in
+       a partition
+   * - Hold buffers
+     - under 2% of cell area, shift and capture included
+   * - Chain balance
+     - within 5% in each group
+   * - Cells
+     - partition 26,000, top 18,000; the limit is twice each
+   * - IR drop at workload power
+     - partition 1.0%, top 0.6%
+   * - Port delays
+     - camera 2.8 ns, pixels 3.9 ns, corners 4.3 ns, register port
+       10 ns, scan 20 ns of the 50 ns shift cycle
