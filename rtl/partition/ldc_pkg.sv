@@ -4,6 +4,12 @@ package ldc_pkg;
   localparam int FACES = 5;
   localparam int STRIPS = 65;
 
+  // Output queue of the partition link, in beats. A token reaches the
+  // queue about 45 cycles after the walker reserves its beat, so 48 credits
+  // let the walker issue a beat a cycle while the link flows, and they hold
+  // a whole 64-pixel segment (34 beats) while the top holds the link.
+  localparam int OUTPUT_BEATS = 48;
+
   // token kinds on the lane path
   localparam logic [1:0] TOKEN_PIXEL  = 2'd0;
   localparam logic [1:0] TOKEN_HEADER = 2'd1;
@@ -23,7 +29,7 @@ package ldc_pkg;
   // lane to fetch issue; x0 and y0 are clamped to the image for every kind
   typedef struct packed {
     logic [1:0]  kind;
-    logic        inside;
+    logic        image;
     logic [9:0]  x0;
     logic [5:0]  fx;
     logic [8:0]  y0;
