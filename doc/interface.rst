@@ -108,9 +108,13 @@ Partition ports
      - one-cycle acknowledge with read data
 
 Every partition input is registered where it enters, and every output
-comes from a register. A ``cfg_req`` pulse is answered by a ``cfg_ack``
-pulse exactly three cycles later, with ``cfg_rdata`` valid in that cycle
-(zero for a write). The top issues at most one request at a time.
+comes from a register. ``rect_ready`` is the exception: it enables the
+load of the output register directly, because a beat is taken in the
+cycle that ``rect_valid`` and ``rect_ready`` are both high, and a
+registered ready would be one cycle late. A ``cfg_req`` pulse is
+answered by a ``cfg_ack`` pulse exactly three cycles later, with
+``cfg_rdata`` valid in that cycle (zero for a write). The top issues at
+most one request at a time.
 
 Output stream
 -------------
@@ -249,6 +253,9 @@ Shadow registers reset to 0 and read back their shadow value, sign
 extended. The active set, which the datapath uses, is loaded from the
 shadow set at the start of the first frame after a COMMIT.
 
+Bits that the tables do not list read 0 and ignore writes. A read of
+the write-only partition CONTROL returns 0.
+
 Where requests meet
 -------------------
 
@@ -331,6 +338,11 @@ applied and ``scan_out`` strobed once per shift cycle, with 20 ns of the
 falls, and any number of capture cycles of ``test_clk`` may follow, in
 which every group is clocked together. The next burst again starts at
 phase 0.
+
+While ``test_mode`` is high, ``camK_ready``, ``pix_valid``,
+``corner_valid`` and ``reg_ack`` are held low, whatever the scan chains
+hold, so no transfer takes place at the functional ports during scan
+test.
 
 The 16 chains each pass a segment of the top and of partitions 3, 2, 1
 and 0 in that order. Chain lengths and the cell order are in the chain

@@ -227,11 +227,14 @@ with ``p00 = I(x0, y0)``, ``p01 = I(x1, y0)``, ``p10 = I(x0, y1)`` and
 ``p11 = I(x1, y1)``.
 
 With two lanes, fetch issue reads for both lanes in one cycle when their
-words do not collide. Two reads of the same word of a bank merge into
-one. Two different words in one bank, or a bank taken by a fill write,
-hold the later lane (and everything behind it) for a cycle. Pixels leave
-in issue order. From the source coordinate at fetch issue to the
-filtered pixel takes four cycles when there is no conflict.
+words do not collide. Two reads of the same bank address merge into
+one. Two lines on the same slot can meet there only when one of them is
+outside the window, and that pixel is padding anyway. Two different
+addresses in one bank, or a bank taken by a fill write, hold the later
+lane (and everything behind it) until its banks are free, which is
+normally the next cycle. Pixels leave in issue order. From the source
+coordinate at fetch issue to the filtered pixel takes four cycles when
+there is no conflict.
 
 Partition link
 --------------
