@@ -300,6 +300,20 @@ module ldc_partition
     .busy            (filter_busy)
   );
 
+  // A pixel pair that leaves fetch issue without a conflict is filtered
+  // four cycles later; the walker's schedule relies on it.
+  logic pair_issued;
+
+  if (LANES == 1) begin : g_issued_one
+    assign pair_issued = pop[0] && head_token[0].kind == TOKEN_PIXEL && head_token[0].data[0];
+  end else begin : g_issued_two
+    assign pair_issued = (pop[0] && head_token[0].kind == TOKEN_PIXEL && (head_token[0].data[0] || pop[1]))
+                         || (pop[1] && !pop[0]);
+  end
+
+  latency_four : assert property (@(posedge clk) disable iff (!datapath_rst_n)
+    $past(datapath_rst_n && pair_issued, 4) |-> out_valid && !out_header);
+
   assign datapath_idle = ~|lane_busy & (&queue_empty) & ~fetch_busy & ~filter_busy;
 
   rect_out u_output (
