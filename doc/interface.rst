@@ -283,9 +283,14 @@ Where requests meet
    * - complete segments from several partitions
      - round robin after the last granted partition
    * - front-face beats from several partitions at the detector
-     - one beat a cycle, round robin
+     - a group of two beats at most every third cycle, round robin
    * - corner records of several cameras
      - free order; raster order within a camera
+   * - ``rect_flush`` while a complete segment of that partition waits in
+       the top
+     - the segment is still sent; a part of a segment is dropped
+   * - a write and a read of the corner FIFO in one cycle
+     - the write goes first and the read waits
 
 Resets
 ------
@@ -318,7 +323,9 @@ A reset of one domain alone has these effects.
 
 * ``core_rst_n`` alone: segments and records in flight are lost, and the
   cameras are dropped until their next ``cam_sof``. A register access in
-  progress is carried out after the reset ends and acknowledged once.
+  progress is acknowledged once. It is carried out after the reset ends,
+  unless the core had finished it before the reset came, in which case
+  the reset clears what it wrote like any other register.
 * ``reg_rst_n`` alone: the master must hold ``reg_req`` low during the
   reset. An access in progress is finished or abandoned in the core
   domain, and ``reg_ack`` is never raised without ``reg_req``.

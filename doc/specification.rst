@@ -267,7 +267,9 @@ pixel beats, with pixel ``2i`` in bits 7:0 and pixel ``2i + 1`` in bits
 ``rect_flush`` is high while the partition's soft reset runs, and
 ``rect_valid`` stays low meanwhile. The top then drops any part of a
 segment that it holds from that partition and takes the next beat as a
-header.
+header. A segment already complete in the top's buffer is still sent,
+while beats that wait in the top's two-beat input queue are dropped
+even when they end a segment.
 
 Top level
 ---------
@@ -323,6 +325,10 @@ cameras interleave in any order. A full corner FIFO holds the detector,
 which holds the front-face beats of the partitions; no record is lost.
 With the detector disabled (CONTROL bit 0 low) front-face beats pass
 freely and no record is made.
+
+Clearing CONTROL bit 0 stops the detector at once. Once it is set
+again, each camera's detector waits for its next segment with
+frame-start or row 0.
 
 The six line delays of each camera are kept in three 512x64 macros. A
 192-bit word across the three macros holds four columns of six lines,
@@ -395,6 +401,20 @@ row ends with a step ``g = 82`` that takes no pixels and settles column
 are all zero, which reports row 324. No two adjacent positions are
 both reported, so a group gives at most two records.
 
+Corner FIFO
+^^^^^^^^^^^
+
+The corner FIFO holds 256 records in a 256x32 single-port macro, and a
+record written takes the port before a read. The FIFO is not
+show-ahead: it reads the oldest record only while ``corner_valid`` is
+low, and the register at the macro's read pins drives ``corner_data``
+two cycles later. It therefore sends at most one record every three
+cycles, which is also the detector's peak: no two reported corners
+touch, so at most a quarter of the four pixels that the detector takes
+in three cycles is reported. The detector starts no group while 240 or
+more records wait, which leaves room for the records of the groups
+already under way.
+
 Register port
 ^^^^^^^^^^^^^
 
@@ -405,7 +425,8 @@ the core clock domain and raises ``reg_ack`` with ``reg_rdata`` valid.
 The master then lowers ``reg_req`` and the block lowers ``reg_ack``.
 Addresses are word addresses. ``reg_addr[11:8]`` selects the top (0) or
 partition ``k`` (``k + 1``). Other values read 0 and ignore writes. A
-partition access goes over that partition's ``cfg_`` bus.
+partition access goes over that partition's ``cfg_`` bus. The
+acknowledge of a write carries ``reg_rdata`` 0.
 
 Test controller
 ^^^^^^^^^^^^^^^
