@@ -1,0 +1,32 @@
+# ldc_partition, scan capture
+
+# Test clock
+create_clock -name test_clk -period 10.0 [get_ports clk]
+
+# Mode
+# The reset synchronizer is bypassed in test mode, and scan_en is timed.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/boundary.sdc
+
+# Drivers
+# Kept out of the shared file, since the partition's timing views are
+# written from a copy of these constraints without this line.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Port budgets, 40% of the test clock period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+set inputs [get_ports {rst_n scan_en scan_in[*] cam_valid cam_data[*] cam_sof cam_eol rect_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set outputs [get_ports {cam_ready rect_valid rect_data[*] rect_last rect_flush cfg_ack cfg_rdata[*]}]
+
+set_input_delay {*}$outside -max 4.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 4.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# Scan data out
+# scan_out comes from a lockup latch that opens on the falling edge and is
+# strobed only in shift, so its budget counts from the falling edge.
+set_output_delay {*}$outside -clock_fall -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_out[*]}]
