@@ -1,0 +1,188 @@
+# Top floorplan: partitions along the south edge, memories and logic in the north band, pins
+
+source flow/common.tcl
+source flow/settings/$level.tcl
+
+read_views
+read_corners {slow}
+read_verilog $::env(FLOW_NETLIST)
+link_design $level
+
+# Scan flops
+source $::env(FLOW_SCAN_SWAP)
+
+set block [ord::get_db_block]
+set site [find_site $PLACE_SITE]
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+lassign $MACRO_PLACE_HALO halo_x halo_y
+
+# Partitions, west to east in camera order
+set partitions [instances_of $partition_master]
+if {[llength $partitions] != 4} {
+  error "expected 4 partitions of $partition_master, found [llength $partitions]"
+}
+set camera_order {}
+foreach camera {0 1 2 3} {
+  set net [[$block findBTerm cam${camera}_valid] getNet]
+  set partition ""
+  # Follow at most a few buffers from the port to the partition pin.
+  for {set depth 0} {$depth < 4 && $partition eq ""} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        set partition $inst
+      } elseif {[$iterm isInputSignal]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  if {$partition eq ""} {
+    error "no partition found behind cam${camera}_valid"
+  }
+  lappend camera_order $partition
+}
+
+set partition_master_db [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master_db getWidth]]
+set partition_height [microns [$partition_master_db getHeight]]
+
+# Memories
+set line_delays [instances_of $bank_master]
+set fifos [instances_of $fifo_master]
+if {[llength $line_delays] != 3 || [llength $fifos] != 1} {
+  error "expected 3 line-delay macros and 1 FIFO macro, found [llength $line_delays] and [llength $fifos]"
+}
+set fifo [lindex $fifos 0]
+set delay_width [microns [[[lindex $line_delays 0] getMaster] getWidth]]
+set delay_height [microns [[[lindex $line_delays 0] getMaster] getHeight]]
+set fifo_width [microns [[$fifo getMaster] getWidth]]
+set fifo_height [microns [[$fifo getMaster] getHeight]]
+
+# Outline
+# The partitions and their channels set the width. The north band is sized
+# for the top's cells at the target utilization beside its memories and
+# their halos. It is at least as tall as a line-delay macro with a strip of
+# logic rows, or with the FIFO if the FIFO must stand over a line delay.
+set side_margin [expr {$partition_channel / 2.0}]
+set die_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_margin}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set strip_height [expr {$camera_strip_rows * $row_height}]
+set band_south [expr {$strip_height + $partition_height}]
+
+set logic_area [cell_area]
+set memory_keepout [expr {3 * ($delay_width + 2 * $halo_x) * ($delay_height + 2 * $halo_y) \
+  + ($fifo_width + 2 * $halo_x) * ($fifo_height + 2 * $halo_y)}]
+set band_height [expr {($logic_area * $placement_growth * 100.0 / $CORE_UTILIZATION + $memory_keepout) / $die_width}]
+set delay_pitch [expr {max($partition_width + $partition_channel, $delay_width + 2 * $halo_x)}]
+set delay_reach [expr {$die_width / 2.0 + $delay_pitch + $delay_width / 2.0 + $halo_x}]
+if {$delay_reach > $die_width - $side_margin - $fifo_width - $halo_x} {
+  set band_floor [expr {$delay_height + $fifo_height + 4 * $halo_y}]
+} else {
+  set band_floor [expr {$delay_height + 2 * $halo_y + $band_logic_rows * $row_height}]
+}
+set band_height [expr {max($band_height, $band_floor)}]
+set die_height [expr {ceil(($band_south + $band_height) / $row_height) * $row_height}]
+
+puts [format "Floorplan: cell area %.0f um2, die %.2f x %.2f um, band %.2f um" \
+  $logic_area $die_width $die_height [expr {$die_height - $band_south}]]
+
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Partitions
+set partition_x {}
+foreach inst $camera_order index {0 1 2 3} {
+  set x [expr {$side_margin + $index * ($partition_width + $partition_channel)}]
+  lappend partition_x $x
+  place_macro -macro_name [$inst getName] -location [list $x $strip_height] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Line-delay macros
+# Each macro stands over a channel between two partitions, which leaves the
+# partitions' north pin windows free for their wires. Where the macros are
+# too wide for that, they close up around the middle channel.
+set delay_y [expr {ceil(($band_south + $halo_y) / $row_height) * $row_height}]
+set middle_channel [expr {[lindex $partition_x 2] - $partition_channel / 2.0}]
+foreach inst $line_delays index {-1 0 1} {
+  set x [expr {$middle_channel + $index * $delay_pitch - $delay_width / 2.0}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  # Mirrored, the pin edge faces the logic strip to the north.
+  place_macro -macro_name [$inst getName] -location [list $x $delay_y] -orientation MX -exact
+  $inst setPlacementStatus FIRM
+}
+
+# FIFO macro at the north-east corner, pins facing south to the logic strip
+set fifo_x [expr {floor(($die_width - $side_margin - $fifo_width) / $site_width) * $site_width}]
+set fifo_y [expr {$die_height - ceil($fifo_height / $row_height) * $row_height}]
+place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0 -exact
+$fifo setPlacementStatus FIRM
+
+# Row pieces narrower than a few straps between close memories are
+# dropped, since the grid cannot reach them.
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
+
+# Pins
+# Camera pins sit under the camera pins of their own partition, outputs on
+# the north edge (corners next to the FIFO), register and test ports on the
+# west edge beside the band, and the core clock and reset at the north centre.
+set camera_low 1e9
+set camera_high -1e9
+foreach mterm [$partition_master_db getMTerms] {
+  if {[string match cam_* [$mterm getName]]} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set camera_low [expr {min($camera_low, [microns [$box xMin]])}]
+        set camera_high [expr {max($camera_high, [microns [$box xMax]])}]
+      }
+    }
+  }
+}
+
+set die_middle [expr {$die_width / 2.0}]
+place_pin -pin_name core_clk -layer $IO_PLACER_V -location [list $die_middle $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names core_rst_n \
+  -region top:[expr {$die_middle - 20.0}]-[expr {$die_middle + 20.0}]
+
+foreach camera {0 1 2 3} x $partition_x {
+  set pins [port_names [format $camera_ports $camera]]
+  set_io_pin_constraint -pin_names $pins \
+    -region bottom:[expr {$x + $camera_low - 10.0}]-[expr {$x + $camera_high + 10.0}]
+}
+
+set corner_east [expr {$fifo_x - $halo_x}]
+set corner_west [expr {$corner_east - 100.0}]
+set north_pins {}
+foreach name [port_names $north_ports] {
+  if {![string match $corner_ports $name]} {
+    lappend north_pins $name
+  }
+}
+set_io_pin_constraint -pin_names [port_names $corner_ports] -region top:$corner_west-$corner_east
+set_io_pin_constraint -pin_names $north_pins -region top:$side_margin-[expr {$corner_west - 10.0}]
+
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[expr {$band_south + $halo_y}]-$die_height
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance 1 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
+
+save_stage floorplan

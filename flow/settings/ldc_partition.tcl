@@ -1,0 +1,51 @@
+# Partition settings by stage
+
+# Floorplan
+set CORE_UTILIZATION 63
+# Cell area grows from the scan-swapped netlist to the placed design by the
+# scan_en tree, lockup latches, port buffers and electrical repair.
+set placement_growth 1.03
+set PLACE_SITE CoreSite
+set core_margin {3.78 3.78 1.92 1.92}
+set MACRO_PLACE_HALO {10.0 10.0}
+set bank_edge_rows 4
+set IO_PLACER_H Metal5
+set IO_PLACER_V Metal4
+set camera_ports {cam_*}
+# The north pins must fit the gap that the top leaves between its
+# line-delay macros, which stand over the channels between partitions.
+set north_pin_window 100.0
+set top_channel 10.0
+
+# Routing layers
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER Metal5
+
+# Power grid
+set rail_width 0.44
+# Metal5 straps sit in the middle of a row, clear of the stacked vias that
+# join the Metal1 rails to TopMetal1. Wider straps leave rails unjoined.
+set metal5_width 1.4
+set metal5_pitch 52.92
+set metal5_offset 1.19
+set topmetal1_width 2.2
+set topmetal1_pitch 40.0
+set topmetal1_offset 10.0
+
+# Placement
+set PLACE_DENSITY 0.70
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUF sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60.0
+set memory_clock_lead 0.5
+set memory_buffer sg13g2_buf_8
+set memory_tap_reach 400.0
+set memory_tap_passes 3
+set memory_tap_tolerance 0.1
+set SETUP_SLACK_MARGIN 0.0
+# Hold into the memories' inputs needs this margin at the fast corner.
+set HOLD_SLACK_MARGIN 0.1

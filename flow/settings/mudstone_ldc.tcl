@@ -1,0 +1,57 @@
+# Top settings by stage
+
+# Floorplan
+set CORE_UTILIZATION 63
+# Cell area grows from the scan-swapped netlist to the placed design by the
+# scan_en tree, lockup latches, port buffers and electrical repair.
+set placement_growth 1.08
+set PLACE_SITE CoreSite
+# A 5 um halo on each side closes the 10 um channels between partitions.
+# One row above and below a block keeps the rails' vias clear of it, and
+# leaves three rows of the camera strip for the port buffers.
+set MACRO_PLACE_HALO {5.0 3.78}
+set partition_channel 10.0
+set camera_strip_rows 4
+set band_logic_rows 8
+set row_min_width 40.0
+set IO_PLACER_H Metal5
+set IO_PLACER_V Metal4
+set camera_ports {cam%d_*}
+set north_ports {pix_* corner_*}
+set corner_ports {corner_*}
+set west_ports {reg_* test_* scan_*}
+
+# Routing layers
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER TopMetal1
+
+# Power grid
+set rail_width 0.44
+set topmetal2_width 20.0
+set topmetal2_spacing 6.0
+set topmetal2_pitch 80.0
+set topmetal2_edge_width 4.0
+set topmetal2_edge_spacing 2.0
+set memory_metal5_width 1.4
+set memory_metal5_pitch 20.0
+set memory_metal5_offset 5.0
+set taps_per_edge 3
+set tap_length 20.0
+
+# Placement
+set PLACE_DENSITY 0.70
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUF sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60.0
+set memory_clock_lead 0.5
+set memory_buffer sg13g2_buf_8
+set memory_tap_reach 400.0
+set memory_tap_passes 3
+set memory_tap_tolerance 0.1
+set SETUP_SLACK_MARGIN 0.0
+# Hold into the memories' inputs needs this margin at the fast corner.
+set HOLD_SLACK_MARGIN 0.1
