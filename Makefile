@@ -10,6 +10,7 @@ PARTITION_LIB := $(VIEWS_DIR)/ldc_partition_slow_1p08V_125C.lib
 
 include tools/tools.mk
 include flow/synth.mk
+include model/Makefile.inc
 
 .DEFAULT_GOAL := all
 
@@ -198,3 +199,8 @@ doc/images/mudstone_ldc.png: $(TOP_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(TOP_DIR) FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
 	  FLOW_DEF=$(TOP_DIR)/place.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=900 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+# Every landing's checks (the test command that CI runs)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

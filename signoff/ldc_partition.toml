@@ -1,10 +1,14 @@
 include = "signoff/ldc_partition.limits.toml"
 design = "designs/ldc_partition.json"
 
+# the final layout; CI points it at an earlier stage with -D layout=...
+[vars]
+layout = "build/pnr/ldc_partition/final"
+
 [files]
 synth = "build/synth/ldc_partition/synth.v"
-def = "build/pnr/ldc_partition/final.def"
-gds = "build/pnr/ldc_partition/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

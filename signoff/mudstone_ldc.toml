@@ -1,10 +1,14 @@
 include = "signoff/mudstone_ldc.limits.toml"
 design = "designs/mudstone_ldc.json"
 
+# the final layout; CI points it at an earlier stage with -D layout=...
+[vars]
+layout = "build/pnr/mudstone_ldc/final"
+
 [files]
 synth = "build/synth/mudstone_ldc/synth.v"
-def = "build/pnr/mudstone_ldc/final.def"
-gds = "build/pnr/mudstone_ldc/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,5 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+001,2026-12-24,ldc_partition,synthesis,-0.90,,,,,,LANES=2: 81439 logic cells over the 78000 allowed; LANES=1: 50070 logic cells (ideal wires)
+001,2026-12-24,mudstone_ldc,synthesis,-2.36,-632,,,,,30161 logic cells against the partition's placed slow view (ideal wires)
+002,2026-12-24,ldc_partition,place,-0.135,-0.318,,,,,52455 cells; die 1430.00 x 1629.18 um; 61.2% over the placeable rows
+002,2026-12-24,mudstone_ldc,place,-1.293,-70.6,,,,,die 5760.00 x 1920.24 um; 63.4%; worst path about 40 levels in out_arbiter
