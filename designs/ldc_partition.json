@@ -1,11 +1,11 @@
 {
   "top": "ldc_partition",
   "files": [
-    "rtl/partition/ldc_cordic_pkg.sv",
-    "rtl/partition/ldc_pkg.sv",
     "rtl/common/ldc_clock_gate.sv",
     "rtl/common/ldc_reset_sync.sv",
     "rtl/common/ldc_sram_512x64.sv",
+    "rtl/partition/ldc_pkg.sv",
+    "rtl/partition/ldc_cordic_pkg.sv",
     "rtl/partition/bilinear.sv",
     "rtl/partition/cam_fill.sv",
     "rtl/partition/face_walker.sv",
@@ -16,11 +16,11 @@
     "rtl/partition/ldc_cordic_vector.sv",
     "rtl/partition/ldc_error_counter.sv",
     "rtl/partition/ldc_lens_poly.sv",
+    "rtl/partition/ldc_partition.sv",
     "rtl/partition/ldc_ray.sv",
     "rtl/partition/line_cache.sv",
     "rtl/partition/ray_lane.sv",
-    "rtl/partition/rect_out.sv",
-    "rtl/partition/ldc_partition.sv"
+    "rtl/partition/rect_out.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,13 +49,25 @@
       "rtl/top/reg_port.sv",
       "rtl/top/test_ctrl.sv",
       "rtl/top/mudstone_ldc.sv",
+      "tb/mudstone_tb_pkg.sv",
       "tb/mudstone_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_part0",
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/backpressure",
+      "tests/cases/geometry",
+      "tests/cases/frames"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=geometry",
+      "+test=frames",
+      "+test=registers",
+      "+test=shift"
+    ],
+    "instance": "dut.u_part0"
   },
   "spec": "doc/specification.rst",
   "model": "model/partition.py",

@@ -1,14 +1,14 @@
 {
   "top": "mudstone_ldc",
   "files": [
-    "rtl/partition/ldc_cordic_pkg.sv",
-    "rtl/partition/ldc_pkg.sv",
     "rtl/common/ldc_clock_gate.sv",
     "rtl/common/ldc_clock_mux.sv",
     "rtl/common/ldc_reset_sync.sv",
     "rtl/common/ldc_sram_256x32.sv",
     "rtl/common/ldc_sram_512x64.sv",
     "rtl/common/ldc_sync.sv",
+    "rtl/partition/ldc_pkg.sv",
+    "rtl/partition/ldc_cordic_pkg.sv",
     "rtl/partition/bilinear.sv",
     "rtl/partition/cam_fill.sv",
     "rtl/partition/face_walker.sv",
@@ -47,7 +47,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -71,11 +71,23 @@
   "bench": {
     "top": "mudstone_tb",
     "files": [
+      "tb/mudstone_tb_pkg.sv",
       "tb/mudstone_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/backpressure",
+      "tests/cases/geometry",
+      "tests/cases/frames"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=geometry",
+      "+test=frames",
+      "+test=registers",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

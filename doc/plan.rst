@@ -19,20 +19,23 @@ Levels
      - Planned cells
      - SRAMs
    * - ``ldc_partition`` (x4)
-     - camera fill, line cache, face walker, two ray lanes, fetch issue,
+     - camera fill, line cache, face walker, one ray lane, fetch issue,
        bilinear filter, output FIFO, configuration
-     - 26,000
+     - 26,000 planned, 50,070 synthesized
      - 4 x RM_IHPSG13_1P_512x64
    * - ``mudstone_ldc``
      - output arbiter, FAST-9 detector, corner FIFO, register port,
        test controller
-     - 18,000
+     - 18,000 planned, 30,161 synthesized
      - 3 x RM_IHPSG13_1P_512x64, 1 x RM_IHPSG13_1P_256x32
 
 The partition is hardened once and placed four times. The number of
 lanes (``LANES``, 1 or 2) is a parameter of ``ldc_partition`` with its
-default in the RTL. The first synthesis sets it nearest the planned
-size.
+default in the RTL. The first synthesis set it to 1 (run 001): one ray
+lane alone is about 26,000 cells, because the bit-exact 16-bit mapping
+takes three 14-iteration CORDICs and five multipliers in a 35-stage
+pipeline, and two lanes put the partition over its cell limit. One
+lane peaks at one face pixel per cycle, against 0.41 needed.
 
 Throughput
 ----------
@@ -49,9 +52,14 @@ and so expects about 0.41.
 
 The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
 64-pixel segment leaves in nine beats, so the arbiter has about five
-times the bandwidth it needs. The detector takes two pixels per cycle
-against 4 x 107,584 front-face pixels per frame, 0.54 per cycle at
-160 frames per second.
+times the bandwidth it needs. The four front faces bring 4 x 107,584
+pixels per frame, 0.54 per cycle at 160 frames per second. The
+requirements ask for a detector that takes two pixels per cycle. The
+built detector peaks at 1.33, because its suppression row needs a
+macro cycle of its own in every group of four pixels (see the corner
+detector in the specification). It keeps up with the front faces with a
+margin of 2.5, and the shortfall against the stated rate is an open
+item.
 
 Clocks and modes
 ----------------

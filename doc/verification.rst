@@ -1,0 +1,228 @@
+Mudstone-LDC verification
+=========================
+
+The top-level testbench ``mudstone_tb`` (``tb/mudstone_tb.sv``, with
+the formulas it shares in ``tb/mudstone_tb_pkg.sv``) places
+``mudstone_ldc`` once as ``dut`` and tests the four partitions where
+they stand. It was written from ``doc/specification.rst`` and
+``doc/interface.rst`` alone. It drives the camera ports with the test
+image, the register port with the writes of a test case, and the test
+ports, and it checks everything that leaves the block against the
+reference model's case files in ``tests/cases/``. It reaches into no
+module, overrides no parameter and writes no file, so the same runs
+work on RTL and on netlists.
+
+Test cases
+----------
+
+A case folder holds ``case.json`` and the files that
+``model/gen_case.py`` makes from it: the register writes after reset
+(``regs.hex``), later writes tied to camera lines (``updates.hex``),
+the lines each camera sends (``camK_lines.hex``), the expected segments
+as header and CRC-32 of their pixels (``expected_camK.hex``), the
+expected corner records (``corners_camK.hex``) and the expected STATUS,
+ERRORS and FRAMES of each partition (``summary.hex``). The testbench
+computes every camera pixel from the image formula. A run names its
+case with ``+case=DIR`` and takes ``tests/cases/TEST`` otherwise.
+
+The expected files hold the checked frames only, and these are always
+the last frames that a camera is sent. The testbench counts the frames
+in both files and checks from the first checked frame on. A frame whose
+lines stop early and that no later ``cam_sof`` closes is checked as far
+as the walker gets, which is how a run checks the first 120 lines of a
+frame without paying for the whole of it.
+
+A frame costs about 540,000 core cycles in the RTL with ``LANES`` = 1,
+whatever the camera does, because a partition renders about 0.6 face
+pixels a cycle. So the
+runs share each frame time between the four cameras: each camera of a
+run tests something else, and only the workload sends whole frames on
+all four.
+
+What every run checks
+---------------------
+
+The segment checker follows ``pix_``. Each segment must be a header
+beat with zero reserved bits and a length of 1 to 64, followed by
+``ceil(length / 8)`` pixel beats with zeros past the end and
+``pix_last`` on the last beat only. Segments are sorted by the camera
+field and compared in order with that camera's expected header and
+CRC. A frame-start segment takes the next frame that the camera was
+sent since its last reset, which is how segments are matched to frames
+after a reset. The corner checker compares each camera's records in
+order. Both checkers require a stalled beat to stay unchanged until it
+is taken.
+
+Throughout a run the testbench also checks these rules.
+
+* ``camK_ready``, ``pix_valid`` and ``corner_valid`` are low from the
+  second core cycle of a core reset, and ``reg_ack`` from the second
+  register cycle of a register-port reset.
+* The same four outputs are low while ``test_mode`` is high.
+* ``reg_ack`` rises only while ``reg_req`` is high, every access is
+  acknowledged exactly once, and ``reg_ack`` falls after ``reg_req``.
+* No camera line other than the first of a frame waits more than
+  100,000 cycles to be taken (the first may wait for the walker to
+  finish the previous frame), and a run fails when nothing moves for
+  200,000 cycles.
+
+When the expected output is complete the testbench waits 4,000 cycles
+for anything extra, then reads back every register it wrote, ID,
+CORNER_COUNT against the records it took, and FRAMES, ERRORS and
+STATUS of each partition. It counts the framing errors from the lines
+it actually sent, and for a camera that saw no reset these counts must
+agree with ``summary.hex``.
+
+Runs
+----
+
+Every run starts with all three resets asserted together at time zero,
+each held for its minimum length (16 core cycles, 8 register cycles, 4
+test cycles), and the first register access starts in the first
+register cycle after ``reg_rst_n`` rises. Apart from the workload, each
+camera also sends three beats without ``cam_sof`` before its first
+frame, which the block must take and drop. The core clock period comes
+from ``+period_ns``. ``reg_clk`` (20 ns) starts 3.3 ns after the core
+clock. ``test_clk`` (10 ns) starts 1.7 ns after it and stops after the
+power-on reset in the runs that do not use it, as in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - Case ``workload``: all four cameras at 160 fps (a line every
+       1,667 cycles, cameras 400 cycles apart), one frame each, ready
+       always high.
+     - Segments and corners; prints ``FIGURE face_px_per_cycle``, the
+       lowest over the cameras of face pixels per cycle between the
+       first and the last pixel beat of its frame. Its activity is the
+       power workload.
+     - DR-3, DR-10
+   * - ``+test=backpressure +seed=2``
+     - Case ``backpressure``, cameras unpaced, random ``pix_ready`` and
+       ``corner_ready`` whose duty changes every 64 to 1,023 cycles
+       (stalls included). Camera 2 has a lens with nonzero k2, k3 and
+       k4. After camera 0 has sent line 60 of frame 0, a register read
+       and then a core reset, with every camera holding a beat on its
+       port; the cameras finish their line, send two more (dropped)
+       and wait while the registers are loaded again. During frame 1,
+       a register-port reset during a write, a test-controller reset
+       during a partition read, and both together, each followed by an
+       ID read in the first register cycle after it.
+     - The first 120 lines of frame 1 on every camera; the read across
+       the core reset answered once with the ID; CORNER_COUNT and
+       FRAMES counted from the reset.
+     - core, register-port and test-controller resets alone
+   * - ``+test=geometry``
+     - Case ``geometry``, threshold 5: camera 0 with a 4x zoom and 10
+       degrees of roll, cameras 1 to 3 with three geometries that
+       shrink the checkerboard, giving adjacent corners and tied
+       scores. Camera 1 emits the rows of its up face in descending
+       order, and camera 2 meets the most bank conflicts (about 50,000
+       lane pairs a frame). ``corner_ready`` is held low from the first
+       record until no front-face segment has left for 10,000 cycles,
+       then made random.
+     - Segments and 3,339 corner records, none lost; after the stall
+       at least 200 records must drain, which shows that the FIFO was
+       full and held the detector.
+     - DR-4, bank conflicts, ORDER
+   * - ``+test=frames``
+     - Case ``frames``. Camera 0 sends a frame with a 400-pixel line, a
+       720-pixel line and two lines after line 479, camera 1 a frame
+       cut short after 201 lines, each followed by the first 120 lines
+       of a correct frame. Camera 2 gets a second configuration whose
+       writes start after line 100 of frame 0, a SOFT_RESET when a
+       front-face segment of it that starts a row leaves ``pix_``
+       after line 120 (so the partition is in the middle of that
+       row), then frame 1, during which the last writes and, after
+       line 400, a COMMIT arrive, then 120 lines of frame 2. Writes
+       tied to lines that the reset skips are made at once, and the
+       camera waits after a triggering line until its writes are
+       acknowledged. PENDING is polled every 2,000 cycles after the
+       COMMIT. Camera 3 is rolled 5 degrees, beyond the supported
+       range.
+     - All checked frames; ERRORS reads 0x01010100 on camera 0 and 1
+       on camera 1, and 0 after a write; a CENTRE read during the soft
+       reset; frame 1 of camera 2 entirely in the first set and frame 2
+       in the new one; PENDING clears only after a later frame start;
+       OUT_OF_WINDOW on camera 3 alone, cleared by a write of 1; no
+       camera line stalled.
+     - DR-5, DR-7, DR-8, soft reset alone
+   * - ``+test=registers``
+     - Reset values, two write patterns over every writable register,
+       unlisted and read-only addresses, COMMIT, PENDING and
+       SOFT_RESET; then for 14 offsets across a register transfer, a
+       register-port reset, a core reset, all three together and a
+       test-controller reset.
+     - The register map of ``doc/interface.rst``, sign extension,
+       address aliasing, and which access survives each reset.
+     - resets in each cycle of a transfer
+   * - ``+test=shift``
+     - ``test_mode`` high from time zero, then 600 shift cycles of five
+       ``test_clk`` cycles with random ``scan_in``, with a beat waiting
+       on every camera port.
+     - The functional ports stay quiet and ``scan_out`` is never
+       unknown. This run gives the shift activity for power.
+     - shift power
+
+The chain flush (every chain shifted through and compared) needs the
+chain definition of a netlist, so the project's scan shift simulation
+checks it on the netlist, not this testbench. The coordinate-to-pixel
+latency of DR-2 is an assertion in the RTL that is active in every run.
+The round-robin order of the output arbiter cannot be seen at the
+ports and is not checked.
+
+Running
+-------
+
+``tests/run_bench.sh`` builds the testbench once with Verilator in
+``/var/cache/mudstone/h5`` (``BENCH_BUILD_DIR`` moves it), takes the
+sources and runs from ``designs/mudstone_ldc.json``, and prints each
+run's verdict and time. It exits non-zero if any run fails. With
+``RANDOM_START=1`` it builds a second model in which every register
+and memory starts at random (``SEED``, default 1). Named runs can be
+given instead of the list, for example ``tests/run_bench.sh
+'+test=frames'``. A run passes when its last line is ``BENCH PASS``.
+
+Results
+-------
+
+On the RTL, one run at a time with ``tests/run_bench.sh`` on a machine
+shared with other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - ``test=workload``
+     - pass, ``face_px_per_cycle`` 0.4120
+     - 10.8
+   * - ``test=backpressure,seed=2``
+     - pass
+     - 2.2
+   * - ``test=geometry``
+     - pass
+     - 9.4
+   * - ``test=frames``
+     - pass
+     - 13.6
+   * - ``test=registers``
+     - pass
+     - 0.5
+   * - ``test=shift``
+     - pass
+     - 0.1
+
+The six runs took 36.8 s together. Alone, ``test=frames`` took between
+10 and 12 s in later runs, so the total lies between about 32 and 37 s
+with the load of the machine. The runs also pass from all-ones and
+random starts (``START=ones``, ``START=random`` with seeds 3, 7 and 11)
+and in the project's simulator.
