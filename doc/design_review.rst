@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below has its failing case, the
 fix made to the plan and the test or run that covers it. Findings R2-1
 to R2-4 come from a second reading of the plan and the requirements.
-The status column says whether that coverage exists yet.
+Findings R3-1 to R3-3 were found while the units were built, and they
+change the plan.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,8 @@ The status column says whether that coverage exists yet.
      - The macro's input register ends the issue loop, FIFOs bypass
        when empty, and select merges with the first interpolation:
        four cycles.
-     - An assertion in the filter on the latency of conflict-free
-       pixels, active in every bench run.
+     - The assertion ``latency_four`` in ``ldc_partition``, active in
+       every bench run.
    * - DR-3
      - An arbiter that streams a segment at its partition's rate gives
        about 1.68 pixels per cycle against 1.54 needed, less 11% of
@@ -52,8 +53,9 @@ The status column says whether that coverage exists yet.
      - High
      - Rotating line slots written under bit masks, with the score rows
        in the two macros idle in each write cycle.
-     - The cycle table in the specification; the ``fastcorners`` run
-       against the reference model, with adjacent corners and ties.
+     - The cycle table in the specification; the ``geometry`` run
+       against the reference model, with adjacent corners and ties. The
+       fix changed in implementation (R3-2).
    * - DR-5
      - A 3 degree roll or a 20 degree pitch makes a front-face row span
        25 to 30 source lines, so the fill either overwrites a needed
@@ -62,7 +64,8 @@ The status column says whether that coverage exists yet.
      - Supported range stated (at most 22 lines); the walker never waits
        for a line the window cannot hold; such pixels are padding with
        a sticky status bit.
-     - The ``roll5`` run: padding, OUT_OF_WINDOW and a flowing camera.
+     - The ``frames`` run, camera 3 at 5 degrees of roll: padding,
+       OUT_OF_WINDOW and a flowing camera.
    * - DR-6
      - A shift burst that starts at another phase loses a bit at a
        partition crossing.
@@ -77,15 +80,15 @@ The status column says whether that coverage exists yet.
      - High
      - Shadow registers, a commit applied at the next frame start, a
        pending bit.
-     - The ``commit`` run.
+     - The ``frames`` run, camera 2, with PENDING polled.
    * - DR-8
      - A short frame leaves the walker waiting forever, the only reset
        drops all cameras, and a long line writes into the next line.
      - High
      - Start of frame closes a frame with padding, end of line closes a
        line, error counters, a per-partition soft reset.
-     - The ``framing`` run: short line, long line and short frame, each
-       followed by a correct frame.
+     - The ``frames`` run, cameras 0 and 1: short line, long line, long
+       frame and short frame, each followed by a correct frame.
    * - DR-9
      - In capture, ``scan_out`` comes from a latch that opens on the
        falling edge and misses a 40% output budget by about 1.8 ns.
@@ -127,20 +130,21 @@ The status column says whether that coverage exists yet.
      - High
      - The partition raises ``rect_flush`` during its soft reset, and
        the arbiter and detector drop that partition's partial segment.
-     - The reset run, with a soft reset inside a front-face segment.
+     - The ``frames`` run, with a soft reset at the sixth beat of a
+       front-face segment.
    * - R2-2
      - Writing a new set while a commit is pending renders a frame with
        a mix of both sets.
      - High
      - Any shadow write cancels a pending commit; a write in the copy
        cycle wins.
-     - The ``commit`` run and the configuration unit test.
+     - The ``frames`` run and the configuration unit test.
    * - R2-3
      - A copy at a frame start changes pixels of the previous frame that
        are still in the lanes.
      - High
      - The walker waits for an empty datapath before the copy.
-     - The ``commit`` run with frames back to back.
+     - The ``frames`` run, camera 2, with frames back to back.
    * - R2-4
      - The north-south drop in the partitions' straps, between the
        TopMetal2 taps, is counted by neither level's IR run.
@@ -148,3 +152,36 @@ The status column says whether that coverage exists yet.
      - An IR run on the merged grid of both levels, fed only at the six
        taps per rail and held to 1.6% at workload and shift power.
      - Not built yet; listed in ``signoff/pending``.
+   * - R3-1
+     - One bit-exact ray lane synthesizes to about 26,000 cells, so two
+       lanes put the partition at 81,000 cells, over its limit, and a
+       one-lane partition of 52,000 cells needs 2.3 mm2 at 63%, not
+       1.4.
+     - High
+     - ``LANES`` is 1, which still peaks at one pixel per cycle against
+       0.41. The partition is 1.43 mm by 1.63 mm and the block 5.76 mm
+       by 1.92 mm, 11.1 mm2 against about 6.8. The area is an open item.
+     - Run 001; the workload run's ``face_px_per_cycle``; the
+       floorplan check.
+   * - R3-2
+     - Two score rows per camera need 656 free words where the line
+       delays leave 552, and the two macros idle in a write cycle
+       change from row to row, so DR-4's fix does not fit.
+     - High
+     - One suppression row per camera of three-column maxima with a
+       candidate bit, read and rewritten in a macro cycle of its own.
+       The detector then peaks at 1.33 pixels per cycle against the two
+       that the requirements state, with 2.5 times the front faces'
+       need. The rate is an open item.
+     - The ``geometry`` run and the detector unit bench against the
+       reference model.
+   * - R3-3
+     - A row's source curve bulges about one line beyond its three
+       probes, so the reference geometry itself put 37 pixels outside
+       the window.
+     - Medium
+     - The footprint is widened by one line at each end. The supported
+       roll with the reference lens is then about 1 degree, not the
+       planned 2.5.
+     - The model's tests, and the ``workload`` run with no pixel out of
+       the window.
