@@ -269,8 +269,10 @@ module cam_fill (
   end
 
   always_ff @(posedge clk) begin
-    if (pop & in_line & ~word_end) begin
-      assembly[16*position +: 16] <= beat.data;
+    for (int i = 0; i < 3; i++) begin
+      if (pop & in_line & ~word_end & (position == 2'(i))) begin
+        assembly[16*i +: 16] <= beat.data;
+      end
     end
   end
 
