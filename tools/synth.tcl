@@ -25,6 +25,15 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
+# Layout estimate
+# gatesyn closes timing against its own estimate of the layout and leaves fan-out
+# trees of minimum inverters for placement to rebuild. Our placement keeps them,
+# so they are built for timing here (hand_over 0), also on nets to eight or more
+# register or macro pins. At the full period both levels met that estimate but
+# timed 0.9 to 2.4 ns short at ideal clocks with wires by fan-out, so synthesis
+# aims at 80% of the period and leaves placement its margin.
+set_layout_estimate -figures {aim 0.8 hand_over 0 pin_trees 8}
+
 # Scan flops and latches come from the scan step, and inferred clock gates need a test pin
 set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
@@ -33,6 +42,12 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Clock gates
+# An enable keeps its multiplexer where the register's clear is neither timed nor
+# a reset (help set_clock_gating). Every clear here passes the test-mode bypass of
+# a reset synchronizer, which reads test_mode, so no gate is inferred (SEQ-011)
+# until test_mode is out of those nets.
 set_clock_gating -cells sg13g2_slgcp_1
 
 # The partition stays one instance at the top
