@@ -403,7 +403,19 @@ module fast9 (
   end
 
   // Score units: centres 0 and 1 of the group in cycle 2, 2 and 3 in cycle 3
+  // Each unit's selects take their own copies of stage[3], one for each eight
+  // select bits, so that they do not wait for a buffer tree. Bit 16 selects the
+  // centre and the range.
+  logic [1:0][16:0] second_pair;
   logic [1:0][11:0] unit_score;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pair <= '0;
+    end else begin
+      second_pair <= {34{stage[2]}};
+    end
+  end
 
   for (genvar u = 0; u < 2; u++) begin : g_unit
     logic [3:0] offset;
@@ -412,21 +424,15 @@ module fast9 (
     logic [7:0] centre;
     logic [15:0][7:0] circle;
 
-    assign offset = stage[3] ? 4'(u + 2) : 4'(u);
+    assign offset = second_pair[u][16] ? 4'(u + 2) : 4'(u);
     assign place = {group_a, 2'b00} + 9'(offset);
     assign in_range = place >= 9'd6 && place <= 9'd327 && row_a >= 9'd6 && row_a <= LAST_ROW;
+    assign centre = second_pair[u][16] ? window[5 + u][3] : window[3 + u][3];
 
     always_comb begin
-      if (stage[3]) begin
-        centre = window[5 + u][3];
-        for (int k = 0; k < 16; k++) begin
-          circle[k] = window[5 + u + CIRCLE_X[k]][3 + CIRCLE_Y[k]];
-        end
-      end else begin
-        centre = window[3 + u][3];
-        for (int k = 0; k < 16; k++) begin
-          circle[k] = window[3 + u + CIRCLE_X[k]][3 + CIRCLE_Y[k]];
-        end
+      for (int k = 0; k < 16; k++) begin
+        circle[k] = second_pair[u][k] ? window[5 + u + CIRCLE_X[k]][3 + CIRCLE_Y[k]]
+                                      : window[3 + u + CIRCLE_X[k]][3 + CIRCLE_Y[k]];
       end
     end
 
@@ -466,6 +472,9 @@ module fast9 (
       old_valid <= read_done;
     end
   end
+
+  // the select copies follow stage[3]
+  assert property (@(posedge clk) disable iff (!rst_n) second_pair == {34{stage[3]}});
 
   // Suppression of columns 4g-4 to 4g-1
   logic [5:0][11:0] line;

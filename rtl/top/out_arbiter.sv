@@ -2,6 +2,9 @@
 // complete segments onto pix_. A granted segment leaves as a header beat with the
 // camera number and then eight pixels a beat, from registers that load whenever
 // the output is empty or taken. The buffer is released as its last beat loads.
+// The pixel word of each beat is picked by a one-hot register that follows the
+// grant and the beat, and the beat count of the granted header is kept from the
+// grant on, since a complete segment holds still until its release.
 module out_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -80,16 +83,24 @@ module out_arbiter (
   logic [2:0] tail;
   logic final_beat;
   logic [63:0] beat_pixels;
+  logic [6:0] next_length;
+
+  // word k * 8 + w holds pixel word w of link k, one-hot at granted * 8 + beat - 1
+  logic [3:0][7:0] word_select;
 
   assign load = !pix_valid || pix_ready;
   assign segment_header = header[granted];
-  assign beats = 4'((segment_header[10:4] + 7'd7) >> 3);
-  assign tail = segment_header[6:4];
+  assign next_length = header[next][10:4];
   assign final_beat = beat == beats;
 
   // bytes past the segment's end are zero
   always_comb begin
-    beat_pixels = pixels[granted][64 * 3'(beat - 4'd1) +: 64];
+    beat_pixels = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 8; w++) begin
+        beat_pixels = beat_pixels | (word_select[k][w] ? pixels[k][64 * w +: 64] : 64'd0);
+      end
+    end
     for (int j = 0; j < 8; j++) begin
       if (final_beat && tail != 3'd0 && 3'(j) >= tail) begin
         beat_pixels[8 * j +: 8] = 8'd0;
@@ -102,6 +113,9 @@ module out_arbiter (
       active <= 1'b0;
       granted <= 2'd3;
       beat <= '0;
+      word_select <= 32'h8000_0000;
+      beats <= '0;
+      tail <= '0;
       pix_valid <= 1'b0;
       pix_data <= '0;
       pix_header <= 1'b0;
@@ -111,6 +125,10 @@ module out_arbiter (
         active <= 1'b1;
         granted <= next;
         beat <= '0;
+        word_select <= '0;
+        word_select[next][7] <= 1'b1;
+        beats <= 4'((next_length + 7'd7) >> 3);
+        tail <= next_length[2:0];
       end
 
       if (load) begin
@@ -126,6 +144,8 @@ module out_arbiter (
         end
         if (active) begin
           beat <= beat + 4'd1;
+          word_select <= '0;
+          word_select[granted][3'(beat)] <= 1'b1;
         end
         if (active && final_beat) begin
           active <= 1'b0;
