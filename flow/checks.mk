@@ -1,0 +1,114 @@
+# The project's own checks beside sign-off, on one stage of each level
+#
+#   make checks                               the final stage of both levels
+#   make checks PARTITION_CHECK_STAGE=cts TOP_CHECK_STAGE=place
+#
+# The checks judge the databases as they stand and never run the flow, so a
+# missing stage fails its check. None of them depends on a database in
+# make's terms for that reason.
+
+CHECK_STAGE ?= final
+PARTITION_CHECK_STAGE ?= $(CHECK_STAGE)
+TOP_CHECK_STAGE ?= $(CHECK_STAGE)
+CHECK_DIR ?= build/checks
+
+PARTITION_CHECK_VIEWS := $(CHECK_DIR)/views/ldc_partition-$(PARTITION_CHECK_STAGE)
+TOP_CHECK_VIEWS := $(CHECK_DIR)/views/mudstone_ldc-$(TOP_CHECK_STAGE)
+PARTITION_CHECK_NETLIST := $(PARTITION_CHECK_VIEWS)/ldc_partition.v
+TOP_CHECK_NETLIST := $(TOP_CHECK_VIEWS)/mudstone_ldc.v
+
+.PHONY: checks scan-sim reset-x hold-area insertion-delay flat-timing clock-slew
+
+checks: scan-sim reset-x hold-area insertion-delay flat-timing clock-slew
+
+# Netlist and parasitics of each checked stage, written again when the
+# stage's database is newer
+$(PARTITION_CHECK_NETLIST): export FLOW_LEVEL = ldc_partition
+$(PARTITION_CHECK_NETLIST): export FLOW_RESULTS = $(PARTITION_DIR)
+$(PARTITION_CHECK_NETLIST): export CHECK_STAGE = $(PARTITION_CHECK_STAGE)
+$(PARTITION_CHECK_NETLIST): export CHECK_VIEWS = $(PARTITION_CHECK_VIEWS)
+$(PARTITION_CHECK_NETLIST): FORCE
+	$(call pnr,scripts/stage_views.tcl,$(PARTITION_CHECK_VIEWS)/views.log)
+
+$(TOP_CHECK_NETLIST): export FLOW_LEVEL = mudstone_ldc
+$(TOP_CHECK_NETLIST): export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_CHECK_NETLIST): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(TOP_CHECK_NETLIST): export CHECK_STAGE = $(TOP_CHECK_STAGE)
+$(TOP_CHECK_NETLIST): export CHECK_VIEWS = $(TOP_CHECK_VIEWS)
+$(TOP_CHECK_NETLIST): FORCE
+	$(call pnr,scripts/stage_views.tcl,$(TOP_CHECK_VIEWS)/views.log)
+
+# Scan shift through every chain, and the reset check
+scan-sim reset-x: export SIMULATE = $(call simulate,$$1,$$2,$$3,$$4)
+scan-sim reset-x: export PARTITION_NETLIST = $(PARTITION_CHECK_NETLIST)
+scan-sim reset-x: export TOP_NETLIST = $(TOP_CHECK_NETLIST)
+
+scan-sim: export SCAN_DIR = $(CHECK_DIR)/scan
+scan-sim: export PARTITION_CHAINS = $(PARTITION_DIR)/scan_chains.def
+scan-sim: export TOP_CHAINS = $(TOP_DIR)/scan_chains.def
+scan-sim: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	bash scripts/scan_sim.sh
+
+reset-x: export RESET_DIR = $(CHECK_DIR)/reset
+reset-x: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	bash scripts/reset_x.sh
+
+# Hold buffers, with a hold repair in each mode on top of the flow's own
+# The sessions run in a chain, func, shift, then capture, each on the
+# database that the one before left.
+HOLD_DIR := $(CHECK_DIR)/hold
+HOLD_SESSIONS := $(foreach level,ldc_partition mudstone_ldc,$(foreach mode,func shift capture,$(HOLD_DIR)/$(level)-$(mode).odb))
+
+hold-area: $(HOLD_DIR)/ldc_partition-capture.odb $(HOLD_DIR)/mudstone_ldc-capture.odb
+
+$(HOLD_DIR)/ldc_partition-func.odb: export CHECK_FROM = $(PARTITION_DIR)/$(PARTITION_CHECK_STAGE).odb
+$(HOLD_DIR)/ldc_partition-shift.odb: $(HOLD_DIR)/ldc_partition-func.odb
+$(HOLD_DIR)/ldc_partition-capture.odb: $(HOLD_DIR)/ldc_partition-shift.odb
+$(HOLD_DIR)/mudstone_ldc-func.odb: export CHECK_FROM = $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
+$(HOLD_DIR)/mudstone_ldc-shift.odb: $(HOLD_DIR)/mudstone_ldc-func.odb
+$(HOLD_DIR)/mudstone_ldc-capture.odb: $(HOLD_DIR)/mudstone_ldc-shift.odb
+
+$(HOLD_DIR)/ldc_partition-%.odb: export FLOW_RESULTS = $(PARTITION_DIR)
+$(HOLD_DIR)/ldc_partition-%.odb: export CHECK_STAGE = $(PARTITION_CHECK_STAGE)
+$(HOLD_DIR)/mudstone_ldc-%.odb: export FLOW_RESULTS = $(TOP_DIR)
+$(HOLD_DIR)/mudstone_ldc-%.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(HOLD_DIR)/mudstone_ldc-%.odb: export CHECK_STAGE = $(TOP_CHECK_STAGE)
+$(HOLD_SESSIONS): export FLOW_LEVEL = $(firstword $(subst -, ,$*))
+$(HOLD_SESSIONS): export CHECK_MODE = $(lastword $(subst -, ,$*))
+$(HOLD_DIR)/%-shift.odb $(HOLD_DIR)/%-capture.odb: export CHECK_FROM = $(filter-out FORCE,$^)
+$(HOLD_SESSIONS): export CHECK_TO = $@
+
+$(HOLD_SESSIONS): $(HOLD_DIR)/%.odb: FORCE
+	$(call pnr,scripts/hold_area.tcl,$(HOLD_DIR)/$*.log)
+	@grep -e '^hold repair' -e '^hold buffers' $(HOLD_DIR)/$*.log
+
+# Flat timing of the top with its four partitions, a session for each
+# corner and mode
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_INSERTION := $(foreach corner,slow typ fast,$(FLAT_DIR)/insertion-func-$(corner).rpt)
+FLAT_TIMING := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLAT_DIR)/timing-$(mode)-$(corner).rpt))
+
+insertion-delay: $(FLAT_INSERTION)
+flat-timing: $(FLAT_TIMING)
+
+$(FLAT_INSERTION) $(FLAT_TIMING): export FLOW_LEVEL = mudstone_ldc
+$(FLAT_INSERTION) $(FLAT_TIMING): export FLOW_RESULTS = $(TOP_DIR)
+$(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_PARTITION_VIEWS = $(PARTITION_CHECK_VIEWS)
+$(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_TOP_VIEWS = $(TOP_CHECK_VIEWS)
+$(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_MODE = $(firstword $(subst -, ,$*))
+$(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_CORNER = $(lastword $(subst -, ,$*))
+$(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_REPORT = $@
+
+$(FLAT_INSERTION): $(FLAT_DIR)/insertion-%.rpt: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) FORCE
+	$(call pnr,scripts/insertion_delay.tcl,$(FLAT_DIR)/insertion-$*.log)
+	@grep '^insertion delay' $(FLAT_DIR)/insertion-$*.log
+
+$(FLAT_TIMING): $(FLAT_DIR)/timing-%.rpt: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST) FORCE
+	$(call pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/timing-$*.log)
+	@grep '^flat timing' $(FLAT_DIR)/timing-$*.log
+
+# No constraint limits the slew on clock paths, so there is no clock-pin
+# slew to measure. This fails as soon as one does, until that check exists.
+clock-slew:
+	@if grep -rn -e '-clock_path' constraints/; then echo "clock slew limit without its check"; exit 1; fi
+	@echo "clock slew: no limit on clock paths in constraints/"
