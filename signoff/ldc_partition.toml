@@ -13,6 +13,10 @@ gds = "$layout.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the corner FIFO at the top, which the partition's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldc_partition/func.sdc"]

@@ -1,0 +1,72 @@
+# Mudstone-LDC
+
+Mudstone-LDC is the rectification front end of a drone vision processor.
+It takes four 640x480 8-bit fisheye cameras at up to 150 frames per
+second, maps each onto five cube faces (a 328x328 front face and four
+328x168 half faces) through a four-coefficient odd polynomial lens
+model, and runs a FAST-9 corner detector with 3x3 suppression on the
+front faces. It is built in IHP SG13G2 for a 128 MHz core clock as a
+partition, `ldc_partition`, hardened once and placed four times, and a
+top, `mudstone_ldc`, with 20 SRAMs in all.
+
+![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at
+full size, and the testbench passes on the RTL. Routing, the whole
+sign-off runs and several targets are open; `signoff/pending` lists every
+known miss with its figure.
+
+## Targets and results
+
+Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | bench `test=workload`, commit of this table |
+| Partition cells (locked limit) | 52,000, synthesis up to 78,000 | 54,816 synthesized | run 001 and the synthesis after it |
+| Top cells (locked limit) | 36,000, synthesis up to 54,000 | 32,897 synthesized | synthesis after run 001 |
+| Block area | about 6.8 mm2 | 11.06 mm2 (5.76 x 1.92 mm) | run 002 |
+| Utilization | 63% | partition 61.2%, top 63.4% | run 002 |
+| Setup slack, func, slow, placed | within 5% of the period (-0.39 ns) | partition -0.135 ns, top -1.293 ns | run 002 |
+| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification, corner detector |
+| Insertion delay | at most 5.1 ns | not measured on a routed design yet | |
+| Hold buffers | under 2% of cell area | not measured yet | |
+| Static IR drop | 1.0% partition, 0.6% top | not signed off yet | |
+| Chain balance | within 5% per group | 0.5% | chain check on the placed designs |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `partition/`, `top/`, and `common/` wrappers for SRAMs, clock gates, clock muxes and synchronizers |
+| `tb/` | the top-level testbench |
+| `model/` | the bit-exact reference model and the test-case generator |
+| `tests/` | generated test cases (`cases/`), unit benches (`unit/`), model tests (`model/`) |
+| `constraints/` | SDC for each level and mode (func, shift, capture) |
+| `flow/` | one Tcl script per flow stage, the scan scripts and the make includes |
+| `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configuration for each level, the locked limits and the pending list |
+| `designs/` | design descriptions that the sign-off command reads |
+| `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, scan shift, reset, hold area, insertion delay, flat timing) and the CI driver |
+| `doc/` | specification, interface, plan, integration notes, design review, verification plan |
+| `runs/` | the run table and the records of deciding runs |
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, OpenSTA,
+KLayout, Verilator, Yosys, Python 3 with NumPy, and the four tools named
+in `tools/README.rst`. The sign-off command `signoff` is the project's
+sign-off and must be installed; only its SIGNOFF PASS counts as signed
+off.
+
+The test command is `make ci`, which `.ci/run` calls. It runs, at both
+levels, the lock, design, bench and mutation checks of the sign-off
+command, the reference model's tests, synthesis and the flow through
+placement at full size, the sign-off command's early and layout checks
+on each placed design, and the floorplan and chain checks. It prints
+one line per step and closes with `N passed, N failed`.
+
+Other targets: `make partition` and `make top` (flow through placement),
+`make cases` (regenerate the test cases from the model), `make rebuild`
+(every result again from the committed files). Build results go to
+`build/`.
