@@ -6,7 +6,8 @@ requirements and the plan. Each finding below has its failing case, the
 fix made to the plan and the test or run that covers it. Findings R2-1
 to R2-4 come from a second reading of the plan and the requirements.
 Findings R3-1 to R3-3 were found while the units were built, and they
-change the plan.
+change the plan. Findings R4-1 to R4-7 come from a review of the changed
+plan by a reviewer who had only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,59 @@ change the plan.
        planned 2.5.
      - The model's tests, and the ``workload`` run with no pixel out of
        the window.
+   * - R4-1
+     - The plan's 0.90 mm partition holds 0.49 mm2 of cells at 63%,
+       about 10 um2 a cell, where the one-lane netlist averages about
+       18 um2: 115% utilization.
+     - High
+     - The plan now gives the built 1.43 mm by 1.63 mm partition and
+       derives its width from the measured cell area.
+     - The floorplan check (utilization) at both levels.
+   * - R4-2
+     - The block is 5.76 mm by 1.92 mm, 3:1 against about 2:1, and
+       11.06 mm2 against about 6.8.
+     - High
+     - A taller partition of about 1.17 mm by 1.99 mm keeps the
+       placeable area and gives a block of about 4.71 mm by 2.34 mm,
+       2:1. Not built; the area and shape are open items.
+     - The floorplan check, once the outline joins the limits.
+   * - R4-3
+     - The cell limit of 52,000 leaves 3.9% over the 50,070 synthesized
+       cells, less than what hold, tree and repair buffers add.
+     - Medium
+     - The limit is judged on the synthesized netlist, which may hold
+       1.5 times it (78,000), buffers and ties aside.
+     - The sign-off size check at both levels.
+   * - R4-4
+     - Front-face rows bunch near the face's top and bottom edges: in 20
+       epochs four cameras bring about 37,800 detector cycles at 1.33
+       pixels per cycle against 33,340, so the cameras are held for
+       about two lines twice a frame.
+     - Medium
+     - Open, with the detector rate (R3-2). The workload run still
+       measures 0.412 face pixels per cycle with all cameras paced.
+     - The workload run's ``face_px_per_cycle``.
+   * - R4-5
+     - The throughput budget counted two lanes and no probes; one lane
+       issues 1,667 tokens a line against about 775 on average and
+       about 2,300 in the worst epoch.
+     - Low
+     - The plan's budget now counts one lane and the probes, and says
+       the walker can fall about a line behind in such bands.
+     - The workload run.
+   * - R4-6
+     - Corners in alternating columns give two records per group, which
+       the FIFO, sending one record every three cycles, cannot drain at
+       the detector's peak; the detector then slows to half its rate.
+     - Low
+     - Open. No record is lost, since a full FIFO holds the detector.
+     - The ``geometry`` run's corner-stall case checks that no record
+       is lost; the rate under dense corners is not measured.
+   * - R4-7
+     - ``scan_en`` must reach every scan-enable pin within one 10 ns
+       ``test_clk`` cycle before phase 0 pulses, so the 40% budget of
+       the shift period cannot apply to it.
+     - Low
+     - Open. The shift constraints hold ``scan_en`` by case analysis;
+       its arrival after a transition is not yet timed.
+     - Shift and capture timing of the ``scan_en`` tree.

@@ -44,11 +44,15 @@ A frame per camera is 328 x 328 + 4 x 328 x 168 = 328,000 face pixels.
 At 150 frames per second that is 49.2 Mpixel/s, or 0.384 pixels per
 core cycle. The walker follows the camera, so a partition needs only to
 emit the pixels that each new source line completes before the next
-line arrives. On average that is 683 face pixels per line, against
-about 3,300 that two lanes can issue in the 1,667 cycles of a line at
-160 frames per second. The measured figure is ``face_px_per_cycle``
-from the workload run, which paces all cameras at 160 frames per second
-and so expects about 0.41.
+line arrives. On average that is 683 face pixels and about 92 probe
+tokens per line (three probes for each of the 43,800 strip rows of a
+frame), about 775 lane tokens, against 1,667 that one lane can issue in
+a line time at 160 frames per second. Rows bunch in some bands: near
+the top and bottom edges of the front face a single epoch can need about
+2,300 tokens, and the walker then falls up to about one line behind,
+which the camera sees as a short stall. The measured figure is
+``face_px_per_cycle`` from the workload run, which paces all cameras at
+160 frames per second and so expects about 0.41.
 
 The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
 64-pixel segment leaves in nine beats, so the arbiter has about five
@@ -135,24 +139,30 @@ horizontal interpolation, then the vertical interpolation.
 Floorplan
 ---------
 
-The block is about 3.64 mm by 1.94 mm. The partitions stand in a row
-along the south edge, each about 0.90 mm by 1.62 mm, with 10 um channels
-between them and a 15 um strip along the south edge for the camera port
-buffers. The top band, about 0.30 mm high, runs along the north edge.
+The block is 5.76 mm by 1.92 mm (11.06 mm2, run 002). The partitions
+stand in a row along the south edge, each 1.43 mm by 1.63 mm, with
+10 um channels between them and a 15 um strip along the south edge for
+the camera port buffers. The top band, about 0.28 mm high, runs along
+the north edge.
 
 Inside a partition the four banks stand upright (191 um wide, 784 um
 tall) in two columns of two, one against the west edge and one against
-the east edge, with their pin edges facing a central column of about
-480 um. Data flows from south to north in that column: camera fill at
-the south, walker and lanes in the middle, fetch issue and the filter
-between the banks' address pins, the output FIFO at the north. Camera
-pins are on the south edge and all other pins on the north edge, on
-Metal4 and Metal5.
+the east edge, with their pin edges facing a central column. Data flows
+from south to north in that column: camera fill at the south, walker
+and lane in the middle, fetch issue and the filter between the banks'
+address pins, the output FIFO at the north. Camera pins are on the south
+edge and all other pins on the north edge, on Metal4 and Metal5.
 
-The partition width follows from the banks: 2 x 191.34 um of macros,
-two halos and the 480 um column give about 0.90 mm. Its height is two
-banks, 2 x 784.48 um, plus halos, about 1.62 mm. That is 1.46 mm2, 4%
-over the 1.4 mm2 estimate, because two stacked banks set the height.
+The partition height is two banks, 2 x 784.48 um, plus halos. Its width
+follows from the cell area. The placed partition holds about
+1.03 mm2 of cells (about 20 um2 a cell, with a sixth of the cells scan
+flops of 64 um2), which at 63% needs 1.64 mm2 of placeable core, and
+with the banks and halos that gives 1.43 mm. The planned 0.90 mm came
+from a two-lane partition of 26,000 cells, and run 001 showed that one
+lane alone is that size. The block is therefore 3:1 and about 60% over
+the 6.8 mm2 estimate. A taller partition (about 1.17 mm by 1.99 mm with
+the same placeable area) would bring the block back to about 2:1 at
+4.71 mm by 2.34 mm; that floorplan is not built yet.
 
 In the top band the three line-delay macros stand side by side near the
 middle, keeping their 192-bit word together, and the FIFO macro stands
