@@ -209,10 +209,11 @@ def partition_cameras(design):
     for instance, master in design.master.items():
         if master != PARTITION:
             continue
-        for other, pin in design.pins.get(design.net_of.get((instance, "cam_valid")), []):
-            found = re.match(r"^cam(\d)_valid$", pin) if other == "PIN" else None
-            if found:
-                cameras[instance] = int(found.group(1))
+        # the camera port drives the partition's pin, through port buffers
+        driver = design.source(instance, "cam_valid")
+        found = re.match(r"^cam(\d)_valid$", driver[1]) if driver and driver[0] == "PIN" else None
+        if found:
+            cameras[instance] = int(found.group(1))
     return cameras
 
 
