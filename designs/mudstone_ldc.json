@@ -79,13 +79,15 @@
       "tests/cases/workload",
       "tests/cases/backpressure",
       "tests/cases/geometry",
-      "tests/cases/frames"
+      "tests/cases/frames",
+      "tests/cases/descending"
     ],
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
       "+test=geometry",
       "+test=frames",
+      "+test=descending",
       "+test=registers",
       "+test=shift"
     ]

@@ -268,6 +268,8 @@ Where requests meet
      - PENDING clears; the earlier COMMIT is cancelled
    * - a shadow write in the cycle of the copy
      - the write wins: no copy, PENDING clears
+   * - a write to an unlisted partition address while PENDING is set
+     - the write is ignored and PENDING stays set
    * - COMMIT while a frame is in progress
      - the copy waits for the next frame start and an empty datapath
    * - a register access to a partition during its soft reset
@@ -350,6 +352,17 @@ While ``test_mode`` is high, ``camK_ready``, ``pix_valid``,
 ``corner_valid`` and ``reg_ack`` are held low, whatever the scan chains
 hold, so no transfer takes place at the functional ports during scan
 test.
+
+In capture both sides of the register port run on ``test_clk``, so a
+tester can load registers without leaving test mode. It holds
+``reg_req`` high with a write for at least 24 ``test_clk`` cycles and
+then low for at least 16 before the next access. ``reg_ack`` stays low
+at the port, and the write takes effect as in functional mode.
+``test_mode`` may then fall without a reset, while no access is open and
+the cameras are idle. It should change while ``core_clk``, ``reg_clk``
+and ``test_clk`` are all low, because the clock muxes switch at once.
+Every register keeps what was written in capture, so a read in
+functional mode returns it.
 
 The 16 chains each pass a segment of the top and of partitions 3, 2, 1
 and 0 in that order. Chain lengths and the cell order are in the chain

@@ -133,36 +133,53 @@ operation.
        full and held the detector.
      - DR-4, bank conflicts, ORDER
    * - ``+test=frames``
-     - Case ``frames``. Camera 0 sends a frame with a 400-pixel line, a
-       720-pixel line and two lines after line 479, camera 1 a frame
-       cut short after 201 lines, each followed by the first 120 lines
-       of a correct frame. Camera 2 gets a second configuration whose
+     - Case ``frames``. Camera 0 sends a frame with 642 pixels on lines
+       0 to 259 (long lines, except line 240 of 400 pixels and line 250
+       of 720), a 12-pixel line 300 and two lines after line 479.
+       Camera 1 sends a frame cut short after line 207, so that the
+       first missing line takes slot 16 and slot 15 still holds line
+       207. Each is followed by the first 120 lines of a correct frame.
+       Camera 2 gets a second configuration whose
        writes start after line 100 of frame 0, a SOFT_RESET when a
        front-face segment of it that starts a row leaves ``pix_``
        after line 120 (so the partition is in the middle of that
        row), then frame 1, during which the last writes and, after
-       line 400, a COMMIT arrive, then 120 lines of frame 2. Writes
+       line 400, a COMMIT arrive, then 80 lines of frame 2. Writes
        tied to lines that the reset skips are made at once, and the
        camera waits after a triggering line until its writes are
        acknowledged. PENDING is polled every 2,000 cycles after the
        COMMIT. Camera 3 is rolled 5 degrees, beyond the supported
-       range.
-     - All checked frames; ERRORS reads 0x01010100 on camera 0 and 1
-       on camera 1, and 0 after a write; a CENTRE read during the soft
-       reset; frame 1 of camera 2 entirely in the first set and frame 2
-       in the new one; PENDING clears only after a later frame start;
-       OUT_OF_WINDOW on camera 3 alone, cleared by a write of 1; no
-       camera line stalled.
-     - DR-5, DR-7, DR-8, soft reset alone
+       range, and sends 632 pixels on lines 0 to 259.
+     - All checked frames; ERRORS reads 0x01FF0200 on camera 0, 1 on
+       camera 1 and 0x0000FF00 on camera 3 (LONG_LINES and
+       SHORT_LINES saturated), and 0 after a write; a CENTRE read
+       during the soft reset; frame 1 of camera 2 entirely in the
+       first set and frame 2 in the new one; PENDING clears only after
+       a later frame start; OUT_OF_WINDOW on camera 3 alone, cleared by
+       a write of 1; no camera line stalled.
+     - DR-5, DR-7, DR-8, soft reset alone, counter saturation
+   * - ``+test=descending``
+     - Case ``descending``, detector off: every camera sends the first
+       96 lines of a frame turned by 180 degrees and widened by 1.9,
+       with ORDER 0x19 (front, left and right faces descending), and
+       0x1D on camera 1 (the down face too).
+     - Segments, 40 full front-face segments on each camera, no corner
+       record.
+     - ORDER bits 0, 2, 3 and 4, detector off
    * - ``+test=registers``
      - Reset values, two write patterns over every writable register,
        unlisted and read-only addresses, COMMIT, PENDING and
-       SOFT_RESET; then for 14 offsets across a register transfer, a
+       SOFT_RESET, with writes to unlisted partition addresses while
+       PENDING is set; three writes in capture (FAST_THRESHOLD, a
+       CENTRE and an ORDER), read back once ``test_mode`` has fallen;
+       then for 14 offsets across a register transfer, a
        register-port reset, a core reset, all three together and a
        test-controller reset.
      - The register map of ``doc/interface.rst``, sign extension,
-       address aliasing, and which access survives each reset.
-     - resets in each cycle of a transfer
+       address aliasing, PENDING kept by ignored writes, capture
+       clocks of the top and the partitions, and which access survives
+       each reset.
+     - resets in each cycle of a transfer, register loads in capture
    * - ``+test=shift``
      - ``test_mode`` high from time zero, then 600 shift cycles of five
        ``test_clk`` cycles with random ``scan_in``, with a beat waiting
@@ -178,6 +195,106 @@ latency of DR-2 is an assertion in the RTL that is active in every run.
 The round-robin order of the output arbiter cannot be seen at the
 ports and is not checked.
 
+Mutation check
+--------------
+
+The sign-off mutation check runs these seven runs against single-bit
+mutants of the RTL. At the top level a mutant sits in one instance, and
+at the partition level in every copy of ``ldc_partition``. Each level
+must catch 26 of 30 mutants drawn over all modules and 14 of 20 drawn
+in control logic. Several checks were added for mutants that the first
+six runs let through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - What it covers
+   * - Writes to unlisted partition addresses (0x09 just past ORDER,
+       0x0F, 0x19, 0x39, 0x5F, 0x60, 0xFF) between a COMMIT and a read
+       of STATUS
+     - ``registers``
+     - the upper bound of the shadow-write decode, since such a write
+       must leave PENDING set
+   * - FAST_THRESHOLD, partition 0's CENTRE and partition 3's ORDER
+       written in capture and read back once ``test_mode`` has fallen
+     - ``registers``
+     - the capture clock of the top (phase 4 of the test controller)
+       and of the partitions
+   * - Front-face segments with the detector off
+     - ``descending``
+     - the single-beat path of every link's segment buffer, whose
+       slots 8 to 31 only front-face segments reach
+   * - Front, left, right and down faces in descending order
+     - ``descending``
+     - the first row of a descending face of 328 rows, and ORDER bits
+       that no other run sets
+   * - A 12-pixel line on camera 0
+     - ``frames``
+     - a short line whose last beat waits for the write of its first
+       word, which must still count once
+   * - Camera 1's frame cut after line 207
+     - ``frames``
+     - the missing-line flag of each slot, because slot 15 still holds
+       line 207 when the first missing line (208) is marked
+   * - LONG_LINES on camera 0 and SHORT_LINES on camera 3 at 0xFF
+     - ``frames``
+     - saturation of the error counters
+
+With these checks the top level caught 26 of 30 and 19 of 20, and the
+partition level 27 of 30 and 16 of 20. The survivors cannot be reached
+from the ports within the time of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no run catches it
+   * - top
+     - ``cam_fill.sv:209``, ``slot`` not cleared at a frame start
+     - the slot is already 0 in START, because reset clears it and a
+       frame reaches DONE only after line 479 (slot 23) has wrapped it
+   * - top
+     - ``ldc_error_counter.sv:15``, LONG_FRAMES of partition 2 without
+       saturation
+     - 255 long frames take about 140 million core cycles
+   * - top
+     - ``ldc_sram_512x64.sv:21``, read enable held high in one bank
+     - the macro then passes written data to its output, but fetch
+       issue never reads a bank in the cycle of a fill write, so no
+       pixel uses that output
+   * - top
+     - ``ldc_sync.sv:13``, output of the done synchronizer not reset
+     - its first stage is reset, so the first ``reg_clk`` edge of any
+       register-port reset of the specified length clears it
+   * - top
+     - ``fast9.sv:211``, idle row 510 instead of 511
+     - both rows lie outside the rows that are scored or reported, and
+       the row count stops at 511 in both cases
+   * - partition
+     - ``rect_out.sv:94``, output register loaded only while
+       ``rect_ready`` is high
+     - it delays a beat by a cycle and changes no value or order
+   * - partition
+     - ``face_walker.sv:198``, pass end also at strip 72
+     - the strip number never exceeds 64 in VISIT and PIXELS
+   * - partition
+     - ``ldc_config.sv:290``, ``cfg_rdata`` not reset
+     - the top reads ``cfg_rdata`` only with ``cfg_ack``
+   * - partition
+     - ``face_walker.sv:225``, INIT branch of ``valid_next`` lost
+     - with one lane the default branch gives the same value
+   * - partition
+     - ``cam_fill.sv:192``, ``long_frame_seen`` and ``starting`` not
+       reset
+     - both are loaded in START, before any state reads them
+   * - partition
+     - ``fetch_issue.sv:194``, pair end never set
+     - every segment has an even length, so pixels pair up the same
+       way without it
+
 Running
 -------
 
@@ -185,8 +302,9 @@ Running
 ``/var/cache/mudstone/h5`` (``BENCH_BUILD_DIR`` moves it), takes the
 sources and runs from ``designs/mudstone_ldc.json``, and prints each
 run's verdict and time. It exits non-zero if any run fails. With
-``RANDOM_START=1`` it builds a second model in which every register
-and memory starts at random (``SEED``, default 1). Named runs can be
+``START=random`` it builds a second model in which every register
+and memory starts at random (``SEED``, default 1), and with
+``START=ones`` one in which they start at all ones. Named runs can be
 given instead of the list, for example ``tests/run_bench.sh
 '+test=frames'``. A run passes when its last line is ``BENCH PASS``.
 

@@ -12,6 +12,8 @@ module mudstone_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
   localparam int TEST_RESET_CYCLES = 4;
+  localparam int CAPTURE_REQUEST_CYCLES = 24;
+  localparam int CAPTURE_IDLE_CYCLES = 16;
 
   // clocks
   real core_period;
@@ -1339,6 +1341,8 @@ module mudstone_tb;
   endtask
 
   task automatic check_commit_and_soft_reset();
+    logic [11:0] unlisted[$];
+    unlisted = '{12'h009, 12'h00F, 12'h019, 12'h039, 12'h05F, 12'h060, 12'h0FF};
     for (int k = 0; k < CAMERAS; k++) begin
       logic [11:0] base;
       base = 12'((k + 1) << 8);
@@ -1349,6 +1353,10 @@ module mudstone_tb;
       register_expect(base | 12'h001, 32'h0, "STATUS after a shadow write cancels COMMIT");
       register_write(base, 32'h1);
       register_expect(base | 12'h001, 32'h1, "STATUS after a second COMMIT");
+      // unlisted addresses leave PENDING set
+      foreach (unlisted[i])
+        register_write(base | unlisted[i], 32'hFFFFFFFF);
+      register_expect(base | 12'h001, 32'h1, "STATUS after writes to unlisted addresses");
       register_write(base | 12'h001, 32'h1);
       register_expect(base | 12'h001, 32'h1, "STATUS after writing PENDING");
       register_write(base, 32'h2);
@@ -1444,12 +1452,57 @@ module mudstone_tb;
     end
   endtask
 
+  // The clock muxes switch only while all three clocks are low, so that no
+  // group sees a short pulse.
+  task automatic set_test_mode(bit value);
+    do
+      @(negedge test_clk);
+    while (core_clk !== 1'b0 || reg_clk !== 1'b0);
+    test_mode = value;
+  endtask
+
+  // One access with both sides of the register port on test_clk. reg_ack
+  // stays low at the port, so the master holds the request for a fixed time.
+  task automatic capture_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge test_clk);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    repeat (CAPTURE_REQUEST_CYCLES) @(negedge test_clk);
+    reg_req = 1'b0;
+    repeat (CAPTURE_IDLE_CYCLES) @(negedge test_clk);
+    if (is_shadow(address))
+      register_model[address] = readback_value(address, data);
+  endtask
+
+  // Registers loaded in capture keep their values once test_mode falls.
+  task automatic check_capture_access();
+    while (register_busy)
+      @(negedge reg_clk);
+    register_busy = 1'b1;
+    set_test_mode(1'b1);
+    repeat (4) @(negedge test_clk);
+    capture_write(12'h002, 32'h0000005C);
+    capture_write(12'h104, 32'h2D41_1F07);
+    capture_write(12'h408, 32'h0000_0015);
+    set_test_mode(1'b0);
+    register_busy = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    register_expect(12'h002, 32'h0000005C, "FAST_THRESHOLD written in capture");
+    register_expect(12'h104, 32'h2D41_1F07, "CENTRE of partition 0 written in capture");
+    register_expect(12'h408, 32'h0000_0015, "ORDER of partition 3 written in capture");
+    foreach (register_model[address])
+      register_expect(address, register_model[address], "after the capture writes");
+  endtask
+
   task automatic run_registers();
     check_map_defaults();
     check_map_patterns(0);
     check_map_patterns(1);
     check_unlisted();
     check_commit_and_soft_reset();
+    check_capture_access();
     reset_sweep();
   endtask
 
