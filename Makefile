@@ -11,6 +11,8 @@ PARTITION_LIB := $(VIEWS_DIR)/ldc_partition_slow_1p08V_125C.lib
 include tools/tools.mk
 include flow/synth.mk
 include model/Makefile.inc
+include flow/checks.mk
+include flow/power.mk
 
 .DEFAULT_GOAL := all
 
@@ -22,34 +24,57 @@ PARTITION_VIEWS := $(VIEWS_DIR)/ldc_partition.lef \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(VIEWS_DIR)/ldc_partition_$(corner).lib)
 
 FLOW_COMMON := flow/common.tcl
+FLOW_CLOCKS := flow/clocks.tcl
 SCAN_SWAP := flow/scan/swap.tcl flow/scan/clock_roots.tcl
 SCAN_STITCH := flow/scan/stitch.tcl flow/scan/clock_roots.tcl
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: all rebuild clean partition top views pictures check-floorplan \
-  partition-floorplan partition-pdn partition-place partition-cts \
-  top-floorplan top-pdn top-place top-cts
+# GDS merge
+KLAYOUT ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-all: partition top pictures check-floorplan
+# $(call stream,DEF,LEFS,GDS_FILES,OUT)
+define stream
+$(KLAYOUT) -zz -r flow/gds.py -rd def=$(1) -rd lefs="$(2)" -rd gds="$(3)" -rd map=$(LAYER_MAP) \
+  -rd out=$(4) > $(basename $(4))_gds.log 2>&1 || { tail -30 $(basename $(4))_gds.log; exit 1; }
+endef
+
+.PHONY: all rebuild clean flow partition top views pictures check-floorplan handoff \
+  partition-floorplan partition-pdn partition-place partition-cts partition-route partition-final \
+  top-floorplan top-pdn top-place top-cts top-route top-final
+
+all: flow pictures check-floorplan
 
 # Every result again, from the committed files alone
 rebuild: clean
 	$(MAKE) all
 
 clean:
-	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR)
+	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR)
 
-partition: partition-place views
-top: top-place
+flow: partition-final top-final
+partition: partition-final views
+top: top-final
 
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb
 partition-pdn: $(PARTITION_DIR)/pdn.odb
 partition-place: $(PARTITION_DIR)/place.odb
 partition-cts: $(PARTITION_DIR)/cts.odb
+partition-route: $(PARTITION_DIR)/route.odb
+partition-final: $(PARTITION_DIR)/final.gds views
 views: $(PARTITION_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.gds
 
 # A stage's key holds the content of its scripts, settings and inputs and
 # the previous stage's key, and is rewritten only when that changes. So a
@@ -91,41 +116,68 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.sha | $(PARTITION_DIR)/pdn.od
 
 # Partition clock tree
 $(PARTITION_DIR)/cts.sha: $(PARTITION_DIR)/place.sha FORCE
-	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/cts.tcl \
+	@$(call content_stamp,$@,$(FLOW_COMMON) $(FLOW_CLOCKS) flow/settings/ldc_partition.tcl flow/cts_partition.tcl \
 	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_DIR)/cts.odb: export FLOW_LEVEL = ldc_partition
 $(PARTITION_DIR)/cts.odb: export FLOW_RESULTS = $(PARTITION_DIR)
 $(PARTITION_DIR)/cts.odb: export FLOW_SDC = constraints/ldc_partition/func.sdc
 $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.sha | $(PARTITION_DIR)/place.odb
-	$(call pnr,flow/cts.tcl,$(PARTITION_DIR)/cts.log)
+	$(call pnr,flow/cts_partition.tcl,$(PARTITION_DIR)/cts.log)
 
-# Partition views for the top, from its latest stage
+# Partition routing
+$(PARTITION_DIR)/route.sha: $(PARTITION_DIR)/cts.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/route.tcl \
+	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+
+$(PARTITION_DIR)/route.odb: export FLOW_LEVEL = ldc_partition
+$(PARTITION_DIR)/route.odb: export FLOW_RESULTS = $(PARTITION_DIR)
+$(PARTITION_DIR)/route.odb: export FLOW_SDC = constraints/ldc_partition/func.sdc
+$(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/route.sha | $(PARTITION_DIR)/cts.odb
+	$(call pnr,flow/route.tcl,$(PARTITION_DIR)/route.log)
+
+# Partition final database, DEF, netlist and GDS
+$(PARTITION_DIR)/final.sha: $(PARTITION_DIR)/route.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/final.tcl \
+	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+
+$(PARTITION_DIR)/final.odb: export FLOW_LEVEL = ldc_partition
+$(PARTITION_DIR)/final.odb: export FLOW_RESULTS = $(PARTITION_DIR)
+$(PARTITION_DIR)/final.odb: export FLOW_SDC = constraints/ldc_partition/func.sdc
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/final.sha | $(PARTITION_DIR)/route.odb
+	$(call pnr,flow/final.tcl,$(PARTITION_DIR)/final.log)
+
+$(PARTITION_DIR)/gds.sha: $(PARTITION_DIR)/final.sha FORCE
+	@$(call content_stamp,$@,flow/gds.py $<)
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.sha | $(PARTITION_DIR)/final.odb
+	$(call stream,$(PARTITION_DIR)/final.def,$(KIT_LEFS),$(KIT_GDS),$@)
+
+# Partition views for the top, from the routed partition
 # Each corner's Liberty model is written in a session of its own.
-PARTITION_VIEWS_STAGE := place
+PARTITION_VIEWS := $(VIEWS_DIR)/ldc_partition.lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ldc_partition_$(corner).lib)
 
-$(PARTITION_DIR)/views.sha: $(PARTITION_DIR)/$(PARTITION_VIEWS_STAGE).sha FORCE
-	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/views_partition.tcl \
+$(PARTITION_DIR)/views.sha: $(PARTITION_DIR)/final.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/views.tcl \
 	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_VIEWS): export FLOW_LEVEL = ldc_partition
 $(PARTITION_VIEWS): export FLOW_RESULTS = $(PARTITION_DIR)
 $(PARTITION_VIEWS): export FLOW_SDC = constraints/ldc_partition/func.sdc
 $(PARTITION_VIEWS): export FLOW_VIEWS = $(VIEWS_DIR)
-$(PARTITION_VIEWS): export FLOW_VIEWS_STAGE = $(PARTITION_VIEWS_STAGE)
 
 $(VIEWS_DIR)/ldc_partition.lef $(VIEWS_DIR)/ldc_partition_slow_1p08V_125C.lib &: export FLOW_CORNER = slow
 $(VIEWS_DIR)/ldc_partition.lef $(VIEWS_DIR)/ldc_partition_slow_1p08V_125C.lib &: \
-  $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/$(PARTITION_VIEWS_STAGE).odb
-	$(call pnr,flow/views_partition.tcl,$(PARTITION_DIR)/views_slow.log)
+  $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(PARTITION_DIR)/views_slow.log)
 
 $(VIEWS_DIR)/ldc_partition_typ_1p20V_25C.lib: export FLOW_CORNER = typ
-$(VIEWS_DIR)/ldc_partition_typ_1p20V_25C.lib: $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/$(PARTITION_VIEWS_STAGE).odb
-	$(call pnr,flow/views_partition.tcl,$(PARTITION_DIR)/views_typ.log)
+$(VIEWS_DIR)/ldc_partition_typ_1p20V_25C.lib: $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(PARTITION_DIR)/views_typ.log)
 
 $(VIEWS_DIR)/ldc_partition_fast_1p32V_m40C.lib: export FLOW_CORNER = fast
-$(VIEWS_DIR)/ldc_partition_fast_1p32V_m40C.lib: $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/$(PARTITION_VIEWS_STAGE).odb
-	$(call pnr,flow/views_partition.tcl,$(PARTITION_DIR)/views_fast.log)
+$(VIEWS_DIR)/ldc_partition_fast_1p32V_m40C.lib: $(PARTITION_DIR)/views.sha | $(PARTITION_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(PARTITION_DIR)/views_fast.log)
 
 $(SYNTH_DIR)/mudstone_ldc/inputs.sha: | $(PARTITION_VIEWS)
 
@@ -166,9 +218,9 @@ $(TOP_DIR)/place.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha | $(TOP_DIR)/pdn.odb
 	$(call pnr,flow/place.tcl,$(TOP_DIR)/place.log)
 
-# Top clock tree
+# Top clock trunk and trees
 $(TOP_DIR)/cts.sha: $(TOP_DIR)/place.sha FORCE
-	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/cts.tcl \
+	@$(call content_stamp,$@,$(FLOW_COMMON) $(FLOW_CLOCKS) flow/settings/mudstone_ldc.tcl flow/cts_top.tcl \
 	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
 
 $(TOP_DIR)/cts.odb: export FLOW_LEVEL = mudstone_ldc
@@ -176,7 +228,117 @@ $(TOP_DIR)/cts.odb: export FLOW_RESULTS = $(TOP_DIR)
 $(TOP_DIR)/cts.odb: export FLOW_SDC = constraints/mudstone_ldc/func.sdc
 $(TOP_DIR)/cts.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha | $(TOP_DIR)/place.odb
-	$(call pnr,flow/cts.tcl,$(TOP_DIR)/cts.log)
+	$(call pnr,flow/cts_top.tcl,$(TOP_DIR)/cts.log)
+
+# Top routing
+$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/route.tcl \
+	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+
+$(TOP_DIR)/route.odb: export FLOW_LEVEL = mudstone_ldc
+$(TOP_DIR)/route.odb: export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_DIR)/route.odb: export FLOW_SDC = constraints/mudstone_ldc/func.sdc
+$(TOP_DIR)/route.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha | $(TOP_DIR)/cts.odb
+	$(call pnr,flow/route.tcl,$(TOP_DIR)/route.log)
+
+# Top final database, DEF, netlist and GDS, with the partition's GDS merged in
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/final.tcl \
+	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+
+$(TOP_DIR)/final.odb: export FLOW_LEVEL = mudstone_ldc
+$(TOP_DIR)/final.odb: export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_DIR)/final.odb: export FLOW_SDC = constraints/mudstone_ldc/func.sdc
+$(TOP_DIR)/final.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha | $(TOP_DIR)/route.odb
+	$(call pnr,flow/final.tcl,$(TOP_DIR)/final.log)
+
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.sha $(PARTITION_DIR)/gds.sha FORCE
+	@$(call content_stamp,$@,flow/gds.py $(TOP_DIR)/final.sha $(PARTITION_DIR)/gds.sha)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha | $(TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds
+	$(call stream,$(TOP_DIR)/final.def,$(KIT_LEFS) $(VIEWS_DIR)/ldc_partition.lef,$(KIT_GDS) $(PARTITION_DIR)/final.gds,$@)
+
+# Top views for the chip, from the routed top
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TOP_VIEWS := $(TOP_VIEWS_DIR)/mudstone_ldc.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS_DIR)/mudstone_ldc_$(corner).lib)
+
+$(TOP_DIR)/views.sha: $(TOP_DIR)/final.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/views.tcl \
+	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+
+$(TOP_VIEWS): export FLOW_LEVEL = mudstone_ldc
+$(TOP_VIEWS): export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/func.sdc
+$(TOP_VIEWS): export FLOW_VIEWS = $(TOP_VIEWS_DIR)
+$(TOP_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+
+$(TOP_VIEWS_DIR)/mudstone_ldc.lef $(TOP_VIEWS_DIR)/mudstone_ldc_slow_1p08V_125C.lib &: export FLOW_CORNER = slow
+$(TOP_VIEWS_DIR)/mudstone_ldc.lef $(TOP_VIEWS_DIR)/mudstone_ldc_slow_1p08V_125C.lib &: \
+  $(TOP_DIR)/views.sha | $(TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(TOP_DIR)/views_slow.log)
+
+$(TOP_VIEWS_DIR)/mudstone_ldc_typ_1p20V_25C.lib: export FLOW_CORNER = typ
+$(TOP_VIEWS_DIR)/mudstone_ldc_typ_1p20V_25C.lib: $(TOP_DIR)/views.sha | $(TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(TOP_DIR)/views_typ.log)
+
+$(TOP_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: export FLOW_CORNER = fast
+$(TOP_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: $(TOP_DIR)/views.sha | $(TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(TOP_DIR)/views_fast.log)
+
+# Hand-off
+# Each level's GDS, abstract, timing models, netlist, parasitics, scan
+# chains, and the constraints of every mode as they read on the final layout.
+HANDOFF_DIR := build/handoff
+MODES := func shift capture
+
+# $(call handoff_level,LEVEL,PARTITION_VIEWS_FOR_ITS_SESSIONS)
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_DIR)/$(1)/$(1).%: $(PNR_DIR)/$(1)/final.odb
+	mkdir -p $$(@D)
+	cp $(PNR_DIR)/$(1)/final.$$* $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_scan_chains.def: $(PNR_DIR)/$(1)/final.odb
+	mkdir -p $$(@D)
+	cp $(PNR_DIR)/$(1)/scan_chains.def $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/views/$(1).lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/views/$(1)_%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_LEVEL = $(1)
+$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_RESULTS = $(PNR_DIR)/$(1)
+$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_SPEF = $(HANDOFF_DIR)/$(1)/$(1).spef
+$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_PARTITION_VIEWS = $(2)
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(PNR_DIR)/$(1)/final.sha | $(PNR_DIR)/$(1)/final.odb
+	$$(call pnr,flow/spef.tcl,$(HANDOFF_DIR)/$(1)/spef.log)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_LEVEL = $(1)
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_RESULTS = $(PNR_DIR)/$(1)
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC = constraints/$(1)/$$*.sdc
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC_OUT = $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_PARTITION_VIEWS = $(2)
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc constraints/boundary.sdc $(PNR_DIR)/$(1)/final.sha \
+  | $(PNR_DIR)/$(1)/final.odb
+	$$(call pnr,flow/sdc.tcl,$(HANDOFF_DIR)/$(1)/sdc_$$*.log)
+
+HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .def .lef .spef _scan_chains.def \
+  $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc))
+endef
+
+$(eval $(call handoff_level,ldc_partition,))
+$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR)))
+
+handoff: $(HANDOFF_FILES)
 
 # Floorplan targets on both placed designs
 check-floorplan: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
@@ -188,16 +350,16 @@ check-floorplan: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
 # Layout pictures for the documents
 pictures: doc/images/ldc_partition.png doc/images/mudstone_ldc.png
 
-doc/images/ldc_partition.png: $(PARTITION_DIR)/place.odb
+doc/images/ldc_partition.png: $(PARTITION_DIR)/final.odb
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=ldc_partition FLOW_RESULTS=$(PARTITION_DIR) \
-	  FLOW_DEF=$(PARTITION_DIR)/place.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=400 \
+	  FLOW_DEF=$(PARTITION_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=400 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(PARTITION_DIR)/picture.log 2>&1
 
-doc/images/mudstone_ldc.png: $(TOP_DIR)/place.odb
+doc/images/mudstone_ldc.png: $(TOP_DIR)/final.odb
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(TOP_DIR) FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
-	  FLOW_DEF=$(TOP_DIR)/place.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=900 \
+	  FLOW_DEF=$(TOP_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=900 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # Every landing's checks (the test command that CI runs)

@@ -11,6 +11,7 @@ set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set fifo_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set partition_master ldc_partition
 
+set EXTRACTION_RULES $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set TECH_LEF $platform_dir/lef/sg13g2_tech.lef
 set SC_LEF $platform_dir/lef/sg13g2_stdcell.lef
 set ADDITIONAL_LEFS [list \
@@ -21,14 +22,22 @@ set ADDITIONAL_LEFS [list \
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
+# Folder of the partition's views, at the top only
+proc partition_views {} {
+  if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+    return $::env(FLOW_PARTITION_VIEWS)
+  }
+  return ""
+}
+
 proc corner_libraries {corner} {
   global platform_dir sram_dir bank_master fifo_master cell_corner sram_corner
   set libraries [list \
     $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib \
     $platform_dir/lib/${bank_master}_$sram_corner($corner).lib \
     $sram_dir/lib/${fifo_master}_$sram_corner($corner).lib]
-  if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
-    lappend libraries $::env(FLOW_PARTITION_VIEWS)/ldc_partition_$cell_corner($corner).lib
+  if {[partition_views] ne ""} {
+    lappend libraries [partition_views]/ldc_partition_$cell_corner($corner).lib
   }
   return $libraries
 }
@@ -49,8 +58,8 @@ proc read_views {} {
   foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
   }
-  if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
-    read_lef $::env(FLOW_PARTITION_VIEWS)/ldc_partition.lef
+  if {[partition_views] ne ""} {
+    read_lef [partition_views]/ldc_partition.lef
   }
 }
 
@@ -114,6 +123,17 @@ proc cell_area {} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Worst setup and hold slack and the setup TNS at each corner, in ns
+proc report_corner_slacks {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    puts [format "Slack %s %s: setup %.3f ns, setup TNS %.3f ns, hold %.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
 }
 
 proc port_names {patterns} {

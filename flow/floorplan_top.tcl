@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/$level.tcl
+source flow/clocks.tcl
 
 read_views
 read_corners {slow}
@@ -88,14 +89,22 @@ if {$delay_reach > $die_width - $side_margin - $fifo_width - $halo_x} {
   set band_floor [expr {$delay_height + 2 * $halo_y + $band_logic_rows * $row_height}]
 }
 set band_height [expr {max($band_height, $band_floor)}]
-set die_height [expr {ceil(($band_south + $band_height) / $row_height) * $row_height}]
 
-puts [format "Floorplan: cell area %.0f um2, die %.2f x %.2f um, band %.2f um" \
-  $logic_area $die_width $die_height [expr {$die_height - $band_south}]]
+# Wiring channel
+# Only Metal5 runs east-west over the line-delay macros, which leaves the
+# band's logic a strip too thin for its east-west wires. A channel between
+# the core and the north edge of the die carries them on every layer, and
+# the output pins sit on its edge.
+set channel_height [expr {$wiring_channel_rows * $row_height}]
+set die_height [expr {ceil(($band_south + $band_height) / $row_height) * $row_height + $channel_height}]
+set strip_north [expr {$die_height - $channel_height}]
+
+puts [format "Floorplan: cell area %.0f um2, die %.2f x %.2f um, band %.2f um with a %.2f um channel" \
+  $logic_area $die_width $die_height [expr {$die_height - $band_south}] $channel_height]
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 0 $die_width $strip_north]
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -127,16 +136,15 @@ foreach inst $line_delays index {-1 0 1} {
   $inst setPlacementStatus FIRM
 }
 
-# FIFO macro at the north-east corner, pins facing south to the logic strip
+# FIFO macro at the north-east corner under the channel, pins facing south to the logic strip
 set fifo_x [expr {floor(($die_width - $side_margin - $fifo_width) / $site_width) * $site_width}]
-set fifo_y [expr {$die_height - ceil($fifo_height / $row_height) * $row_height}]
+set fifo_y [expr {$strip_north - ceil($fifo_height / $row_height) * $row_height}]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0 -exact
 $fifo setPlacementStatus FIRM
 
 # Row pieces narrower than a few straps between close memories are
 # dropped, since the grid cannot reach them.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
-
 # Pins
 # Camera pins sit under the camera pins of their own partition, outputs on
 # the north edge (corners next to the FIFO), register and test ports on the
@@ -183,6 +191,29 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     $pin setPlacementStatus FIRM
   }
+}
+
+# Clock muxes and phase gates
+# Each partition's clock mux stands just north of that partition's clock
+# pin, and the core mux beside the core clock pin, so that the trunk alone
+# decides how the clock travels. The register mux and the shift phase gates
+# stay at the west end beside the register and test ports.
+set muxes [clock_muxes $partition_master]
+set mux_y [expr {$band_south + $halo_y + $row_height / 2.0}]
+foreach entry [dict get $muxes partition_muxes] {
+  lassign $entry partition mux
+  set pin_box [[$partition findITerm clk] getBBox]
+  fix_cell_at $mux [microns [$pin_box xCenter]] $mux_y
+}
+fix_cell_at [dict get $muxes core_mux] $die_middle [expr {$strip_north - $clock_cell_depth}]
+
+set register_pin [[$block findBTerm reg_clk] getBBox]
+fix_cell_at [dict get $muxes reg_mux] $clock_cell_depth [microns [$register_pin yCenter]]
+set test_pin [[$block findBTerm test_clk] getBBox]
+set gate_x $clock_cell_depth
+foreach gate [lsort -unique [dict values [dict get $muxes phase_gates]]] {
+  fix_cell_at $gate $gate_x [microns [$test_pin yCenter]]
+  set gate_x [expr {$gate_x + [microns [[$gate getMaster] getWidth]] + 2 * $site_width}]
 }
 
 save_stage floorplan

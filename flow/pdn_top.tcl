@@ -18,16 +18,45 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps
 # The camera strip is too low for a pair of wide straps, so a pair of
 # narrow ones at the south edge feeds the strip's TopMetal1 straps. The
-# wide pairs follow, the last one on the north edge. Wide straps keep the
-# kit's 5 um from every parallel line (TM2.bR), within a pair and between
-# pairs, and from the narrow pair.
+# taps sit on a wider pair at each edge, the north one over the wiring
+# channel, because each tap's whole current spreads out along its strap.
+# One pair straddles the north edge of the partitions, where the band's
+# first rows draw from straps above and below. The other pairs are spread
+# evenly, closer over the band. Wide straps keep the kit's 5 um from every
+# parallel line (TM2.bR), within a pair, between pairs and from the narrow
+# pair.
 set die_height [microns [[$block getDieArea] dy]]
 set edge_pair_top [expr {2 * $topmetal2_edge_width + $topmetal2_edge_spacing}]
-set wide_south [expr {$edge_pair_top + 5.0}]
 set pair_height [expr {2 * $topmetal2_width + $topmetal2_spacing}]
-set pairs [expr {round(($die_height - $wide_south - $pair_height) / $topmetal2_pitch) + 1}]
-set strap_pitch [expr {floor(($die_height - $wide_south - $pair_height) / ($pairs - 1) * 100.0) / 100.0}]
-if {$strap_pitch - $pair_height < 5.0 || $topmetal2_spacing < 5.0} {
+set tap_pair_height [expr {2 * $topmetal2_tap_width + $topmetal2_spacing}]
+set partition_north 0.0
+foreach inst [instances_of $partition_master] {
+  set partition_north [expr {max($partition_north, [microns [[$inst getBBox] yMax]])}]
+}
+
+set south_pair [expr {$edge_pair_top + 5.0}]
+# The grid generator wants a strap's offset plus the set's width inside the
+# die, and the offset is the middle of the first strap, so the north pair
+# stands half a strap back from the edge.
+set north_pair [expr {$die_height - $tap_pair_height - $topmetal2_tap_width / 2.0}]
+set boundary_pair [expr {$partition_north - $pair_height / 2.0}]
+set pair_bottoms {}
+set spans [list \
+  [list [expr {$south_pair + $tap_pair_height}] $boundary_pair $topmetal2_pitch] \
+  [list [expr {$boundary_pair + $pair_height}] $north_pair $topmetal2_band_pitch]]
+foreach span $spans {
+  lassign $span low high pitch
+  set count [expr {max(0, round(($high - $low + $pair_height) / $pitch) - 1)}]
+  set gap [expr {floor(($high - $low - $count * $pair_height) / ($count + 1) * 100.0) / 100.0}]
+  if {$gap < 5.0} {
+    error "TopMetal2 pairs between $low and $high um are closer than 5 um"
+  }
+  for {set pair 1} {$pair <= $count} {incr pair} {
+    lappend pair_bottoms [expr {$low + $pair * $gap + ($pair - 1) * $pair_height}]
+  }
+}
+lappend pair_bottoms $boundary_pair
+if {$topmetal2_spacing < 5.0 || $boundary_pair - $south_pair - $tap_pair_height < 5.0} {
   error "TopMetal2 straps closer than 5 um"
 }
 
@@ -70,12 +99,22 @@ foreach inst $partitions {
 # Core grid
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer Metal1 -width $rail_width -followpins
+# The TopMetal1 straps run on through the wiring channel to the north tap pair.
 add_pdn_stripe -grid top_grid -layer TopMetal1 -width $partition_strap_width -pitch $partition_strap_pitch \
-  -offset [expr {fmod($partition_x + $first_middle, $partition_strap_pitch)}] -starts_with $first_type
+  -offset [expr {fmod($partition_x + $first_middle, $partition_strap_pitch)}] -starts_with $first_type \
+  -extend_to_boundary
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width $topmetal2_edge_width -spacing $topmetal2_edge_spacing \
   -pitch $die_height -offset [expr {$topmetal2_edge_width / 2.0}] -number_of_straps 1
-add_pdn_stripe -grid top_grid -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
-  -pitch $strap_pitch -offset [expr {$wide_south + $topmetal2_width / 2.0}]
+foreach bottom [list $south_pair $north_pair] {
+  add_pdn_stripe -grid top_grid -layer TopMetal2 -width $topmetal2_tap_width -spacing $topmetal2_spacing \
+    -pitch $die_height -offset [expr {$bottom + $topmetal2_tap_width / 2.0}] -number_of_straps 1 \
+    -allow_out_of_core
+}
+foreach bottom $pair_bottoms {
+  add_pdn_stripe -grid top_grid -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
+    -pitch $die_height -offset [expr {$bottom + $topmetal2_width / 2.0}] -number_of_straps 1 \
+    -allow_out_of_core
+}
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
 
@@ -150,7 +189,7 @@ foreach net_name {VDD VSS} signal_type {POWER GROUND} {
   set north ""
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $topmetal2 || [$wire getDY] < [dbu $topmetal2_width]} {
+      if {[$wire isVia] || [$wire getTechLayer] ne $topmetal2 || [$wire getDY] < [dbu $topmetal2_tap_width]} {
         continue
       }
       if {$south eq "" || [$wire yMin] < [$south yMin]} {
@@ -179,6 +218,8 @@ foreach net_name {VDD VSS} signal_type {POWER GROUND} {
         [dbu [expr {$middle - $tap_length / 2.0}]] [$strap yMin] \
         [dbu [expr {$middle + $tap_length / 2.0}]] [$strap yMax]
       $pin setPlacementStatus FIRM
+      puts [format "Supply tap %s on TopMetal2 at (%.2f, %.2f) um" $net_name $middle \
+        [microns [expr {([$strap yMin] + [$strap yMax]) / 2}]]]
     }
   }
 }

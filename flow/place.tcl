@@ -17,6 +17,80 @@ source $::env(FLOW_SCAN_STITCH)
 # Global placement
 global_placement -density $PLACE_DENSITY -timing_driven -routability_driven -incremental
 
+# Registers at memory pins
+# Every read-data bit is captured in a flop at its memory pin, and a
+# register that alone drives a memory input stands by that pin, so that
+# each side of the memory keeps its whole cycle for the memory's own
+# timing. Each such flop is moved just outside the halo in front of its
+# pin and legalized there.
+lassign $MACRO_PLACE_HALO halo_x halo_y
+set pinned 0
+foreach memory [concat [instances_of $bank_master] [instances_of $fifo_master]] {
+  set outline [$memory getBBox]
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set flops {}
+    if {[$iterm isOutputSignal]} {
+      # The memory's small load limit puts buffers or inverter pairs at its
+      # outputs, which move with the flop behind them.
+      set nets [list $net]
+      while {[llength $nets]} {
+        set next {}
+        foreach load_net $nets {
+          foreach load [$load_net getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            set load_inst [$load getInst]
+            if {[[$load getMTerm] getName] eq "D"} {
+              lappend flops $load_inst
+            } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load_inst getMaster] getName] -> kind]} {
+              lappend flops $load_inst
+              lappend next [[$load_inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+        continue
+      }
+      set others 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $memory && [[$load getMTerm] getName] ne "SCD"} {
+          incr others
+        }
+      }
+      if {$others == 0} {
+        lappend flops [$driver getInst]
+      }
+    }
+    set pin [$iterm getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+    set gaps [list \
+      west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+      south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+    switch [lindex [lsort -integer -stride 2 -index 1 $gaps] 0] {
+      west { set x [expr {[$outline xMin] - [dbu [expr {$halo_x + 2.0}]]}] }
+      east { set x [expr {[$outline xMax] + [dbu [expr {$halo_x + 2.0}]]}] }
+      south { set y [expr {[$outline yMin] - [dbu [expr {$halo_y + 2.0}]]}] }
+      north { set y [expr {[$outline yMax] + [dbu [expr {$halo_y + 2.0}]]}] }
+    }
+    foreach flop $flops {
+      set master [$flop getMaster]
+      $flop setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      incr pinned
+    }
+  }
+}
+puts "Registers and their buffers moved to memory pins: $pinned"
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

@@ -71,3 +71,11 @@ reason = "test_rst_n clears only the ring counter, which loads its reset value o
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at every scan segment end and where a top segment passes from the register tree to the core tree"
+
+# Each rail is fed only at its six TopMetal2 taps, three at each edge, as the
+# power grid step prints them ("Supply tap ..." in its log).
+[power]
+sources.VDD = [["TopMetal2", 960.0, 1980.96], ["TopMetal2", 2880.0, 1980.96], ["TopMetal2", 4800.0, 1980.96],
+               ["TopMetal2", 960.0, 66.0], ["TopMetal2", 2880.0, 66.0], ["TopMetal2", 4800.0, 66.0]]
+sources.VSS = [["TopMetal2", 960.0, 1944.96], ["TopMetal2", 2880.0, 1944.96], ["TopMetal2", 4800.0, 1944.96],
+               ["TopMetal2", 960.0, 30.0], ["TopMetal2", 2880.0, 30.0], ["TopMetal2", 4800.0, 30.0]]

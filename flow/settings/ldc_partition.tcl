@@ -18,7 +18,7 @@ set north_pin_window 100.0
 set top_channel 10.0
 
 # Routing layers
-set MIN_ROUTING_LAYER Metal1
+set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 
 # Power grid
@@ -27,8 +27,11 @@ set rail_width 0.44
 # join the Metal1 rails to TopMetal1. Wider straps leave rails unjoined.
 set metal5_width 1.4
 set metal5_pitch 52.92
-set metal5_offset 1.19
-set topmetal1_width 2.2
+set metal5_offset 1.89
+# The TopMetal1 straps carry the current north-south between the top's
+# TopMetal2 straps, and their width also sets the cuts of each stack from
+# the rails, so they are twice the 2.2 um that the stacks alone would need.
+set topmetal1_width 4.4
 set topmetal1_pitch 40.0
 set topmetal1_offset 10.0
 
@@ -41,11 +44,24 @@ set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60.0
+set scan_leaf_buffer sg13g2_buf_4
+set scan_root_buffer sg13g2_buf_16
 set memory_clock_lead 0.5
+set memory_root_depth 10.0
+set memory_chain_step 300.0
 set memory_buffer sg13g2_buf_8
-set memory_tap_reach 400.0
-set memory_tap_passes 3
-set memory_tap_tolerance 0.1
+# Delay cells for padding clock pins, with their rough delays at slow
+set clock_pad_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_2 0.0}
+set memory_pad_tolerance 0.06
 set SETUP_SLACK_MARGIN 0.0
 # Hold into the memories' inputs needs this margin at the fast corner.
 set HOLD_SLACK_MARGIN 0.1
+
+# Routing
+# Metal2 and Metal3 give up most of their global capacity, so that wires
+# spread upward and the detailed router finishes sooner.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ROUTE_THREADS 8

@@ -13,6 +13,7 @@ set MACRO_PLACE_HALO {5.0 3.78}
 set partition_channel 10.0
 set camera_strip_rows 4
 set band_logic_rows 8
+set wiring_channel_rows 24
 set row_min_width 40.0
 set IO_PLACER_H Metal5
 set IO_PLACER_V Metal4
@@ -20,9 +21,11 @@ set camera_ports {cam%d_*}
 set north_ports {pix_* corner_*}
 set corner_ports {corner_*}
 set west_ports {reg_* test_* scan_*}
+# Clock muxes and phase gates stand this far inside the edge by their pins.
+set clock_cell_depth 6.0
 
 # Routing layers
-set MIN_ROUTING_LAYER Metal1
+set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER TopMetal1
 
 # Power grid
@@ -30,13 +33,16 @@ set rail_width 0.44
 set topmetal2_width 20.0
 set topmetal2_spacing 6.0
 set topmetal2_pitch 80.0
+set topmetal2_band_pitch 60.0
+# At the kit's widest TopMetal2 line without slits
+set topmetal2_tap_width 30.0
 set topmetal2_edge_width 4.0
 set topmetal2_edge_spacing 2.0
 set memory_metal5_width 1.4
 set memory_metal5_pitch 20.0
 set memory_metal5_offset 5.0
 set taps_per_edge 3
-set tap_length 20.0
+set tap_length 30.0
 
 # Placement
 set PLACE_DENSITY 0.70
@@ -47,11 +53,28 @@ set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60.0
+set scan_leaf_buffer sg13g2_buf_4
+set scan_root_buffer sg13g2_buf_16
+set trunk_step 360.0
+set trunk_buffer sg13g2_buf_16
+set phase_buffer sg13g2_buf_8
+set balance_tolerance 0.06
 set memory_clock_lead 0.5
-set memory_buffer sg13g2_buf_8
-set memory_tap_reach 400.0
-set memory_tap_passes 3
-set memory_tap_tolerance 0.1
+set memory_root_depth 10.0
+set memory_chain_step 400.0
+set memory_buffer sg13g2_buf_16
+# Delay cells for padding clock pins, with their rough delays at slow
+set clock_pad_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_2 0.0}
+set memory_pad_tolerance 0.06
 set SETUP_SLACK_MARGIN 0.0
 # Hold into the memories' inputs needs this margin at the fast corner.
 set HOLD_SLACK_MARGIN 0.1
+
+# Routing
+# The band's east-west wires need most of Metal3, so the lower layers give
+# up less capacity here than in the partition.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ROUTE_THREADS 8

@@ -1,0 +1,11 @@
+# Power and IR drop of the top in scan shift
+include = "signoff/mudstone_ldc.toml"
+name = "mudstone_ldc-shift"
+
+# The testbench's shift run. Each partition counts with the power of its own
+# shift run (ldc_partition-shift), which the partition's whole sign-off run
+# does not give.
+[power]
+workload = "+test=shift"
+mode = "shift"
+macro_mw.ldc_partition = 12.69
