@@ -10,6 +10,9 @@
 CHECK_STAGE ?= final
 PARTITION_CHECK_STAGE ?= $(CHECK_STAGE)
 TOP_CHECK_STAGE ?= $(CHECK_STAGE)
+# fixed here, since the stage scripts take CHECK_STAGE from the environment
+PARTITION_CHECK_STAGE := $(PARTITION_CHECK_STAGE)
+TOP_CHECK_STAGE := $(TOP_CHECK_STAGE)
 CHECK_DIR ?= build/checks
 
 PARTITION_CHECK_VIEWS := $(CHECK_DIR)/views/ldc_partition-$(PARTITION_CHECK_STAGE)

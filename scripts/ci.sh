@@ -65,6 +65,9 @@ for level in "${levels[@]}"; do
   fi
 done
 
+# the rest of the flow: clock trees, routing, fill and GDS at both levels
+step flow make flow
+
 # floorplan and scan targets on the placed designs
 step floorplan make check-floorplan
 for level in "${levels[@]}"; do

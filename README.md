@@ -11,28 +11,35 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at
-full size, and the testbench passes on the RTL. Routing, the whole
-sign-off runs and several targets are open; `signoff/pending` lists every
-known miss with its figure.
+**Status: not signed off.** Both levels go from RTL to GDS at full size
+(run 008), with setup and hold met in the functional mode at both
+corners and no router violation, and the testbench and mutation checks
+pass at both levels. No whole sign-off run has been made yet, and
+several targets are missed; `signoff/pending` lists every known miss
+with its figure.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
+Run 008 is a clean clone of the commit that added the routing flow.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | bench `test=workload`, commit of this table |
-| Partition cells (locked limit) | 52,000, synthesis up to 78,000 | 54,816 synthesized | run 001 and the synthesis after it |
-| Top cells (locked limit) | 36,000, synthesis up to 54,000 | 32,897 synthesized | synthesis after run 001 |
-| Block area | about 6.8 mm2 | 11.06 mm2 (5.76 x 1.92 mm) | run 002 |
-| Utilization | 63% | partition 61.2%, top 63.4% | run 002 |
-| Setup slack, func, slow, placed | within 5% of the period (-0.39 ns) | partition -0.135 ns, top -1.293 ns | run 002 |
-| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification, corner detector |
-| Insertion delay | at most 5.1 ns | not measured on a routed design yet | |
-| Hold buffers | under 2% of cell area | not measured yet | |
-| Static IR drop | 1.0% partition, 0.6% top | not signed off yet | |
-| Chain balance | within 5% per group | 0.5% | chain check on the placed designs |
+| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | bench `test=workload` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels | sign-off mutation check |
+| Setup and hold, func, final, slow and fast | no negative slack | partition +0.384 / +0.134 ns, top +0.093 / +0.112 ns | 008 |
+| Flat timing across the hierarchy | no negative slack in any mode | func passes; shift and capture fail (hold -3.805 ns, setup -4.419 ns) | 008, `make checks` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.200 ns slow, 1.404 ns fast | 008, `make checks` |
+| Hold buffers | under 2% of cell area | partition 0.24%, top 0.22% (func repair; shift and capture estimated) | 008, `make checks` |
+| Chain balance, lockups | within 5%, lockup at every crossing | 0.3% to 0.5%, pass | chain check in CI |
+| Scan shift through every chain | every bit | 209,280 bits at block level, pass | 008, `make checks` |
+| Router violations | none | 0 at both levels | 008 |
+| Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 54,816 synthesized | synthesis after run 001 |
+| Top cells (locked limit) | 36,000; synthesis up to 54,000 | 32,897 synthesized | synthesis after run 001 |
+| Block area and shape | about 6.8 mm2, about 2:1 | 11.58 mm2, 5.76 x 2.01 mm | 008 |
+| Utilization | 63% | partition 61.2% of its placeable rows | 002 |
+| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification |
+| Static IR drop | 1.0% partition, 0.6% top | not judged by a sign-off run yet | |
 
 ## Layout of the repository
 
@@ -63,10 +70,14 @@ The test command is `make ci`, which `.ci/run` calls. It runs, at both
 levels, the lock, design, bench and mutation checks of the sign-off
 command, the reference model's tests, synthesis and the flow through
 placement at full size, the sign-off command's early and layout checks
-on each placed design, and the floorplan and chain checks. It prints
+on each placed design, the rest of the flow through routing and GDS, and
+the floorplan and chain checks. It prints
 one line per step and closes with `N passed, N failed`.
 
-Other targets: `make partition` and `make top` (flow through placement),
+Other targets: `make flow` (both levels to GDS), `make checks` (the
+project's own checks on the final layouts), `make handoff` (GDS, LEF,
+Liberty, netlist, SPEF and SDC by mode), `make partition` and `make top`
+(flow through placement),
 `make cases` (regenerate the test cases from the model), `make rebuild`
 (every result again from the committed files). Build results go to
 `build/`.
