@@ -139,11 +139,13 @@ horizontal interpolation, then the vertical interpolation.
 Floorplan
 ---------
 
-The block is 5.76 mm by 1.92 mm (11.06 mm2, run 002). The partitions
+The block is 5.76 mm by 2.01 mm (11.58 mm2, run 008). The partitions
 stand in a row along the south edge, each 1.43 mm by 1.63 mm, with
 10 um channels between them and a 15 um strip along the south edge for
-the camera port buffers. The top band, about 0.28 mm high, runs along
-the north edge.
+the camera port buffers. The top band, about 0.28 mm of logic and
+macros, runs along the north edge, with a wiring channel between it and
+the die edge that keeps the placer from spreading top cells over the
+partitions (run 007).
 
 Inside a partition the four banks stand upright (191 um wide, 784 um
 tall) in two columns of two, one against the west edge and one against
@@ -159,17 +161,22 @@ follows from the cell area. The placed partition holds about
 flops of 64 um2), which at 63% needs 1.64 mm2 of placeable core, and
 with the banks and halos that gives 1.43 mm. The planned 0.90 mm came
 from a two-lane partition of 26,000 cells, and run 001 showed that one
-lane alone is that size. The block is therefore 3:1 and about 60% over
-the 6.8 mm2 estimate. A taller partition (about 1.17 mm by 1.99 mm with
+lane alone is that size. The block is therefore about 2.9:1 and about
+70% over the 6.8 mm2 estimate. A taller partition (about 1.17 mm by 1.99 mm with
 the same placeable area) would bring the block back to about 2:1 at
 4.71 mm by 2.34 mm; that floorplan is not built yet.
 
-In the top band the three line-delay macros stand side by side near the
-middle, keeping their 192-bit word together, and the FIFO macro stands
-next to the corner outputs. Their pin edges face the logic strip along
-the north edge. The register port and the test controller sit at the
-west end beside their ports. The band height is sized from the top's
-cell area at 63% utilization after the macros and their halos.
+The group clock muxes of the test controller stand where their clocks
+are used, each partition's next to its clock pin, and a balanced trunk
+takes ``core_clk`` from its pin along the band to them (run 005).
+
+In the top band the three line-delay macros stand over the three
+channels between the partitions, which leaves each partition's north
+pin window clear, and the FIFO macro stands at the east end next to the
+corner outputs. Their pin edges face the logic strip along the north
+edge. The register port and the test controller sit at the west end
+beside their ports. Registers that capture memory read data are moved
+to the macro pins after global placement.
 
 Utilization is standard-cell area over the placeable core, which leaves
 out macros, partitions, their halos and the port-buffer strips. The
