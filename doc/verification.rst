@@ -322,25 +322,35 @@ shared with other jobs:
      - Seconds
    * - ``test=workload``
      - pass, ``face_px_per_cycle`` 0.4120
-     - 10.8
+     - 10.3
    * - ``test=backpressure,seed=2``
      - pass
-     - 2.2
+     - 2.1
    * - ``test=geometry``
      - pass
-     - 9.4
+     - 9.2
    * - ``test=frames``
      - pass
-     - 13.6
+     - 10.1
+   * - ``test=descending``
+     - pass
+     - 0.7
    * - ``test=registers``
      - pass
      - 0.5
    * - ``test=shift``
      - pass
-     - 0.1
+     - 0.0
 
-The six runs took 36.8 s together. Alone, ``test=frames`` took between
-10 and 12 s in later runs, so the total lies between about 32 and 37 s
-with the load of the machine. The runs also pass from all-ones and
-random starts (``START=ones``, ``START=random`` with seeds 3, 7 and 11)
-and in the project's simulator.
+The seven runs took 33.3 s together. The same bench took between 33
+and 45 s in other runs of the script, depending on the load of the
+machine, and the sign-off bench check measured 27.2 s on an idle
+machine. Shortening frame 2 of camera 2 in ``frames`` from 120 to 80
+lines saves 53,000 of the 67,000 core cycles that ``descending`` adds.
+The runs also pass from all-ones and random starts (``START=ones``,
+``START=random`` with seeds 3 and 7), and ``registers`` and
+``descending`` pass in the project's simulator. With seed 11 every run
+except ``shift`` stops at 4 ns, in the first core cycle of the reset, on
+the FAST-9 assertion that the select copies follow ``stage[3]``
+(``rtl/top/fast9.sv``), which a random start trips before the reset
+has cleared the registers it compares.
