@@ -152,7 +152,8 @@ plan by a reviewer who had only the requirements and the plan.
      - Medium
      - An IR run on the merged grid of both levels, fed only at the six
        taps per rail and held to 1.6% at workload and shift power.
-     - Not built yet; listed in ``signoff/pending``.
+     - ``make ir-merged`` and ``make ir-merged-shift``: 0.421% and
+       0.086% in run 009; not yet run on the main build.
    * - R3-1
      - One bit-exact ray lane synthesizes to about 26,000 cells, so two
        lanes put the partition at 81,000 cells, over its limit, and a
