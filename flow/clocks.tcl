@@ -303,14 +303,19 @@ proc pad_clock_pins {targets pad_cells tolerance rounds prefix} {
       lassign [split $name /] inst_name term_name
       set iterm [[$block findInst $inst_name] findITerm $term_name]
       set box [$iterm getBBox]
-      # A kept net takes no new cell, so it is freed for the insertion.
-      set feed [get_nets [[$iterm getNet] getName]]
-      unset_dont_touch $feed
+      # A kept net or cell takes no new cell, so both are freed for the
+      # insertion and kept again after it.
+      set net [$iterm getNet]
+      set inst [$iterm getInst]
+      set kept [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+      $net setDoNotTouch 0
+      $inst setDoNotTouch 0
       set count [clock_cell_count $prefix]
       insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
         -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
         -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-      set_dont_touch $feed
+      $net setDoNotTouch [lindex $kept 0]
+      $inst setDoNotTouch [lindex $kept 1]
     }
     estimate_parasitics -placement
   }
@@ -529,13 +534,10 @@ proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
       [lindex $point 2] connect $source
     }
   }
+  # The tree's cells are kept, and its nets stay free for repeaters where
+  # a long net needs them.
   foreach inst [clock_cells_named $prefix] {
     set_dont_touch [get_cells [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set_dont_touch [get_nets [[$iterm getNet] getName]]
-      }
-    }
   }
   global_connect
   detailed_placement

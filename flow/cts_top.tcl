@@ -94,17 +94,28 @@ foreach mux [concat $partition_muxes $core_mux] {
 }
 # Test clock root
 # The ring counter and the phase gates are too few sinks for the tree
-# builder, so buffers beside them drive them, each within the fanout limit.
+# builder, so one buffer beside the gates drives them and one the ring
+# counter, which is padded later to the groups' arrival in capture.
 set test_net [[$block findBTerm test_clk] getNet]
-set test_sinks [lmap iterm [$test_net getITerms] { pin_name $iterm }]
-for {set first 0} {$first < [llength $test_sinks]} {incr first $CTS_CLUSTER_SIZE} {
-  set group [lrange $test_sinks $first [expr {$first + $CTS_CLUSTER_SIZE - 1}]]
+set gate_pins {}
+set ring_pins {}
+foreach iterm [$test_net getITerms] {
+  if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins [pin_name $iterm]
+  } else {
+    lappend ring_pins [pin_name $iterm]
+  }
+}
+foreach group [list $gate_pins $ring_pins] {
   set points [lmap name $group { lassign [split $name /] inst term; pin_point [[$block findInst $inst] findITerm $term] }]
   set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   insert_buffer -buffer_cell $phase_buffer -load_pins [get_pins $group] -location [list $x $y] \
     -buffer_name test_clock_root -net_name test_clock_root_net
 }
+lassign [split [lindex $ring_pins 0] /] ring_inst ring_term
+set ring_buffer [[[[$block findInst $ring_inst] findITerm $ring_term] getNet] getFirstOutput]
+set ring_input [[$ring_buffer getInst] getName]/A
 global_connect
 detailed_placement
 keep_clock_cells {core_trunk shift_phase test_clock_root}
@@ -215,6 +226,16 @@ dict for {name offset} $offsets {
 pad_clock_pins $targets $clock_pad_cells $balance_tolerance 24 shift_phase_pad
 keep_clock_cells shift_phase_pad
 
+# Ring counter with the groups
+# Everything but the ring counter sees test_clk behind the phase lines and
+# the trees, so in capture the ring counter is padded to the mean arrival
+# of the top's registers there, which is what the port budgets count from.
+set capture_mean [expr {[pin_arrival [pin_name [$core_mux findITerm A1]]] + $top_mean - [pin_arrival $core_input]}]
+set gap [expr {$capture_mean - [pin_arrival [lindex $ring_pins 0]]}]
+pad_clock_pins [dict create $ring_input [expr {[pin_arrival $ring_input] + $gap}]] $clock_pad_cells \
+  $balance_tolerance 24 test_clock_pad
+keep_clock_cells test_clock_pad
+
 # Memories ahead of the settled registers
 pad_memory_clocks $memory_clocks $memory_clock_lead $clock_pad_cells $memory_pad_tolerance memory_clock_pad \
   [$core_root getName]
@@ -241,6 +262,7 @@ foreach iterm $memory_clocks {
 foreach name [dict keys $offsets] {
   puts [format "Test clock at %s: %.3f ns" $name [pin_arrival $name]]
 }
+puts [format "Ring counter clock at %.3f ns" [pin_arrival [lindex $ring_pins 0]]]
 puts [format "Register domain at %.3f ns on average" [register_mean_arrival [$register_root getName]]]
 report_clock_latency -include_internal_latency
 report_corner_slacks cts

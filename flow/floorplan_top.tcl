@@ -216,4 +216,19 @@ foreach gate [lsort -unique [dict values [dict get $muxes phase_gates]]] {
   set gate_x [expr {$gate_x + [microns [[$gate getMaster] getWidth]] + 2 * $site_width}]
 }
 
+# Core reset synchronizer
+# Its flops and the test-mode bypass behind them stand beside the core
+# reset pin and the core mux, so that the reset tree spreads from the
+# middle of the band, not from the test controller at the west end.
+set reset_net [[$block findBTerm core_rst_n] getNet]
+set reset_left [expr {$die_middle + 2 * $clock_cell_depth}]
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    set width [microns [[$inst getMaster] getWidth]]
+    fix_cell_at $inst [expr {$reset_left + $width / 2.0}] [expr {$strip_north - $clock_cell_depth}]
+    set reset_left [expr {$reset_left + $width + 2 * $site_width}]
+  }
+}
+
 save_stage floorplan

@@ -66,7 +66,7 @@ global_route -congestion_report_file $results/congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
@@ -101,6 +101,7 @@ detailed_route -output_drc $results/route_drc.rpt \
 # is extracted exactly, as in the final stage, or the rounds stop short.
 repair_routed_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN \
   -extract_args [list -ext_model_file $EXTRACTION_RULES -exact] \
+  -design_args [list -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN] \
   -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
 report_corner_slacks route
 

@@ -1,7 +1,7 @@
 Run 003: partition clock tree and early bank clocks
 ====================================================
 
-The partition's register tree was kept as the tree builder makes it,
+The partition's register tree is kept as the tree builder makes it,
 with leaves of at most eight sinks. The four line-cache banks came off
 it and each got a chain of its own from the clock pin, down the central
 column and across to the bank's pin edge. Once setup repair has settled
@@ -21,8 +21,8 @@ With the chains (run 003, placement estimates, slow corner):
 
 ::
 
-   Bank clock u_cache.u_bank0.u_macro/A_CLK at 1.088 ns, registers at 1.637 ns on average
-   Bank clock u_cache.u_bank1.u_macro/A_CLK at 1.127 ns, registers at 1.637 ns on average
+   Bank clock u_cache.u_bank0.u_macro/A_CLK at 1.199 ns, registers at 1.691 ns on average
+   Bank clock u_cache.u_bank3.u_macro/A_CLK at 1.241 ns, registers at 1.691 ns on average
 
 .. list-table::
    :header-rows: 1
@@ -32,16 +32,16 @@ With the chains (run 003, placement estimates, slow corner):
      - Own chains
    * - Bank lead on the registers
      - 0.26 to 0.42 ns
-     - 0.51 to 0.55 ns
+     - 0.45 to 0.55 ns
    * - Register insertion (tree builder)
      - 1.42 to 1.54 ns
      - 1.48 to 1.58 ns
    * - Setup after repair, slow
      - +0.185 ns
-     - +0.371 ns
+     - +0.557 ns (0.1 ns repair margin, run 009)
    * - Hold after repair, fast
      - +0.100 ns
-     - +0.103 ns
+     - +0.100 ns
 
 The scan_en tree that the chain stitch builds had been turned by the
 placement repairs into strings of small inverters, up to 22 stages from

@@ -30,7 +30,8 @@ They are in the power grid before any signal is routed: the same check
 on the clock tree stage's database, with no routing, finds them too.
 Sign-off's routing check counts none of them (router_violations = 0),
 and the kit's DRC deck was not run on this layout, so whether they are
-real is open. No signal net has a marker.
+real is open. No signal net has a marker. With the power grid as revised
+since, the same check counts none (run 009).
 
 .. list-table::
    :header-rows: 1

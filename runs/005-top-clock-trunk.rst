@@ -50,7 +50,7 @@ Figures at the clock tree stage, slow corner, placement estimates:
      - 2.436 to 2.443 ns, FIFO 2.566 ns
    * - Setup after repair
      - -4.353 ns
-     - -0.319 ns (repaired on the routed layout, run 008)
+     - -0.319 ns (repaired on the routed layout, run 009)
 
 The FIFO's chain is the longest (from the centre to the north-east
 corner) and arrives later than its target, so the FIFO leads the top's

@@ -7,3 +7,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 008,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,29,0,713478,die 5760.00 x 2010.96 um; flat func slow setup 0.093 hold 0.316; flat shift and capture fail; insertion delay 3.200 ns slow
 009,2026-12-24,ldc_partition,final,0.384,0.000,0.134,,0,,grid with 4.4 um TopMetal1 and mid-row Metal5: routing markers 1581 to 0; IR 0.027% at 77.8 mW (workload) and 0.005% at 12.7 mW (shift) against 1.0%
 009,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,,0,,30 um tap pairs at both edges and a pair over the partitions' edge: IR 0.190% at 366.1 mW and 0.046% at 67.4 mW against 0.6%; merged grid 0.421% and 0.086% against 1.6%
+003,2026-12-24,ldc_partition,cts,0.557,0.000,0.100,,,,bank clocks on own chains 0.45 to 0.55 ns ahead of the registers (was 0.26 to 0.42); scan_en tree rebuilt: 1290 buffers; fanout 8
+004,2026-12-24,ldc_partition,final,0.426,0.000,0.135,19,1581,1075937,router's own check: 1581 Metal5 markers on VDD/VSS at every TopMetal1 crossing and none on signals; sign-off routing counts 0
+005,2026-12-24,mudstone_ldc,cts,-0.319,-4.467,0.105,,,,designed H-tree trunk; partition clock pins 1.444 to 1.456 ns; partition registers 2.89 to 2.91 ns against top 2.94 ns (stock tree: 6.9 to 8.2 ns)
+006,2026-12-24,mudstone_ldc,groute,,,,18802,,,no channel: 1377 nets across 1071 tracks over macro 0; with a 90.7 um wiring channel 33 edges over the adjusted capacity on free tracks
+007,2026-12-24,mudstone_ldc,place,-1.070,,,,,,core ends under the wiring channel: largest legalization move 240 um (was 1059 um with cells left over partition 1)
+009,2026-12-24,ldc_partition,final,0.445,0.000,0.116,0,0,1076404,nominal RC; sign-off timing all modes setup 0.198 hold 0.048; routing placement antenna macros clocks electrical pass
+009,2026-12-24,mudstone_ldc,final,0.312,0.000,0.122,34,0,713872,nominal RC; sign-off func slow setup -0.462 (read data to detector); capture scan_en to phase gate -2.317; test-mode hold -0.354; flat insertion 3.2 ns core_clk
