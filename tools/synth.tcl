@@ -45,9 +45,9 @@ set_design_rules -same_polarity
 
 # Clock gates
 # An enable keeps its multiplexer where the register's clear is neither timed nor
-# a reset (help set_clock_gating). Every clear here passes the test-mode bypass of
-# a reset synchronizer, which reads test_mode, so no gate is inferred (SEQ-011)
-# until test_mode is out of those nets.
+# a reset (help set_clock_gating). A test-mode bypass of the reset synchronizers
+# made every clear read a port and left no gate at all (SEQ-011), so the
+# synchronizers have none. Sets of a few bits keep their multiplexers on cost.
 set_clock_gating -cells sg13g2_slgcp_1
 
 # The partition stays one instance at the top
