@@ -66,7 +66,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - static
-     - selects the test clocks and bypasses reset synchronizers
+     - selects the test clocks
    * - ``scan_en``
      - in
      - test_clk
@@ -339,7 +339,11 @@ Test protocol
 -------------
 
 Scan needs ``test_mode`` high for the whole test. ``test_clk`` runs at
-100 MHz. Each shift burst is a whole number of shift cycles of five
+100 MHz. The resets act in test mode as in functional mode: a reset is
+asserted at once and released two ``test_clk`` cycles after its pin
+rises, with ``scan_en`` low so that every group sees those cycles. The
+reset synchronizers' flops are not on the chains, so the tester holds
+``core_rst_n`` and ``reg_rst_n`` high while it shifts. Each shift burst is a whole number of shift cycles of five
 ``test_clk`` cycles: ``scan_en`` rises, and in each shift cycle phases 0
 to 4 pulse in turn (partition 0 first, the top last). ``scan_in`` is
 applied and ``scan_out`` strobed once per shift cycle, with 20 ns of the

@@ -439,9 +439,10 @@ five, partition ``k`` on phase ``k`` and the top on phase 4. The ring
 counter runs on ``test_clk``, holds phase 0 while ``scan_en`` is low and
 advances every cycle while it is high, so the first ``test_clk`` cycle
 after ``scan_en`` rises pulses phase 0. In capture (``test_mode`` high,
-``scan_en`` low) every gate is open. In test mode the reset
-synchronizers pass their reset pins straight through. SRAM enables are
-forced off while ``scan_en`` is high.
+``scan_en`` low) every gate is open. The reset synchronizers work as in
+functional mode and stay out of the chains, since shifting them would
+pulse their domains' resets. SRAM enables are forced off while
+``scan_en`` is high.
 
 Each of the 16 chains enters at ``scan_in[k]``, passes a segment of the
 top, then partitions 3, 2, 1 and 0, and leaves at ``scan_out[k]``. Every

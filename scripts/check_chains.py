@@ -273,8 +273,15 @@ def check(design):
         if after is None or (after, "D") not in design.reached(design.net_of.get((instance, "Q"))):
             faults.append(f"synchronizer stage {instance} is followed in its chain by {after}")
 
+    # reset synchronizer stages, whose reset comes straight from a port
+    def reset_synchronizer(instance):
+        root = design.clock_root(instance, "RESET_B")
+        driver = design.driver(root) if root else None
+        return driver is not None and driver[0] == "PIN"
+
     # every scan flop on a chain and on scan_en, every functional clock gate
-    # open in shift, and only the test controller's flops and gates apart
+    # open in shift, and only the test controller's flops and gates and the
+    # reset synchronizers apart
     enabled = design.reached(design.net_of.get(("PIN", "scan_en")))
     test_clock = design.net_of.get(("PIN", "test_clk"))
     for instance, master in sorted(design.master.items()):
@@ -285,7 +292,7 @@ def check(design):
                 faults.append(f"scan flop {instance} is on no chain")
             if (instance, "SCE") not in enabled:
                 faults.append(f"scan flop {instance} does not take scan_en")
-        if PLAIN_FLOPS.match(master) and not on_test_clock:
+        if PLAIN_FLOPS.match(master) and not on_test_clock and not reset_synchronizer(instance):
             faults.append(f"flop {instance} is not a scan flop")
         if CLOCK_GATE.match(master) and ((instance, "SCE") in enabled) == on_test_clock:
             faults.append(f"clock gate {instance} {'takes' if on_test_clock else 'does not take'} scan_en")

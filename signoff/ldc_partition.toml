@@ -65,14 +65,7 @@ reason = "scan flops, chain wiring, lockup latches and the scan_en tree are adde
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through the partition's own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizer passes rst_n straight through, and the tester drives it timed to the test clock"
+reason = "the core reset is asserted asynchronously and released through the partition's own synchronizer, in every mode"
 
 [[allow]]
 what = "latch"

@@ -53,14 +53,7 @@ reason = "address and write data are held while the synchronized request is high
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the reset synchronizers pass their resets straight through, and the tester drives them timed to the test clock"
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer, in every mode"
 
 [[crossing]]
 scheme = "other"

@@ -1540,6 +1540,12 @@ module mudstone_tb;
   task automatic power_on_reset();
     logic [31:0] data;
     bit answered;
+    // The resets fall after time zero, so that every asynchronous clear
+    // sees its edge whatever state the registers start in.
+    #0.5;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_rst_n = 1'b0;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(negedge core_clk);
@@ -1579,9 +1585,9 @@ module mudstone_tb;
     cycle = 0;
     last_activity = 0;
     monitors_on = 1'b0;
-    core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    test_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    test_rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 16'd0;

@@ -4,7 +4,7 @@
 create_clock -name test_clk -period 10.0 [get_ports clk]
 
 # Mode
-# The reset synchronizer is bypassed in test mode, and scan_en is timed.
+# Test mode selects the test clock at the top, and scan_en is timed.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/boundary.sdc
@@ -17,7 +17,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # Port budgets, 40% of the test clock period
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
-set inputs [get_ports {rst_n scan_en scan_in[*] cam_valid cam_data[*] cam_sof cam_eol rect_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set inputs [get_ports {scan_en scan_in[*] cam_valid cam_data[*] cam_sof cam_eol rect_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set outputs [get_ports {cam_ready rect_valid rect_data[*] rect_last rect_flush cfg_ack cfg_rdata[*]}]
 
 set_input_delay {*}$outside -max 4.0 $inputs
@@ -30,3 +30,10 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # strobed only in shift, so its budget counts from the falling edge.
 set_output_delay {*}$outside -clock_fall -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n only reaches the reset synchronizer, in test mode too, so it gets
+# a bound instead of a budget and no hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports rst_n]
+# The hold side of the asynchronous reset bound above.
+set_false_path -hold -from [get_ports rst_n]

@@ -75,8 +75,8 @@ set_output_delay {*}$core -clock_fall -max 3.125 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# The three resets are asynchronous and reach only their synchronizers in
-# functional mode, so each gets a bound instead of a budget.
+# The three resets are asynchronous and reach only their synchronizers, so
+# each gets a bound instead of a budget.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n test_rst_n}]
 # The hold side of the reset bound above.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n test_rst_n}]

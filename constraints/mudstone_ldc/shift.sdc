@@ -27,7 +27,7 @@ foreach phase {0 1 2 3 4} {
 }
 
 # Mode
-# Test clocks through the group clock muxes, reset synchronizers bypassed.
+# Test clocks through the group clock muxes.
 set_case_analysis 1 [get_ports test_mode]
 # Every flop takes its scan input and every functional clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
@@ -48,10 +48,9 @@ set_input_delay {*}[at_mean_arrival shift_ph4] -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival shift_ph0] -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival shift_ph0] -min 0.0 [get_ports {scan_out[*]}]
 
-# Functional ports and resets, 40% of the test clock period
-# The reset synchronizers pass core_rst_n and reg_rst_n straight through.
+# Functional ports, 40% of the test clock period
 set test [at_mean_arrival test_clk]
-set inputs [get_ports {core_rst_n reg_rst_n cam*_valid cam*_data[*] cam*_sof cam*_eol pix_ready corner_ready
+set inputs [get_ports {cam*_valid cam*_data[*] cam*_sof cam*_eol pix_ready corner_ready
   reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set outputs [get_ports {cam*_ready pix_valid pix_data[*] pix_header pix_last corner_valid corner_data[*]
   reg_ack reg_rdata[*]}]
@@ -60,8 +59,15 @@ set_input_delay {*}$test -min 0.0 $inputs
 set_output_delay {*}$test -max 4.0 $outputs
 set_output_delay {*}$test -min 0.0 $outputs
 
-# Test controller reset
-# test_rst_n clears the ring counter asynchronously in every mode.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports test_rst_n]
-# The hold side of the test controller reset bound above.
-set_false_path -hold -from [get_ports test_rst_n]
+# Resets
+# core_rst_n and reg_rst_n only reach their synchronizers, in test mode
+# too, and test_rst_n clears the ring counter asynchronously in every mode.
+# Each gets a bound instead of a budget and no hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n test_rst_n}]
+# The hold side of the asynchronous reset bound above.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n test_rst_n}]
+# Each partition synchronizes the core reset itself, so its rst_n pin ends an
+# asynchronous path that gets the same bound.
+set_max_delay 7.8125 -ignore_clock_latency -to [get_pins {u_part*/rst_n}]
+# The hold side of the partition reset bound above.
+set_false_path -hold -to [get_pins {u_part*/rst_n}]

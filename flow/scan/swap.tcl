@@ -20,14 +20,27 @@ set test_clock_net ""
 set test_clock [$block findBTerm test_clk]
 if {$test_clock ne "NULL"} { set test_clock_net [$test_clock getNet] }
 
+# A flop whose reset comes straight from a port is a reset synchronizer
+# stage. Shifting it would pulse its domain's reset, so it stays plain too.
+proc reset_from_port {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  expr {[llength [[scan_clock_root $reset] getBTerms]] > 0}
+}
+
 set swapped 0
 set kept 0
+set synchronizers 0
 set tied 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $twins $master_name]} continue
   if {$test_clock_net ne "" && [scan_clock_root [$inst findITerm CLK]] eq $test_clock_net} {
     incr kept
+    continue
+  }
+  if {[reset_from_port $inst]} {
+    incr synchronizers
     continue
   }
 
@@ -65,4 +78,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops swapped, $tied reset pins tied high, $kept test controller flops kept plain"
+puts "scan swap: $swapped flops swapped, $tied reset pins tied high, $kept test controller flops and $synchronizers reset synchronizer flops kept plain"

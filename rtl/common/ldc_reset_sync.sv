@@ -1,10 +1,9 @@
 // Reset synchronizer: asynchronous assertion, synchronous release.
-// In test mode the reset pin drives the registers directly, so scan
-// test controls every reset.
+// Its two flops stay out of the scan chains, so a reset port acts in test
+// mode as in functional mode and is released two clocks after it rises.
 module ldc_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -21,6 +20,6 @@ module ldc_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n : synced;
+  assign rst_n_out = synced;
 
 endmodule

@@ -48,7 +48,6 @@ module ldc_partition
   ldc_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 

@@ -75,14 +75,12 @@ module test_ctrl (
   ldc_reset_sync u_core_reset (
     .clk       (top_clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
     .rst_n_out (top_rst_n)
   );
 
   ldc_reset_sync u_reg_reset (
     .clk       (top_reg_clk),
     .rst_n     (reg_rst_n),
-    .test_mode (test_mode),
     .rst_n_out (top_reg_rst_n)
   );
 

@@ -59,12 +59,17 @@ module scan_block_tb;
     .scan_out     (scan_out)
   );
 
-  // The reset synchronizers pass their resets straight through in test mode.
+  // The reset synchronizers release two clocks after their resets rise,
+  // and with scan_en low every group sees test_clk.
   task automatic apply_reset();
     #20;
     test_rst_n = 1'b1;
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    repeat (2) begin
+      #5 test_clk = 1'b1;
+      #5 test_clk = 1'b0;
+    end
     #20;
   endtask
 

@@ -35,9 +35,13 @@ module scan_partition_tb;
     .cfg_rdata  ()
   );
 
-  // The reset synchronizer passes rst_n straight through in test mode.
+  // The reset synchronizer releases two clocks after rst_n rises.
   task automatic apply_reset();
     #20 rst_n = 1'b1;
+    repeat (2) begin
+      #5 clk = 1'b1;
+      #5 clk = 1'b0;
+    end
     #20;
   endtask
 

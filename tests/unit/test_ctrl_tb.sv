@@ -1,4 +1,4 @@
-// Test controller: functional clocks, shift phases 10 ns apart, capture, reset bypass
+// Test controller: functional clocks, shift phases 10 ns apart, capture, resets in both modes
 `timescale 1ns / 1ps
 
 module test_ctrl_tb;
@@ -166,20 +166,26 @@ module test_ctrl_tb;
       fail("core reset not released after two cycles");
     end
 
-    // Test mode: reset synchronizers bypassed
+    // Test mode: resets asserted at once, released two test clocks later
     test_mode = 1'b1;
     #1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #1;
     if (top_rst_n !== 1'b0 || top_reg_rst_n !== 1'b0) begin
-      fail("resets not bypassed in test mode");
+      fail("resets not asserted at once in test mode");
     end
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    #1;
+    @(posedge test_clk);
+    #0.1;
+    if (top_rst_n !== 1'b0 || top_reg_rst_n !== 1'b0) begin
+      fail("resets released in the first test clock cycle");
+    end
+    repeat (2) @(posedge test_clk);
+    #0.1;
     if (top_rst_n !== 1'b1 || top_reg_rst_n !== 1'b1) begin
-      fail("resets not released at once in test mode");
+      fail("resets not released after two test clock cycles");
     end
 
     // Bursts of shift cycles, each starting at phase 0, with capture between
