@@ -118,6 +118,20 @@ verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance
   [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.0f +/- %.0f" \
     $utilization $cell_area $row_area $target_utilization $utilization_tolerance]
 
+# Outline at the target
+# The rows are resized to hold the cells at exactly the target, and the
+# rest of the core (blocks, halos, strips, channels) and the die's margin
+# around the core are kept as they are.
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set die_area [expr {($die_urx - $die_llx) * ($die_ury - $die_lly)}]
+set target_rows [expr {100.0 * $cell_area / $target_utilization}]
+set target_core [expr {$core_area - $row_area + $target_rows}]
+set target_die [expr {$die_area - $core_area + $target_core}]
+puts [format "outline at %.0f%%: rows %.3f mm2, core %.3f mm2, die %.3f mm2 (now rows %.3f, core %.3f, die %.3f)" \
+  $target_utilization [expr {$target_rows / 1e6}] [expr {$target_core / 1e6}] [expr {$target_die / 1e6}] \
+  [expr {$row_area / 1e6}] [expr {$core_area / 1e6}] [expr {$die_area / 1e6}]]
+
 # Halos
 set intruders 0
 foreach macro $macros {
