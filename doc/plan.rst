@@ -121,6 +121,17 @@ group captures before the group that feeds it launches. A lockup latch
 ends every segment and holds the data for the half cycle in which the
 next group's clock is high.
 
+Register enables become clock gates (sg13g2_slgcp_1) wherever synthesis
+finds a set of bits that pays for its gate: 189 gates over 999 bits in
+the partition and 781 over 4,345 bits at the top, beside the lane
+pipeline's own gate in the RTL. Every functional gate's test enable is
+on ``scan_en``, so all of them are open in shift. Synthesis infers a
+gate only where the registers' clear is a timed reset, so the reset
+synchronizers have no test-mode bypass. They work the same in every
+mode, and their flops are the only ones besides the test controller's
+that stay off the chains, since shifting them would pulse their
+domains' resets.
+
 SRAM read path
 --------------
 
