@@ -58,7 +58,8 @@
       "tests/cases/backpressure",
       "tests/cases/geometry",
       "tests/cases/frames",
-      "tests/cases/descending"
+      "tests/cases/descending",
+      "tests/cases/extremes"
     ],
     "plusargs": [
       "+test=workload",
@@ -66,6 +67,7 @@
       "+test=geometry",
       "+test=frames",
       "+test=descending",
+      "+test=extremes",
       "+test=registers",
       "+test=shift"
     ],

@@ -80,7 +80,8 @@
       "tests/cases/backpressure",
       "tests/cases/geometry",
       "tests/cases/frames",
-      "tests/cases/descending"
+      "tests/cases/descending",
+      "tests/cases/extremes"
     ],
     "plusargs": [
       "+test=workload",
@@ -88,6 +89,7 @@
       "+test=geometry",
       "+test=frames",
       "+test=descending",
+      "+test=extremes",
       "+test=registers",
       "+test=shift"
     ]

@@ -148,16 +148,22 @@ operation.
        tied to lines that the reset skips are made at once, and the
        camera waits after a triggering line until its writes are
        acknowledged. PENDING is polled every 2,000 cycles after the
-       COMMIT. Camera 3 is rolled 5 degrees, beyond the supported
-       range, and sends 632 pixels on lines 0 to 259.
+       COMMIT. Once three segments of camera 2's frame 1 are left,
+       ``pix_ready`` is held low for 2,000 cycles, so that the last
+       segments wait in the partition while the walker reaches the
+       frame start with the COMMIT pending. Camera 3 is rolled 5
+       degrees, beyond the supported range, and sends 632 pixels on
+       lines 0 to 259.
      - All checked frames; ERRORS reads 0x01FF0200 on camera 0, 1 on
        camera 1 and 0x0000FF00 on camera 3 (LONG_LINES and
        SHORT_LINES saturated), and 0 after a write; a CENTRE read
        during the soft reset; frame 1 of camera 2 entirely in the
-       first set and frame 2 in the new one; PENDING clears only after
-       a later frame start; OUT_OF_WINDOW on camera 3 alone, cleared by
-       a write of 1; no camera line stalled.
-     - DR-5, DR-7, DR-8, soft reset alone, counter saturation
+       first set and frame 2 in the new one; PENDING and frame in
+       progress read in the middle of the stall, and PENDING clears
+       only after a later frame start; OUT_OF_WINDOW on camera 3
+       alone, cleared by a write of 1; no camera line stalled.
+     - DR-5, DR-7, DR-8, soft reset alone, counter saturation, a
+       copy that waits for the output queue
    * - ``+test=descending``
      - Case ``descending``, detector off: every camera sends the first
        96 lines of a frame turned by 180 degrees and widened by 1.9,
@@ -166,6 +172,22 @@ operation.
      - Segments, 40 full front-face segments on each camera, no corner
        record.
      - ORDER bits 0, 2, 3 and 4, detector off
+   * - ``+test=extremes``
+     - Case ``extremes``, detector off, one open frame of 8 to 32 lines
+       on each camera. Camera 0 has a lens whose last Horner step
+       saturates high and camera 1 one whose middle step saturates
+       low, each with the image centre moved so that the saturated
+       pixels come in the first lines and take image data. Camera 2
+       has face origins of its own: front-face pixel (164, 0) looks
+       along the optical axis, where the incidence CORDIC ends below 0
+       and the angle is clamped, and the left and right faces lie 600
+       pixels out, beyond the range of a ray component. Camera 3 has
+       the reference geometry. Every camera sends a line of 2 to 6
+       pixels, all in one word, whose padding can wait behind that
+       word's write until the walker lets the line in, and a line of
+       634 to 638 pixels, which ends inside the last word.
+     - Segments; ERRORS and STATUS against the model.
+     - lens and ray saturation, incidence clamp, short lines
    * - ``+test=registers``
      - Reset values, two write patterns over every writable register,
        unlisted and read-only addresses, COMMIT, PENDING and
@@ -195,10 +217,107 @@ latency of DR-2 is an assertion in the RTL that is active in every run.
 The round-robin order of the output arbiter cannot be seen at the
 ports and is not checked.
 
+Coverage
+--------
+
+The sign-off coverage check builds the bench with line coverage, runs
+every run on the RTL and counts the lines and the branches (both arms
+of every ``if`` and ``?:``, and every case item) of each module once,
+however often it is placed. Each level needs 90% of both. We measured
+it with ``signoff run signoff/NAME.toml --only coverage -j 4`` on the
+seven runs of commit 8ad1532 (with the RTL of 6fc452f, whose reset
+synchronizers have no test-mode bypass), and with ``--only
+bench,coverage`` once the ``extremes`` run and the stall in ``frames``
+were added, on the RTL of commit 2db8d57.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Lines
+     - Branches
+   * - ``ldc_partition``
+     - seven
+     - 99.16% (948 of 956)
+     - 97.14% (407 of 419)
+   * - ``mudstone_ldc``
+     - seven
+     - 99.29% (1,408 of 1,418)
+     - 97.89% (603 of 616)
+   * - ``ldc_partition``
+     - eight
+     - 100% (955 of 955)
+     - 99.04% (413 of 417)
+   * - ``mudstone_ldc``
+     - eight
+     - 99.86% (1,416 of 1,418)
+     - 99.19% (611 of 616)
+
+The seven runs left these points of specified behaviour unreached, and
+these checks now reach them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Behaviour
+     - Check
+   * - ``cam_fill.sv`` 232
+     - a short line whose last beat falls inside word 79 needs no
+       padding word after it
+     - ``extremes``, lines of 634, 636 and 638 pixels
+   * - ``cam_fill.sv`` 240
+     - the padding words of a short line wait while the line may not
+       be written yet
+     - ``extremes``, lines of 2 to 6 pixels while the walker is behind
+   * - ``ldc_lens_poly.sv`` 78 and 80
+     - ``sat16`` of a Horner step, high and low
+     - ``extremes``, cameras 0 and 1
+   * - ``ldc_ray.sv`` 65 and 67
+     - ``sat16`` of a ray component, high and low
+     - ``extremes``, camera 2, left and right faces
+   * - ``ray_lane.sv`` 177
+     - theta clamped to 0 when the incidence CORDIC ends below 0
+     - ``extremes``, camera 2, front-face pixel (164, 0)
+   * - ``face_walker.sv`` 218
+     - the copy of a pending COMMIT waits for an empty datapath and
+       output queue
+     - ``frames``, the stall of ``pix_ready`` at the end of camera 2's
+       frame 1
+
+The other five points cannot be reached by any input. Their
+``[[coverage.exclude]]`` entries, with the reasons below, belong in the
+sign-off configuration of each level (the ``out_arbiter`` one at the
+top level only). With them both levels read 100% of lines and
+branches, measured on a copy of each configuration with the entries
+added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module and text
+     - Reason
+   * - ``face_walker``: ``if (init_strip[k] <= LAST_STRIP) begin``,
+       ``if (32'(probe_next) + k < 3) begin`` and
+       ``if (7'(pixel) + 7'(k) < length) begin``
+     - With ``LANES`` = 1 these guard only a second lane. INIT ends in
+       the cycle its strip reaches 64, PROBE ends at the third probe
+       and PIXELS at the last pixel of the segment, so the else arms
+       never run.
+   * - ``face_walker``: ``end else if (~rows_left | probed) begin``
+     - A strip's probes come back through the 35-stage lane within 40
+       cycles, and the walker visits the 64 other strips, a cycle each
+       at least, before it returns to that strip, so it never finds a
+       cursor without its footprint.
+   * - ``out_arbiter``: ``if (final_beat && tail != 3'd0 && 3'(j) >= tail) begin``
+     - The strips make every segment 8, 16 or 64 pixels long, so the
+       last pixel beat of a segment is always full.
+
 Mutation check
 --------------
 
-The sign-off mutation check runs these seven runs against single-bit
+The sign-off mutation check runs these runs against single-bit
 mutants of the RTL. At the top level a mutant sits in one instance, and
 at the partition level in every copy of ``ldc_partition``. Each level
 must catch 26 of 30 mutants drawn over all modules and 14 of 20 drawn
@@ -243,7 +362,10 @@ six runs let through:
      - saturation of the error counters
 
 With these checks the top level caught 26 of 30 and 19 of 20, and the
-partition level 27 of 30 and 16 of 20. The survivors cannot be reached
+partition level 27 of 30 and 16 of 20. The eight runs on the RTL of
+commit 2db8d57, with the ``extremes`` run (``signoff run
+signoff/NAME.toml --only mutants -j 4``) catch the same counts, and
+the same mutants survive. The survivors cannot be reached
 from the ports within the time of the bench:
 
 .. list-table::
@@ -311,8 +433,10 @@ given instead of the list, for example ``tests/run_bench.sh
 Results
 -------
 
-On the RTL, one run at a time with ``tests/run_bench.sh`` on a machine
-shared with other jobs:
+The sign-off bench check (``signoff run signoff/mudstone_ldc.toml
+--only bench,coverage -j 4``) on the RTL of commit 2db8d57, with the
+``extremes`` run and the stall in ``frames``, on a machine shared with
+other jobs:
 
 .. list-table::
    :header-rows: 1
@@ -322,35 +446,43 @@ shared with other jobs:
      - Seconds
    * - ``test=workload``
      - pass, ``face_px_per_cycle`` 0.4120
-     - 10.3
+     - 10.8
    * - ``test=backpressure,seed=2``
      - pass
-     - 2.1
+     - 2.0
    * - ``test=geometry``
      - pass
-     - 9.2
+     - 9.3
    * - ``test=frames``
      - pass
-     - 10.1
+     - 14.2
    * - ``test=descending``
      - pass
      - 0.7
-   * - ``test=registers``
+   * - ``test=extremes``
      - pass
      - 0.5
+   * - ``test=registers``
+     - pass
+     - 0.7
    * - ``test=shift``
      - pass
      - 0.0
 
-The seven runs took 33.3 s together. The same bench took between 33
-and 45 s in other runs of the script, depending on the load of the
-machine, and the sign-off bench check measured 27.2 s on an idle
-machine. Shortening frame 2 of camera 2 in ``frames`` from 120 to 80
-lines saves 53,000 of the 67,000 core cycles that ``descending`` adds.
+The sign-off command allows 40 s for all runs together. The eight runs
+took 33.5 s there, and 41.2 s in a later check while both levels ran at
+once on a loaded machine. The seven runs before had taken 27.2 s on an
+idle machine and 41.4 s on a loaded one. The ``extremes`` run adds
+28,400 core cycles (about 0.5 s) and the stall in ``frames`` 2,000.
+Shortening frame 2 of camera 2 in ``frames`` from 120 to 80 lines
+saves 53,000 of the 67,000 core cycles that ``descending`` adds.
 The runs also pass from all-ones and random starts (``START=ones``,
-``START=random`` with seeds 3 and 7), and ``registers`` and
-``descending`` pass in the project's simulator. With seed 11 every run
-except ``shift`` stops at 4 ns, in the first core cycle of the reset, on
-the FAST-9 assertion that the select copies follow ``stage[3]``
-(``rtl/top/fast9.sv``), which a random start trips before the reset
-has cleared the registers it compares.
+``START=random`` with seeds 3 and 7, and for ``extremes`` and the
+changed ``frames`` with seed 3), and ``registers`` and ``descending``
+pass in the project's simulator. Seed 11 once stopped every run
+except ``shift`` at 4 ns on the FAST-9 assertion that the select copies
+follow ``stage[3]`` (``rtl/top/fast9.sv``): the bench held the resets
+low from time zero, so no asynchronous clear saw an edge, and the first
+clock edge compared registers that still held their random start. The
+bench now drops the resets 0.5 ns after time zero, and all seven runs of
+that time passed from seed 11 (``START=random SEED=11``).

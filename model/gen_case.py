@@ -21,6 +21,7 @@ CAMERA_KEYS = {"geometry", "frames"}
 FRAME_KEYS = {"lines", "lengths", "geometry"}
 UPDATE_KEYS = {"camera", "geometry", "first", "last", "commit"}
 COMMIT_MARGIN = 8
+ORIGIN_BITS = 26
 
 
 def require(condition, message):
@@ -33,6 +34,26 @@ def check_keys(entry, allowed, where):
     require(not unknown, "%s: unknown keys %s" % (where, ", ".join(sorted(unknown))))
 
 
+def shadow_writes(spec):
+    """Register writes of a case geometry, with the face origins it gives.
+
+    "origins" maps a face code to an origin [x, y, z] in face pixels, which
+    replaces that face's origin after the roll and scale.
+    """
+    writes = geometry.shadow_writes({key: value for key, value in spec.items()
+                                     if key != "origins"})
+    replaced = {}
+    for face, origin in spec.get("origins", {}).items():
+        require(face.isdigit() and int(face) < registers.FACES and len(origin) == 3,
+                "origins: face %s needs [x, y, z]" % face)
+        for index, value in enumerate(origin):
+            word = geometry.rounded(value * 16384)
+            require(-(1 << (ORIGIN_BITS - 1)) <= word < (1 << (ORIGIN_BITS - 1)),
+                    "origins: face %s component %d out of range" % (face, index))
+            replaced[registers.face_address(int(face), index)] = registers.field(word, ORIGIN_BITS)
+    return [(address, replaced.get(address, data)) for address, data in writes]
+
+
 class Case:
     def __init__(self, path):
         with open(os.path.join(path, "case.json")) as handle:
@@ -43,7 +64,7 @@ class Case:
         self.geometries = {"reference": {}}
         self.geometries.update(self.spec.get("geometries", {}))
         for name, entry in self.geometries.items():
-            geometry.parameters(entry)
+            shadow_writes(entry)
         cameras = self.spec["cameras"]
         require(len(cameras) == top.CAMERAS, "case needs exactly four cameras")
         self.cameras = [self.camera(index, entry) for index, entry in enumerate(cameras)]
@@ -107,7 +128,7 @@ class Case:
                 "update: commit within %d lines of a frame end" % COMMIT_MARGIN)
 
         name = self.geometry_name(entry["geometry"], "update")
-        writes = geometry.shadow_writes(self.geometries[name])
+        writes = shadow_writes(self.geometries[name])
         span = sequence[positions["first"]:positions["last"] + 1]
         schedule = {}
         for index, (address, data) in enumerate(writes):
@@ -118,7 +139,7 @@ class Case:
         return camera, schedule
 
     def initial_writes(self, camera):
-        writes = geometry.shadow_writes(self.geometries[self.cameras[camera]["geometry"]])
+        writes = shadow_writes(self.geometries[self.cameras[camera]["geometry"]])
         return writes + [(registers.CONTROL, registers.COMMIT)]
 
     def updates_for(self, camera):
@@ -131,7 +152,7 @@ class Case:
 
     def expected_configuration(self, name):
         state = {address: 0 for address in registers.SHADOW_WIDTHS}
-        for address, data in geometry.shadow_writes(self.geometries[name]):
+        for address, data in shadow_writes(self.geometries[name]):
             state[address] = data
         return registers.decode(state)
 

@@ -1109,7 +1109,10 @@ module mudstone_tb;
           port_resets_in_traffic();
         end
         "geometry": corner_stall();
-        "frames": soft_reset_partition(2, 120);
+        "frames": begin
+          soft_reset_partition(2, 120);
+          hold_frame_end(2, 3, 2000);
+        end
         default: ;
       endcase
     join_none
@@ -1237,6 +1240,34 @@ module mudstone_tb;
       note_write(setup_address[i], setup_data[i]);
     for (int k = 0; k < CAMERAS; k++)
       camera_hold[k] = 1'b0;
+  endtask
+
+  // pix_ready low while the last segments of a camera's first checked frame
+  // are in flight and a COMMIT waits for the next frame start. They stay in
+  // the partition's output queue, so PENDING must hold through the stall
+  // even if the walker reaches that frame start.
+  task automatic hold_frame_end(int k, int left, int cycles);
+    logic [31:0] status;
+    int last;
+    last = -1;
+    foreach (expect_header[k][i])
+      if (last < 0 && expect_header[k][i][2])
+        last = i;
+    if (last < left) begin
+      fail($sformatf("camera %0d: no frame end %0d segments into the expected output", k, left));
+      return;
+    end
+    wait (expect_index[k] >= last + 1 - left);
+    @(negedge core_clk);
+    pix_ready = 1'b0;
+    wait_cycles(cycles / 2);
+    register_read(12'(((k + 1) << 8) | 8'h01), status);
+    if (!status[0] || !status[2])
+      fail($sformatf("camera %0d: STATUS %08h while its last segments wait, expected PENDING and a frame in progress",
+                     k, status));
+    wait_cycles(cycles / 2);
+    @(negedge core_clk);
+    pix_ready = 1'b1;
   endtask
 
   // Soft reset of one partition as a front-face segment of it that starts a
