@@ -60,7 +60,8 @@ link_design $level
 
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/$level/func.sdc
 
-synthesize -effort medium
+# The stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 # Reports

@@ -41,10 +41,13 @@ endef
 EQUIV := eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1 | head -1)
 
-# $(call prove,JOB_FILE,LOG)
+# $(call prove,FOLDER,JOB)
+# eqcheck refuses a path through a symbolic link, such as build/, so the job
+# runs in the folder's physical path with its inputs in in/ below it. Only
+# exit 0 passes. The time-out stops a run that overshoots its own wall budget.
 define prove
-mkdir -p $(dir $(2))
-$(EQUIV) --config $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+cd -P $(1) && timeout $$(( $(EQUIV_BUDGET_S) + 300 )) $(EQUIV) --config $(2).yaml > $(2).out 2>&1 \
+  || { status=$$?; tail -30 $(2).out; echo "$(1)/$(2): exit $$status"; exit 1; }
 endef
 
 .PHONY: tool-versions
