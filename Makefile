@@ -13,6 +13,7 @@ include flow/synth.mk
 include model/Makefile.inc
 include flow/checks.mk
 include flow/power.mk
+include tools/equiv.mk
 
 .DEFAULT_GOAL := all
 
@@ -56,7 +57,7 @@ rebuild: clean
 	$(MAKE) all
 
 clean:
-	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR) $(EQUIV_DIR)
 
 flow: partition-final top-final
 partition: partition-final views
@@ -366,3 +367,34 @@ doc/images/mudstone_ldc.png: $(TOP_DIR)/final.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Sign-off
+# Both levels are built again from the committed files, the project's own
+# checks run on them, and every sign-off configuration runs whole, one at a
+# time and the partition first, since the top's run reads the partition's
+# verdict. Each step runs even when an earlier one failed. The shift
+# configurations' own power feeds the merged shift grid.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift
+SIGNOFF_STEPS := check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing \
+  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift
+
+.PHONY: signoff
+signoff:
+	rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$(config).log)
+	$(MAKE) clean
+	$(MAKE) flow
+	$(MAKE) -k $(SIGNOFF_STEPS); status=$$?; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    echo "$$config: $$(grep -s '^SIGNOFF ' $(SIGNOFF_DIR)/$$config.log | tail -1 | grep . || echo no verdict)"; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "NOT SIGNED OFF: a check failed or a configuration did not say SIGNOFF PASS"; fi; \
+	  exit $$status
+
+# OPEN and PARTIAL exit 0 from the command, and count as not signed off here.
+signoff-run-%:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_DIR)/$*.log
+	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/$*.log | tail -1 | grep -q '^SIGNOFF PASS\( \|$$\)' \
+	  || { echo "$*: not signed off"; exit 1; }

@@ -20,7 +20,7 @@ TOP_CHECK_VIEWS := $(CHECK_DIR)/views/mudstone_ldc-$(TOP_CHECK_STAGE)
 PARTITION_CHECK_NETLIST := $(PARTITION_CHECK_VIEWS)/ldc_partition.v
 TOP_CHECK_NETLIST := $(TOP_CHECK_VIEWS)/mudstone_ldc.v
 
-.PHONY: checks scan-sim reset-x hold-area insertion-delay flat-timing clock-slew
+.PHONY: checks scan-sim reset-x hold-area insertion-delay flat-timing clock-slew check-chains
 
 checks: scan-sim reset-x hold-area insertion-delay flat-timing clock-slew
 
@@ -115,3 +115,8 @@ $(FLAT_TIMING): $(FLAT_DIR)/timing-%.rpt: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK
 clock-slew:
 	@if grep -rn -e '-clock_path' constraints/; then echo "clock slew limit without its check"; exit 1; fi
 	@echo "clock slew: no limit on clock paths in constraints/"
+
+# Chain balance and lockups on both placed designs
+check-chains:
+	python3 scripts/check_chains.py $(PARTITION_DIR)/place.def --lef $(VIEWS_DIR)/ldc_partition.lef
+	python3 scripts/check_chains.py $(TOP_DIR)/place.def --lef $(VIEWS_DIR)/ldc_partition.lef
