@@ -66,13 +66,35 @@ in `tools/README.rst`. The sign-off command `signoff` is the project's
 sign-off and must be installed; only its SIGNOFF PASS counts as signed
 off.
 
-The test command is `make ci`, which `.ci/run` calls. It runs, at both
-levels, the lock, design, bench and mutation checks of the sign-off
-command, the reference model's tests, synthesis and the flow through
-placement at full size, the sign-off command's early and layout checks
-on each placed design, the rest of the flow through routing and GDS, and
-the floorplan and chain checks. It prints
-one line per step and closes with `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. At both levels it
+runs the lock, design, bench, mutation and coverage checks of the
+sign-off command and the reference model's tests. Beside them it runs
+synthesis and the flow through placement at full size, the sign-off
+command's early and layout checks on each placed design, and the rest of
+the flow through routing and GDS. On each routed layout it then runs the
+sign-off command's routing, macro, grid, slack, constraint, exception,
+SDC and placement checks and reads the router's own violation report,
+and it proves both final netlists equal to the RTL (`make equiv`). The
+floorplan and chain checks close the run. A sign-off check that fails
+only on misses listed in `signoff/pending` passes, and so does a router
+violation listed there under `LEVEL:routing`. Coverage is part of CI
+from RTL freeze on, and `CI_COVERAGE=0` leaves it out. The function
+checks and the flow run side by side with `CI_JOBS` threads each (7 by
+default). CI prints one line per step and closes with `N passed, N
+failed`.
+
+`make equiv` proves each level's final netlist equal to its RTL in the
+functional mode, through the synthesized netlist, with the partition as
+a black box at the top. `tools/README.rst` gives the terms of the proof.
+
+`make signoff` is the sign-off build, and it runs outside CI. It rebuilds
+both levels from the committed files, partition and views first, and
+runs the project's own checks on them (floorplan, chains, `make checks`,
+`make equiv`, the merged IR drop at workload and at shift power, and the
+TopMetal2 spacing). Then it runs every sign-off configuration whole, one
+at a time: the partition, the top and the shift-power configuration of
+each. It prints each configuration's verdict and fails unless every one
+says SIGNOFF PASS, so a SIGNOFF OPEN fails it too.
 
 Other targets: `make flow` (both levels to GDS), `make checks` (the
 project's own checks on the final layouts), `make handoff` (GDS, LEF,
