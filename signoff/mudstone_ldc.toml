@@ -35,10 +35,10 @@ name = "capture"
 sdc = ["constraints/mudstone_ldc/capture.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chain wiring, lockup latches and the scan_en tree are added by the layout flow"
+reason = "scan flops, chain wiring, lockup latches and the scan_en tree are added by the layout flow, which also puts the top's own chain segments ahead of the partitions' scan inputs, so those inputs are held like scan_en"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -49,6 +49,12 @@ reason = "the register port's request and done levels, each through a two-stage 
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.read_data"]
 reason = "address and write data are held while the synchronized request is high, read data while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part*.rst_n"]
+reason = "each partition releases the core reset through its own synchronizer, which the partition's own run checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"
@@ -68,7 +74,7 @@ reason = "lockup latches at every scan segment end and where a top segment passe
 # Each rail is fed only at its six TopMetal2 taps, three at each edge, as the
 # power grid step prints them ("Supply tap ..." in its log).
 [power]
-sources.VDD = [["TopMetal2", 960.0, 1980.96], ["TopMetal2", 2880.0, 1980.96], ["TopMetal2", 4800.0, 1980.96],
+sources.VDD = [["TopMetal2", 960.0, 1965.84], ["TopMetal2", 2880.0, 1965.84], ["TopMetal2", 4800.0, 1965.84],
                ["TopMetal2", 960.0, 66.0], ["TopMetal2", 2880.0, 66.0], ["TopMetal2", 4800.0, 66.0]]
-sources.VSS = [["TopMetal2", 960.0, 1944.96], ["TopMetal2", 2880.0, 1944.96], ["TopMetal2", 4800.0, 1944.96],
+sources.VSS = [["TopMetal2", 960.0, 1929.84], ["TopMetal2", 2880.0, 1929.84], ["TopMetal2", 4800.0, 1929.84],
                ["TopMetal2", 960.0, 30.0], ["TopMetal2", 2880.0, 30.0], ["TopMetal2", 4800.0, 30.0]]
