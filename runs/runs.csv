@@ -14,3 +14,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 007,2026-12-24,mudstone_ldc,place,-1.070,,,,,,core ends under the wiring channel: largest legalization move 240 um (was 1059 um with cells left over partition 1)
 009,2026-12-24,ldc_partition,final,0.445,0.000,0.116,0,0,1076404,nominal RC; sign-off timing all modes setup 0.198 hold 0.048; routing placement antenna macros clocks electrical pass
 009,2026-12-24,mudstone_ldc,final,0.312,0.000,0.122,34,0,713872,nominal RC; sign-off func slow setup -0.462 (read data to detector); capture scan_en to phase gate -2.317; test-mode hold -0.354; flat insertion 3.2 ns core_clk
+020,2026-12-24,ldc_partition,signoff,0.272,0.000,0.112,,0,1075580,whole sign-off run on 6fc452f: 27 checks pass; rtl fails on 32 lane valid registers (also on run 009's layout); IR 0.034% at 72.0 mW
+020,2026-12-24,mudstone_ldc,signoff,-3.671,,-0.294,,0,734110,whole sign-off run on 6fc452f: 22 checks pass; slack clocks electrical fail; equiv rtl crossings ir pass after configuration fixes; IR 0.170% at 324.4 mW
