@@ -365,57 +365,93 @@ With these checks the top level caught 26 of 30 and 19 of 20, and the
 partition level 27 of 30 and 16 of 20. The eight runs on the RTL of
 commit 2db8d57, with the ``extremes`` run (``signoff run
 signoff/NAME.toml --only mutants -j 4``) catch the same counts, and
-the same mutants survive. The survivors cannot be reached
-from the ports within the time of the bench:
+the same mutants survive. So did a run with ``--only bench,mutants``
+at each level on the RTL of commit 4a10012, in which the bench took
+30 s at the top level and 34 s at the partition level.
+
+No check of specified behaviour can catch the survivors. We planted
+each of them except the LONG_FRAMES counter by hand in a copy of the
+RTL of commit 4a10012 and ran the eight runs from an all-ones start, as
+the mutation check does, with a copy of the testbench that hashes every
+output port in every cycle. Ten of the eleven left every output
+unchanged in every cycle of every run. They are equivalent, because no
+input at the ports can show them:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - Why no run catches it
+     - Why no port can show it
    * - top
      - ``cam_fill.sv:209``, ``slot`` not cleared at a frame start
-     - the slot is already 0 in START, because reset clears it and a
-       frame reaches DONE only after line 479 (slot 23) has wrapped it
+     - The fill enters START only from reset, which clears the slot,
+       or from DONE, after line 479 has wrapped the slot back to 0
+       (480 lines are 20 rounds of 24 slots).
    * - top
-     - ``ldc_error_counter.sv:15``, LONG_FRAMES of partition 2 without
-       saturation
-     - 255 long frames take about 140 million core cycles
-   * - top
-     - ``ldc_sram_512x64.sv:21``, read enable held high in one bank
-     - the macro then passes written data to its output, but fetch
-       issue never reads a bank in the cycle of a fill write, so no
-       pixel uses that output
+     - ``ldc_sram_512x64.sv:21``, read enable held high in one cache
+       bank
+     - The macro then also shows written data at its output, but fetch
+       issue never issues a pixel that needs a bank in a cycle that
+       writes the bank, and the filter takes a bank's output only in
+       the cycle after an issued read.
    * - top
      - ``ldc_sync.sv:13``, output of the done synchronizer not reset
-     - its first stage is reset, so the first ``reg_clk`` edge of any
-       register-port reset of the specified length clears it
+     - Its first stage is reset, and the register domain's reset
+       synchronizer keeps the reset for two ``reg_clk`` edges after
+       the pin rises, so the output is 0 before the register port
+       leaves any reset.
    * - top
      - ``fast9.sv:211``, idle row 510 instead of 511
-     - both rows lie outside the rows that are scored or reported, and
-       the row count stops at 511 in both cases
-   * - partition
-     - ``rect_out.sv:94``, output register loaded only while
-       ``rect_ready`` is high
-     - it delays a beat by a cycle and changes no value or order
+     - Both rows lie outside the rows that are scored (6 to 327) and
+       reported (7 to 328), and the next row start takes either of
+       them to 511.
    * - partition
      - ``face_walker.sv:198``, pass end also at strip 72
-     - the strip number never exceeds 64 in VISIT and PIXELS
+     - Only VISIT and PIXELS read the pass end, and there the strip
+       number runs from 0 to 64.
    * - partition
      - ``ldc_config.sv:290``, ``cfg_rdata`` not reset
-     - the top reads ``cfg_rdata`` only with ``cfg_ack``
+     - It copies ``read_data``, which is reset, on every clock edge,
+       the partition's reset synchronizer gives it two edges in every
+       reset, and the top reads it only with ``cfg_ack``.
    * - partition
      - ``face_walker.sv:225``, INIT branch of ``valid_next`` lost
-     - with one lane the default branch gives the same value
+     - The default branch then raises lane 0's valid, as INIT does for
+       every strip from 0 to 64 when ``LANES`` is 1.
    * - partition
-     - ``cam_fill.sv:192``, ``long_frame_seen`` and ``starting`` not
-       reset
-     - both are loaded in START, before any state reads them
+     - ``cam_fill.sv:192``, ``long_frame_seen`` not reset
+     - Only DONE reads it, and the fill reaches DONE only through
+       START, which clears it.
+   * - partition
+     - ``cam_fill.sv:192``, ``starting`` not reset
+     - Only LINE reads it, and the fill reaches LINE only through
+       START, which sets it.
    * - partition
      - ``fetch_issue.sv:194``, pair end never set
-     - every segment has an even length, so pixels pair up the same
-       way without it
+     - Every segment is 8, 16 or 64 pixels long and the soft reset
+       clears the filter's pairing, so the filter pairs the same pixels
+       without the flag.
+
+Two survivors are not equivalent. LONG_FRAMES of partition 2 without
+saturation (``ldc_error_counter.sv:15``) shows only at the 256th long
+frame. A long frame needs all 480 lines of a frame written, 80 words a
+line at one word a cycle, so 256 of them take at least 9.8 million
+core cycles even with a SOFT_RESET after each, which spares the walker
+its rendering. At the speed of the ``workload`` run (814,807 cycles in
+12 to 13 s) that is about 150 s, several times the 40 s that the
+sign-off command allows for all runs together.
+
+The output register of ``rect_out.sv:94``, loaded only while
+``rect_ready`` is high, keeps a beat one cycle longer in the partition
+when the beat arrives while that register is empty and the top's
+two-beat link queue is full. Segments keep their values and their
+order, and only the cycles in which they reach ``pix_`` move. The
+hashes differed in ``workload``, ``backpressure``, ``geometry``,
+``frames`` and ``descending``, and every check passed. The
+specification fixes the order and values of the output but not its
+cycles, so a check of those cycles would test this implementation
+rather than the specification.
 
 Running
 -------
