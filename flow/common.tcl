@@ -34,7 +34,7 @@ proc corner_libraries {corner} {
   global platform_dir sram_dir bank_master fifo_master cell_corner sram_corner
   set libraries [list \
     $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib \
-    $platform_dir/lib/${bank_master}_$sram_corner($corner).lib \
+    $sram_dir/lib/${bank_master}_$sram_corner($corner).lib \
     $sram_dir/lib/${fifo_master}_$sram_corner($corner).lib]
   if {[partition_views] ne ""} {
     lappend libraries [partition_views]/ldc_partition_$cell_corner($corner).lib
