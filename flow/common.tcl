@@ -63,6 +63,117 @@ proc read_views {} {
   }
 }
 
+# Every mode, for repairs and reports
+# The functional mode keeps the corners' own scenes, and each test mode gets
+# a scene at every corner, named MODE_CORNER, so that repairs see shift and
+# capture paths too. Port budgets count from clock arrivals when the
+# constraints are read, so the scenes get their parasitics first, from the
+# command given.
+proc read_modes {corners parasitics} {
+  global level
+  set_mode func
+  foreach mode {shift capture} {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set_corner_rc
+  uplevel #0 $parasitics
+  foreach mode {func shift capture} {
+    set_mode $mode
+    read_sdc constraints/$level/$mode.sdc
+  }
+  set_mode func
+}
+
+proc scene_corner {scene} {
+  regexp {(slow|typ|fast)$} [get_name $scene] -> corner
+  return $corner
+}
+
+# Wire parasitics as sign-off reads them
+# Sign-off extracts with the kit's nominal rules and reads the slow corner
+# with 1.12 times their capacitance and the fast corner with 0.88 times.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# The kit's layer and wire values for estimates, each scene's capacitance
+# scaled for its corner
+proc set_corner_rc {} {
+  global platform_dir capacitance_scale rc_scene rc_scale
+  rename set_layer_rc kit_set_layer_rc
+  rename set_wire_rc kit_set_wire_rc
+  proc set_layer_rc {args} { kit_set_layer_rc {*}[scaled_rc $args] }
+  proc set_wire_rc {args} { kit_set_wire_rc {*}[scaled_rc $args] }
+  foreach scene [get_scenes] {
+    set rc_scene [get_name $scene]
+    set rc_scale $capacitance_scale([scene_corner $scene])
+    source $platform_dir/setRC.tcl
+  }
+  rename set_layer_rc {}
+  rename set_wire_rc {}
+  rename kit_set_layer_rc set_layer_rc
+  rename kit_set_wire_rc set_wire_rc
+}
+
+proc scaled_rc {arguments} {
+  global rc_scene rc_scale
+  set index [lsearch -exact $arguments -capacitance]
+  if {$index >= 0} {
+    incr index
+    lset arguments $index [expr {[lindex $arguments $index] * $rc_scale}]
+  }
+  return [concat $arguments [list -corner $rc_scene]]
+}
+
+# The router's own extraction reads long wires about half as resistive as
+# sign-off's, so routed layouts are extracted as sign-off does, by OpenROAD
+# from a DEF, and the nominal file is read into each scene with its
+# corner's capacitance.
+proc extract_like_signoff {name} {
+  global results
+  set def $results/$name.def
+  set spef $results/$name.spef
+  write_def $def
+  file delete $spef
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -log $results/${name}_extract.log \
+    << "source flow/common.tcl\nwrite_nominal_spef $def $spef\nexit\n" > /dev/null 2>@1
+  if {![file exists $spef]} {
+    error "no parasitics from $def, see $results/${name}_extract.log"
+  }
+  read_corner_parasitics $spef
+}
+
+# Runs in OpenROAD
+proc write_nominal_spef {def spef} {
+  global EXTRACTION_RULES
+  read_views
+  read_def $def
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $EXTRACTION_RULES
+  write_spef $spef
+}
+
+proc read_corner_parasitics {spef} {
+  global capacitance_scale
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach scene [get_scenes] {
+    set corner [scene_corner $scene]
+    set scaled [file rootname $spef]_$corner.spef
+    if {![file exists $scaled] || [file mtime $scaled] < [file mtime $spef]} {
+      if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF" corner_text]} {
+        error "no *C_UNIT 1 PF in $spef"
+      }
+      set file [open $scaled w]
+      puts -nonewline $file $corner_text
+      close $file
+    }
+    read_spef -corner [get_name $scene] $scaled
+  }
+}
+
 proc load_stage {stage corners} {
   global results
   read_corners $corners
@@ -125,15 +236,25 @@ proc cell_area {} {
   return $area
 }
 
-# Worst setup and hold slack and the setup TNS at each corner, in ns
+# Worst setup and hold slack and the setup TNS in each scene, in ns
 proc report_corner_slacks {stage} {
-  foreach corner {slow fast} {
-    set scene [sta::find_corner $corner]
-    puts [format "Slack %s %s: setup %.3f ns, setup TNS %.3f ns, hold %.3f ns" $stage $corner \
+  foreach scene [get_scenes] {
+    puts [format "Slack %s %s: setup %.3f ns, setup TNS %.3f ns, hold %.3f ns" $stage [get_name $scene] \
       [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
       [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
   }
+}
+
+# Worst setup and hold slack over every scene, in ns
+proc worst_slacks {} {
+  set setup 1e9
+  set hold 1e9
+  foreach scene [get_scenes] {
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e9)}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e9)}]
+  }
+  return [list $setup $hold]
 }
 
 proc port_names {patterns} {

@@ -6,7 +6,7 @@ source flow/clocks.tcl
 
 load_stage place {slow fast}
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
@@ -55,12 +55,9 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 pad_memory_clocks $bank_clocks $memory_clock_lead $clock_pad_cells $memory_pad_tolerance bank_clock_pad
 keep_clock_cells bank_clock_pad
 
-# Hold repair
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-detailed_placement
-check_placement -verbose
-
-# Reports
+# Clock reports
+# Pin arrivals are read in the functional mode alone, since with the test
+# modes loaded they give the latest of all modes.
 estimate_parasitics -placement
 set scan_tree [tree_fanout [[$block findBTerm scan_en] getNet]]
 puts "scan_en tree: [lindex $scan_tree 1] buffers, largest fanout [lindex $scan_tree 0]"
@@ -70,6 +67,16 @@ foreach iterm $bank_clocks {
     [register_mean_arrival]]
 }
 report_clock_latency
+
+# Repair in every mode
+read_modes {slow fast} {estimate_parasitics -placement}
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
 report_corner_slacks cts
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $results/cts_setup.rpt

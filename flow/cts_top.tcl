@@ -6,7 +6,7 @@ source flow/clocks.tcl
 
 load_stage place {slow fast}
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
@@ -241,12 +241,9 @@ pad_memory_clocks $memory_clocks $memory_clock_lead $clock_pad_cells $memory_pad
   [$core_root getName]
 keep_clock_cells memory_clock_pad
 
-# Hold repair
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-detailed_placement
-check_placement -verbose
-
-# Reports
+# Clock reports
+# Pin arrivals are read in the functional mode alone, since with the test
+# modes loaded they give the latest of all modes.
 estimate_parasitics -placement
 set scan_tree [tree_fanout [[$block findBTerm scan_en] getNet]]
 puts "scan_en tree: [lindex $scan_tree 1] buffers, largest fanout [lindex $scan_tree 0]"
@@ -265,6 +262,16 @@ foreach name [dict keys $offsets] {
 puts [format "Ring counter clock at %.3f ns" [pin_arrival [lindex $ring_pins 0]]]
 puts [format "Register domain at %.3f ns on average" [register_mean_arrival [$register_root getName]]]
 report_clock_latency -include_internal_latency
+
+# Repair in every mode
+read_modes {slow fast} {estimate_parasitics -placement}
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
 report_corner_slacks cts
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $results/cts_setup.rpt

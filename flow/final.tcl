@@ -6,8 +6,6 @@ source flow/settings/$level.tcl
 load_stage route {slow fast}
 
 # Final views
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 global_connect
 check_placement -verbose
 write_db $results/final.odb
@@ -15,11 +13,10 @@ write_def $results/final.def
 write_verilog -remove_cells $FILL_CELLS $results/final.v
 
 # Extracted timing
-# The kit's rules are nominal, and sign-off reads the slow and fast corners
-# about 11% off them, so slow-corner figures here are a little optimistic.
-extract_parasitics -ext_model_file $EXTRACTION_RULES -for_timing
+# The layout is extracted from final.def as sign-off does, into
+# final.spef, and every mode is read.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_modes {slow fast} {extract_like_signoff final}
 report_design_area
 report_clock_latency -include_internal_latency
 report_corner_slacks final

@@ -5,7 +5,7 @@ source flow/settings/$level.tcl
 
 load_stage pdn {slow fast}
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 

@@ -4,10 +4,8 @@ source flow/common.tcl
 source flow/settings/$level.tcl
 
 load_stage cts {slow fast}
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_modes {slow fast} {estimate_parasitics -placement}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 set block [ord::get_db_block]
@@ -92,17 +90,33 @@ check_placement -verbose
 
 # Detailed route
 set_thread_count $ROUTE_THREADS
-detailed_route -output_drc $results/route_drc.rpt \
-  -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
+set routing_layers [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
+detailed_route -output_drc $results/route_drc.rpt {*}$routing_layers
 
 # Repair on extracted wires
-# Setup reads worse on the routed layout than on global routes. Each round
-# is extracted, repaired, routed again and kept only if it gains. Every net
-# is extracted exactly, as in the final stage, or the rounds stop short.
-repair_routed_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $HOLD_SLACK_MARGIN \
-  -extract_args [list -ext_model_file $EXTRACTION_RULES -exact] \
-  -design_args [list -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN] \
-  -route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
-report_corner_slacks route
+# Each round extracts the routed layout as sign-off does, repairs limits,
+# setup and hold in every mode and corner, and routes what changed. The
+# rounds end once nothing fails.
+for {set round 1} {$round <= $ROUTED_REPAIR_ROUNDS + 1} {incr round} {
+  extract_like_signoff route_extracted
+  report_corner_slacks route_$round
+  lassign [worst_slacks] setup hold
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "Routed round %d: setup %.3f ns, hold %.3f ns, %d slew and load misses" $round $setup $hold $limits]
+  if {($setup >= 0 && $hold >= 0 && $limits == 0) || $round > $ROUTED_REPAIR_ROUNDS} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+  repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $FILL_CELLS
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $results/route_drc.rpt {*}$routing_layers
+}
 
 save_stage route

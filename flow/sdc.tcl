@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/settings/$level.tcl
 
 load_stage final {slow fast}
-extract_parasitics -ext_model_file $EXTRACTION_RULES -for_timing
+read_corner_parasitics $results/final.spef
 
 # Port budgets then name the register nearest the mean clock arrival.
 set ::clock_tree_built 1

@@ -1,8 +1,5 @@
-# Parasitics of the final layout, extracted with the kit's rules
+# Parasitics of the final layout at nominal, as the final stage extracted them
 
 source flow/common.tcl
-source flow/settings/$level.tcl
 
-load_stage final {typ}
-extract_parasitics -ext_model_file $EXTRACTION_RULES
-write_spef $::env(FLOW_SPEF)
+file copy -force $results/final.spef $::env(FLOW_SPEF)

@@ -7,7 +7,7 @@ set corner $::env(FLOW_CORNER)
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 load_stage final [list $corner]
-extract_parasitics -ext_model_file $EXTRACTION_RULES -for_timing
+read_corner_parasitics $results/final.spef
 
 # Constraints without driving cells
 # A driving cell on the clock port would be counted into every arc of the

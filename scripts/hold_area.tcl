@@ -1,7 +1,7 @@
-# Hold buffers as a share of cell area. The flow repairs hold in the
-# functional mode only, so each session repairs hold in one mode on the
-# previous session's database: func, then shift, then capture. The capture
-# session, the last, judges the sum.
+# Hold buffers as a share of cell area. The flow repairs hold in every
+# mode, and each session here repairs once more in one mode on the previous
+# session's database, func, then shift, then capture, so that what a mode
+# still needs is counted too. The capture session, the last, judges the sum.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
@@ -21,7 +21,7 @@ read_sdc constraints/$level/$mode.sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 

@@ -66,9 +66,8 @@ set memory_buffer sg13g2_buf_16
 # Delay cells for padding clock pins, with their rough delays at slow
 set clock_pad_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.19 sg13g2_buf_2 0.0}
 set memory_pad_tolerance 0.06
-# Sign-off reads the slow corner with 1.12 times the kit's nominal wire
-# capacitance, which the band's long read-data wires feel most.
-set SETUP_SLACK_MARGIN 0.3
+# Routing takes back part of what repair gains on estimated wires.
+set SETUP_SLACK_MARGIN 0.1
 # Hold into the memories' inputs needs this margin at the fast corner.
 set HOLD_SLACK_MARGIN 0.1
 
@@ -80,6 +79,7 @@ set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ROUTE_THREADS 8
+set ROUTED_REPAIR_ROUNDS 3
 # Slew and load limits keep a margin for the slow corner's extra wire capacitance.
 set SLEW_MARGIN 20
 set CAP_MARGIN 15
