@@ -434,13 +434,41 @@ proc split_points {points size} {
     [split_points [lrange $sorted $half end] $size]]
 }
 
+# One buffer for each group of at most size points {x y iterm}, placed at
+# the group's centre; returns the buffers' inputs as points
+proc buffer_groups {points size master prefix} {
+  set block [ord::get_db_block]
+  set upper {}
+  foreach group [split_points $points $size] {
+    set count [clock_cell_count $prefix]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+    set net [odb::dbNet_create $block ${prefix}_net_$count]
+    [$buffer findITerm X] connect $net
+    foreach point $group {
+      [lindex $point 2] connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+    $buffer setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2.0}]] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend upper [list $x $y [$buffer findITerm A]]
+  }
+  return $upper
+}
+
 # Scan enable tree
 # Placement repairs leave scan_en, which is constant in functional mode, as
 # long strings of small buffers and inverters that are too slow for capture.
 # The tree is taken down to its loads and built again: a buffer at the port,
-# then clusters of at most cluster_size loads by location, level by level.
-# Loads behind an odd number of inverters keep an inverter of their own.
-proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
+# then clusters of at most cluster_size scan enable pins (SCE) by location,
+# level by level. Loads behind an odd number of inverters keep an inverter
+# of their own.
+# Every other load is logic that scan_en steers in capture, such as the
+# test controller's phase gate enables, which are clocked by test_clk
+# itself and have only a little of the cycle. Those within reach of the
+# port hang on its buffer, and farther ones (the partitions' pins, the
+# memories' enables) get a chain of their own from it.
+proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix reach step} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]
   set root_net [$port getNet]
@@ -483,6 +511,8 @@ proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
     }
   }
 
+  global MACRO_PLACE_HALO
+  set keepouts [block_keepouts $MACRO_PLACE_HALO]
   set box [$port getBBox]
   set port_x [microns [$box xCenter]]
   set port_y [microns [$box yCenter]]
@@ -490,13 +520,19 @@ proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
   $root setSigType SIGNAL
   foreach parity {0 1} {
     set points {}
+    set others {}
     foreach leaf $leaves {
       lassign $leaf iterm leaf_parity
-      if {$leaf_parity == $parity} {
+      if {$leaf_parity != $parity} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
         lappend points [concat [iterm_point $iterm] [list $iterm]]
+      } else {
+        lappend others $iterm
       }
     }
-    if {![llength $points]} {
+    if {![llength $points] && ![llength $others]} {
       continue
     }
     set source $root
@@ -509,28 +545,40 @@ proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
       $inverter setLocation [dbu $port_x] [dbu $port_y]
       $inverter setPlacementStatus PLACED
     }
-    set level 0
-    while {[llength $points] > $cluster_size} {
-      set upper {}
-      set master [[ord::get_db] findMaster [expr {$level ? $upper_master : $leaf_master}]]
-      foreach group [split_points $points $cluster_size] {
-        set count [clock_cell_count $prefix]
-        set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-        set net [odb::dbNet_create $block ${prefix}_net_$count]
-        [$buffer findITerm X] connect $net
-        foreach point $group {
-          [lindex $point 2] connect $net
-        }
-        set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
-        $buffer setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2.0}]] [dbu $y]
-        $buffer setPlacementStatus PLACED
-        lappend upper [list $x $y [$buffer findITerm A]]
+    # Far loads get their chains first, and the chains' first buffers join
+    # the nearby loads beside the port.
+    set near {}
+    foreach iterm $others {
+      lassign [iterm_point $iterm] x y
+      if {abs($x - $port_x) + abs($y - $port_y) > $reach} {
+        set start [odb::dbNet_create $block ${prefix}_chain_[clock_cell_count ${prefix}_chain]]
+        $iterm connect [clock_chain $start [clear_corner_path $port_x $port_y $x $y $keepouts] \
+          $step $upper_master $prefix]
+        set first [lindex [$start getITerms] 0]
+        $first disconnect
+        odb::dbNet_destroy $start
+        lappend near [list $port_x $port_y $first]
+      } else {
+        lappend near [concat [iterm_point $iterm] [list $iterm]]
       }
-      set points $upper
-      incr level
     }
-    foreach point $points {
+    set master [[ord::get_db] findMaster $leaf_master]
+    while {[llength $points] > $cluster_size} {
+      set points [buffer_groups $points $cluster_size $master $prefix]
+      set master [[ord::get_db] findMaster $upper_master]
+    }
+    # The port buffer drives the tree's top and the nearby loads, which get
+    # buffers of their own where they are too many.
+    set master [[ord::get_db] findMaster $upper_master]
+    while {[llength $points] + [llength $near] > $cluster_size} {
+      if {[llength $near] > 1} {
+        set near [buffer_groups $near $cluster_size $master $prefix]
+      } else {
+        set points [buffer_groups [concat $points $near] $cluster_size $master $prefix]
+        set near {}
+      }
+    }
+    foreach point [concat $points $near] {
       [lindex $point 2] connect $source
     }
   }
@@ -538,6 +586,7 @@ proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix} {
   # a long net needs them.
   foreach inst [clock_cells_named $prefix] {
     set_dont_touch [get_cells [$inst getName]]
+    [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet] setSigType SIGNAL
   }
   global_connect
   detailed_placement

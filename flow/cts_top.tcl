@@ -186,7 +186,8 @@ memory_clock_chains $memory_clocks $core_root $mux_x $mux_y $memory_chain_step $
 keep_clock_cells memory_clock
 
 # Scan enable tree
-rebuild_scan_enable_tree $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable
+rebuild_scan_enable_tree $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable \
+  $scan_direct_reach $scan_chain_step
 
 # Constraints again behind the trees
 # Port budgets count from the mean arrival at the registers, which the

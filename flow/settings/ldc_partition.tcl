@@ -46,6 +46,8 @@ set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60.0
 set scan_leaf_buffer sg13g2_buf_4
 set scan_root_buffer sg13g2_buf_16
+set scan_direct_reach 150.0
+set scan_chain_step 400.0
 set memory_clock_lead 0.5
 set memory_root_depth 10.0
 set memory_chain_step 300.0

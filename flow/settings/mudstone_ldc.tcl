@@ -55,6 +55,8 @@ set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60.0
 set scan_leaf_buffer sg13g2_buf_4
 set scan_root_buffer sg13g2_buf_16
+set scan_direct_reach 150.0
+set scan_chain_step 400.0
 set trunk_step 360.0
 set trunk_buffer sg13g2_buf_16
 set phase_buffer sg13g2_buf_8
