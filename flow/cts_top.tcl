@@ -123,13 +123,22 @@ keep_clock_cells {core_trunk shift_phase test_clock_root}
 # Trees behind the muxes
 # Only the listed nets get trees, so every net behind a clock gate of the
 # core or register domain is listed too. The partition muxes drive their
-# partitions' pins directly.
+# partitions' pins directly. The trees behind the clock gates are built
+# first, so that the root trees see their delay and balance against it.
+# Built in one call, the gated registers came about 0.5 ns after the
+# others, and hold repair took 3.8% of the cell area (run 010).
 set core_root [[$core_mux findITerm X] getNet]
 set register_root [[$reg_mux findITerm X] getNet]
-set tree_nets [concat [gated_clock_nets $core_root] [gated_clock_nets $register_root]]
-clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
-  -buf_list $CTS_BUF_LIST -root_buf $CTS_ROOT_BUF \
-  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+set gated_nets {}
+foreach net [concat [gated_clock_nets $core_root] [gated_clock_nets $register_root]] {
+  if {$net ne $core_root && $net ne $register_root} {
+    lappend gated_nets [$net getName]
+  }
+}
+foreach tree_nets [list $gated_nets [list [$core_root getName] [$register_root getName]]] {
+  clock_tree_synthesis -clk_nets $tree_nets -buf_list $CTS_BUF_LIST -root_buf $CTS_ROOT_BUF \
+    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
