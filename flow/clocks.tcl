@@ -456,21 +456,22 @@ proc buffer_groups {points size master prefix} {
   return $upper
 }
 
-# Scan enable tree
-# Placement repairs leave scan_en, which is constant in functional mode, as
-# long strings of small buffers and inverters that are too slow for capture.
-# The tree is taken down to its loads and built again: a buffer at the port,
-# then clusters of at most cluster_size scan enable pins (SCE) by location,
-# level by level. Loads behind an odd number of inverters keep an inverter
-# of their own.
-# Every other load is logic that scan_en steers in capture, such as the
-# test controller's phase gate enables, which are clocked by test_clk
-# itself and have only a little of the cycle. Those within reach of the
-# port hang on its buffer, and farther ones (the partitions' pins, the
-# memories' enables) get a chain of their own from it.
-proc rebuild_scan_enable_tree {cluster_size leaf_master upper_master prefix reach step} {
+# Test port trees
+# Placement repairs leave scan_en and test_mode, which are constant in
+# functional mode, as long strings of small buffers and inverters. Under
+# case analysis the repairs no longer see their slew, and scan_en is too
+# slow for capture. A port's net is taken down to its loads and built
+# again: a buffer at the port, then clusters of at most cluster_size scan
+# enable pins (SCE) by location, level by level. Loads behind an odd
+# number of inverters keep an inverter of their own.
+# Every other load is logic that the port steers, such as the test
+# controller's phase gate enables, which are clocked by test_clk itself
+# and have only a little of the cycle. Those within reach of the port hang
+# on its buffer, and farther ones (the partitions' pins, the memories'
+# enables, the clock muxes) get a chain of their own from it.
+proc rebuild_port_tree {port_name cluster_size leaf_master upper_master prefix reach step} {
   set block [ord::get_db_block]
-  set port [$block findBTerm scan_en]
+  set port [$block findBTerm $port_name]
   set root_net [$port getNet]
 
   set leaves {}

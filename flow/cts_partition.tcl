@@ -39,7 +39,7 @@ memory_clock_chains $bank_clocks [$clock_port getNet] $root_x $root_y $memory_ch
 keep_clock_cells bank_clock
 
 # Scan enable tree
-rebuild_scan_enable_tree $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable \
+rebuild_port_tree scan_en $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable \
   $scan_direct_reach $scan_chain_step
 
 # Constraints again behind the tree

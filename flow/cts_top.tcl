@@ -195,7 +195,12 @@ memory_clock_chains $memory_clocks $core_root $mux_x $mux_y $memory_chain_step $
 keep_clock_cells memory_clock
 
 # Scan enable tree
-rebuild_scan_enable_tree $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable \
+rebuild_port_tree scan_en $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer scan_enable \
+  $scan_direct_reach $scan_chain_step
+
+# Test mode net
+# test_mode runs from the west edge to every group clock mux and partition.
+rebuild_port_tree test_mode $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer test_mode_tree \
   $scan_direct_reach $scan_chain_step
 
 # Constraints again behind the trees

@@ -91,6 +91,13 @@ foreach memory [concat [instances_of $bank_master] [instances_of $fifo_master]] 
 }
 puts "Registers and their buffers moved to memory pins: $pinned"
 
+# Tie cells
+# Synthesis shares a tie cell among many pins, such as the reset pins of
+# registers without a reset, and repairs then buffer that constant net in
+# long strings whose slew the timer no longer reports. Each pin gets a tie
+# cell of its own beside it.
+repair_tie_fanout -separation 1.0
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
