@@ -120,6 +120,16 @@ global_connect
 detailed_placement
 keep_clock_cells {core_trunk shift_phase test_clock_root}
 
+# Wide trunk wires
+# The trunk and the phase lines run up to 5 mm along the band, and the
+# phase lines set the test clocks' latency, against which scan_en has
+# little of the cycle in capture. Twice the width and spacing roughly
+# halves their wires' resistance.
+create_ndr -name trunk_wire -width *2 -spacing *2
+foreach inst [concat [clock_cells_named core_trunk] [clock_cells_named shift_phase]] {
+  assign_ndr -ndr trunk_wire -net [[[$inst findITerm X] getNet] getName]
+}
+
 # Trees behind the muxes
 # Only the listed nets get trees, so every net behind a clock gate of the
 # core or register domain is listed too. The partition muxes drive their
@@ -202,6 +212,21 @@ rebuild_port_tree scan_en $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer 
 # test_mode runs from the west edge to every group clock mux and partition.
 rebuild_port_tree test_mode $CTS_CLUSTER_SIZE $scan_leaf_buffer $scan_root_buffer test_mode_tree \
   $scan_direct_reach $scan_chain_step
+
+# Long nets of both trees get the trunk's wide wires, since scan_en must
+# cross the band to partition 3 within the capture cycle.
+foreach inst [concat [clock_cells_named scan_enable] [clock_cells_named test_mode_tree]] {
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set net [$output getNet]
+  set box [$output getBBox]
+  foreach load [$net getITerms] {
+    set load_box [$load getBBox]
+    if {abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter]) > [dbu $wide_net_length]} {
+      assign_ndr -ndr trunk_wire -net [$net getName]
+      break
+    }
+  }
+}
 
 # Constraints again behind the trees
 # Port budgets count from the mean arrival at the registers, which the

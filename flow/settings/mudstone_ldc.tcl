@@ -57,6 +57,8 @@ set scan_leaf_buffer sg13g2_buf_4
 set scan_root_buffer sg13g2_buf_16
 set scan_direct_reach 150.0
 set scan_chain_step 400.0
+# Nets of the test port trees longer than this get wide wires.
+set wide_net_length 200.0
 set trunk_step 360.0
 set trunk_buffer sg13g2_buf_16
 set phase_buffer sg13g2_buf_8
@@ -70,8 +72,12 @@ set clock_pad_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_
 set memory_pad_tolerance 0.06
 # Routing takes back part of what repair gains on estimated wires.
 set SETUP_SLACK_MARGIN 0.1
-# Hold into the memories' inputs needs this margin at the fast corner.
-set HOLD_SLACK_MARGIN 0.1
+# The routed rounds repair on sign-off's own extraction, so hold needs only
+# a small margin. At 0.1 ns the scan chains' register-to-register paths
+# took 2,400 hold buffers, 2.9% of the cell area (run 010). The flat check
+# counts scan_in from the mean of the partitions' registers too, which
+# reads hold up to 0.02 ns worse.
+set HOLD_SLACK_MARGIN 0.04
 
 # Routing
 # The band's east-west wires need most of Metal3, so the lower layers give
