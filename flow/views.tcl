@@ -22,6 +22,14 @@ read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
+# scan_en free
+# The functional constraints hold scan_en at 0, which would leave its
+# arcs out of the model. Freed, the model carries scan_en's setup and hold
+# to the partition's clock, which the top times in capture, where the
+# port's way through the top and into the partition has to fit one test
+# clock cycle. In the top's other modes scan_en is constant.
+unset_case_analysis [get_ports scan_en]
+
 set library ${level}_$cell_corner($corner)
 write_timing_model -corner $corner -library_name $library -cell_name $level $views/$library.lib
 
