@@ -144,6 +144,34 @@ proc extract_like_signoff {name} {
   read_corner_parasitics $spef
 }
 
+# Parasitics of the flat top at one corner, for the checks: the final
+# stage's own extraction of each level, as sign-off extracts it, where the
+# checked stage is final at both levels
+proc read_final_parasitics {corner partitions} {
+  global results capacitance_scale
+  if {$::env(CHECK_STAGE) ne "final" || $::env(CHECK_PARTITION_STAGE) ne "final"} {
+    return
+  }
+  foreach {path spef} [list "" $results/final.spef \
+    {*}[concat {*}[lmap partition $partitions { list $partition $::env(CHECK_PARTITION_RESULTS)/final.spef }]]] {
+    set scaled [file rootname $spef]_check_$corner.spef
+    if {![file exists $scaled] || [file mtime $scaled] < [file mtime $spef]} {
+      set file [open $spef]
+      regsub {\*C_UNIT 1 PF} [read $file] "*C_UNIT $capacitance_scale($corner) PF" text
+      close $file
+      set file [open $scaled w]
+      puts -nonewline $file $text
+      close $file
+    }
+    if {$path eq ""} {
+      read_spef $scaled
+    } else {
+      read_spef -path $path $scaled
+    }
+  }
+  puts "parasitics: final extraction of both levels at $corner"
+}
+
 # Runs in OpenROAD
 proc write_nominal_spef {def spef} {
   global EXTRACTION_RULES

@@ -1,6 +1,7 @@
 # Setup and hold of the flat design in one mode at one corner
 
 source scripts/flat_design.tcl
+read_final_parasitics $corner [lmap partition $partitions { get_full_name $partition }]
 
 set report $::env(CHECK_REPORT)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report

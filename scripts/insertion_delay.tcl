@@ -4,6 +4,7 @@
 set limit 5.1
 
 source scripts/flat_design.tcl
+read_final_parasitics $corner [lmap partition $partitions { get_full_name $partition }]
 
 # Sinks
 # Clock gates are no sinks. A memory's clock pins are taken where core_clk
