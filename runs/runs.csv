@@ -16,3 +16,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 009,2026-12-24,mudstone_ldc,final,0.312,0.000,0.122,34,0,713872,nominal RC; sign-off func slow setup -0.462 (read data to detector); capture scan_en to phase gate -2.317; test-mode hold -0.354; flat insertion 3.2 ns core_clk
 020,2026-12-24,ldc_partition,signoff,0.272,0.000,0.112,,0,1075580,whole sign-off run on 6fc452f: 27 checks pass; rtl fails on 32 lane valid registers (also on run 009's layout); IR 0.034% at 72.0 mW
 020,2026-12-24,mudstone_ldc,signoff,-3.671,,-0.294,,0,734110,whole sign-off run on 6fc452f: 22 checks pass; slack clocks electrical fail; equiv rtl crossings ir pass after configuration fixes; IR 0.170% at 324.4 mW
+010,2026-12-24,ldc_partition,final,0.676,0.000,0.058,,0,,sign-off parasitics in the flow (OpenROAD extraction; C x1.12 slow x0.88 fast) and repair in all modes; flow and sign-off setup and hold equal
+010,2026-12-24,mudstone_ldc,final,0.051,0.000,0.114,,0,748043,sign-off all modes: slack and clocks pass; 8 slew misses on constant nets; scan_en tree over SCE pins only; gated trees built first; hold buffers 2.9%
+011,2026-12-24,ldc_partition,final,0.465,0.000,0.055,51,0,1089246,views carry scan_en; capture budget 7.0 ns for scan_en; sign-off slack clocks electrical sdc constrained exceptions pass
+011,2026-12-24,mudstone_ldc,final,0.007,0.000,0.050,23,0,736773,sign-off slack clocks electrical placement routing antenna pass; flat timing all modes pass (capture slow setup 0.413); hold buffers 1.5% (check 1.12%); wide trunk and scan_en wires
