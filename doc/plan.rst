@@ -132,6 +132,14 @@ mode, and their flops are the only ones besides the test controller's
 that stay off the chains, since shifting them would pulse their
 domains' resets.
 
+In capture, ``scan_en`` has one 10 ns ``test_clk`` cycle from the tester
+to every scan enable pin, and it must also reach the phase gates' enables
+before the next edge. The tester takes 4.0 ns of it, as for every other
+input. The top's chain to the farthest partition takes about 3 ns, so a
+partition's own constraints count 7.0 ns outside its ``scan_en`` pin in
+capture, and its timing views carry that pin's arcs. The phase gates'
+enables hang on the port buffer.
+
 SRAM read path
 --------------
 
@@ -179,7 +187,12 @@ the same placeable area) would bring the block back to about 2:1 at
 
 The group clock muxes of the test controller stand where their clocks
 are used, each partition's next to its clock pin, and a balanced trunk
-takes ``core_clk`` from its pin along the band to them (run 005).
+takes ``core_clk`` from its pin along the band to them (run 005). The
+trunk, the shift phase lines and the long ``scan_en`` and ``test_mode``
+nets are routed at twice the width and spacing, since the phase lines
+set the capture clocks' latency that ``scan_en`` races against. At the
+top, the trees behind the clock gates are built before the root trees,
+so that gated and ungated registers see the clock together (run 010).
 
 In the top band the three line-delay macros stand over the three
 channels between the partitions, which leaves each partition's north
@@ -237,4 +250,5 @@ Budgets
      - partition 1.0%, top 0.6%
    * - Port delays
      - camera 2.8 ns, pixels 3.9 ns, corners 4.3 ns, register port
-       10 ns, scan 20 ns of the 50 ns shift cycle
+       10 ns, scan 20 ns of the 50 ns shift cycle, ``scan_en`` in
+       capture 4.0 ns at the top's port and 7.0 ns at a partition's pin
