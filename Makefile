@@ -118,7 +118,7 @@ $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/place.sha | $(PARTITION_DIR)/pdn.od
 # Partition clock tree
 $(PARTITION_DIR)/cts.sha: $(PARTITION_DIR)/place.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) $(FLOW_CLOCKS) flow/settings/ldc_partition.tcl flow/cts_partition.tcl \
-	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+	  constraints/ldc_partition/func.sdc constraints/ldc_partition/shift.sdc constraints/ldc_partition/capture.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_DIR)/cts.odb: export FLOW_LEVEL = ldc_partition
 $(PARTITION_DIR)/cts.odb: export FLOW_RESULTS = $(PARTITION_DIR)
@@ -129,7 +129,7 @@ $(PARTITION_DIR)/cts.odb: $(PARTITION_DIR)/cts.sha | $(PARTITION_DIR)/place.odb
 # Partition routing
 $(PARTITION_DIR)/route.sha: $(PARTITION_DIR)/cts.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/route.tcl \
-	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+	  constraints/ldc_partition/func.sdc constraints/ldc_partition/shift.sdc constraints/ldc_partition/capture.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_DIR)/route.odb: export FLOW_LEVEL = ldc_partition
 $(PARTITION_DIR)/route.odb: export FLOW_RESULTS = $(PARTITION_DIR)
@@ -140,7 +140,7 @@ $(PARTITION_DIR)/route.odb: $(PARTITION_DIR)/route.sha | $(PARTITION_DIR)/cts.od
 # Partition final database, DEF, netlist and GDS
 $(PARTITION_DIR)/final.sha: $(PARTITION_DIR)/route.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/final.tcl \
-	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+	  constraints/ldc_partition/func.sdc constraints/ldc_partition/shift.sdc constraints/ldc_partition/capture.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_DIR)/final.odb: export FLOW_LEVEL = ldc_partition
 $(PARTITION_DIR)/final.odb: export FLOW_RESULTS = $(PARTITION_DIR)
@@ -160,7 +160,7 @@ PARTITION_VIEWS := $(VIEWS_DIR)/ldc_partition.lef $(foreach corner,$(CORNERS),$(
 
 $(PARTITION_DIR)/views.sha: $(PARTITION_DIR)/final.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/ldc_partition.tcl flow/views.tcl \
-	  constraints/ldc_partition/func.sdc constraints/boundary.sdc $<)
+	  constraints/ldc_partition/func.sdc constraints/ldc_partition/shift.sdc constraints/ldc_partition/capture.sdc constraints/boundary.sdc $<)
 
 $(PARTITION_VIEWS): export FLOW_LEVEL = ldc_partition
 $(PARTITION_VIEWS): export FLOW_RESULTS = $(PARTITION_DIR)
@@ -222,7 +222,7 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sha | $(TOP_DIR)/pdn.odb
 # Top clock trunk and trees
 $(TOP_DIR)/cts.sha: $(TOP_DIR)/place.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) $(FLOW_CLOCKS) flow/settings/mudstone_ldc.tcl flow/cts_top.tcl \
-	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+	  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $<)
 
 $(TOP_DIR)/cts.odb: export FLOW_LEVEL = mudstone_ldc
 $(TOP_DIR)/cts.odb: export FLOW_RESULTS = $(TOP_DIR)
@@ -234,7 +234,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sha | $(TOP_DIR)/place.odb
 # Top routing
 $(TOP_DIR)/route.sha: $(TOP_DIR)/cts.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/route.tcl \
-	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+	  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $<)
 
 $(TOP_DIR)/route.odb: export FLOW_LEVEL = mudstone_ldc
 $(TOP_DIR)/route.odb: export FLOW_RESULTS = $(TOP_DIR)
@@ -246,7 +246,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha | $(TOP_DIR)/cts.odb
 # Top final database, DEF, netlist and GDS, with the partition's GDS merged in
 $(TOP_DIR)/final.sha: $(TOP_DIR)/route.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/final.tcl \
-	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+	  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $<)
 
 $(TOP_DIR)/final.odb: export FLOW_LEVEL = mudstone_ldc
 $(TOP_DIR)/final.odb: export FLOW_RESULTS = $(TOP_DIR)
@@ -267,7 +267,7 @@ TOP_VIEWS := $(TOP_VIEWS_DIR)/mudstone_ldc.lef $(foreach corner,$(CORNERS),$(TOP
 
 $(TOP_DIR)/views.sha: $(TOP_DIR)/final.sha FORCE
 	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/views.tcl \
-	  constraints/mudstone_ldc/func.sdc constraints/boundary.sdc $<)
+	  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $<)
 
 $(TOP_VIEWS): export FLOW_LEVEL = mudstone_ldc
 $(TOP_VIEWS): export FLOW_RESULTS = $(TOP_DIR)
