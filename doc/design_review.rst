@@ -240,6 +240,11 @@ plan by a reviewer who had only the requirements and the plan.
        ``test_clk`` cycle before phase 0 pulses, so the 40% budget of
        the shift period cannot apply to it.
      - Low
-     - Open. The shift constraints hold ``scan_en`` by case analysis;
-       its arrival after a transition is not yet timed.
-     - Shift and capture timing of the ``scan_en`` tree.
+     - Fixed in the constraints and the flow. Capture mode times
+       ``scan_en`` as a port into every scan-enable pin within the 10 ns
+       test clock period, with 4.0 ns for the tester at the top and
+       7.0 ns outside the partition's pin. The tree carries only
+       scan-enable pins, and the phase gates' enables hang on the port
+       buffer.
+     - Capture setup at both levels (run 011) and flat capture timing
+       (``make checks``).
