@@ -20,3 +20,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 010,2026-12-24,mudstone_ldc,final,0.051,0.000,0.114,,0,748043,sign-off all modes: slack and clocks pass; 8 slew misses on constant nets; scan_en tree over SCE pins only; gated trees built first; hold buffers 2.9%
 011,2026-12-24,ldc_partition,final,0.465,0.000,0.055,51,0,1089246,views carry scan_en; capture budget 7.0 ns for scan_en; sign-off slack clocks electrical sdc constrained exceptions pass
 011,2026-12-24,mudstone_ldc,final,0.007,0.000,0.050,23,0,736773,sign-off slack clocks electrical placement routing antenna pass; flat timing all modes pass (capture slow setup 0.413); hold buffers 1.5% (check 1.12%); wide trunk and scan_en wires
+021,2026-12-24,ldc_partition,signoff,0.465,0.000,0.055,,0,1089246,whole sign-off run on 5497c27: 26 checks pass; rtl open (command's fault); gatesim final netlist timed out at 20 min under load; IR 0.033% at 72.3 mW
+021,2026-12-24,mudstone_ldc,signoff,0.007,0.000,0.050,,0,731591,slack clocks electrical crossings equiv power IR pass on the final layout; flat timing all modes pass; hold buffers 1.12%; utilization 76.3% of the band

@@ -1,6 +1,11 @@
 include = "signoff/ldc_partition.limits.toml"
 design = "designs/ldc_partition.json"
 
+# The workload run on the final netlist (four partitions of 55,000 cells
+# each, 815,000 core cycles) needs about 20 minutes of simulation alone,
+# which is the command's own limit.
+patience = 2
+
 # the final layout; CI points it at an earlier stage with -D layout=...
 [vars]
 layout = "build/pnr/ldc_partition/final"

@@ -11,35 +11,51 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: not signed off.** Both levels go from RTL to GDS at full size
-(run 008), with setup and hold met in the functional mode at both
-corners and no router violation, and the testbench and mutation checks
-pass at both levels. No whole sign-off run has been made yet, and
-several targets are missed; `signoff/pending` lists every known miss
-with its figure.
+**Status: not signed off.** Both levels go from RTL to GDS at full size,
+and whole sign-off runs have been made at both levels (runs 020 and
+021). The partition passes every check but one, which fails on a fault
+of the sign-off command itself (`signoff/pending`, row
+`ldc_partition:rtl:registers`), so its verdict is OPEN. The top passes
+timing in every mode and corner on its final layout, and its `levels`
+check waits on the partition. Several of the specification's targets
+are missed: the block is 11.5 mm2 against about 6.8 mm2, the corner
+detector peaks at 1.33 pixels per cycle against 2, and the top band is
+76% full at the end against 63%. `signoff/pending` lists every known
+miss with its figure.
+
+RTL freeze: the RTL is frozen at commit 6fc452f ("Reset synchronizer
+without a test-mode bypass"). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
-Run 008 is a clean clone of the commit that added the routing flow.
+Run 021 is the layout of commit 5497c27 and later, which `make flow`
+rebuilds; run 020 is the layout of commit 6fc452f.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | bench `test=workload` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | pass at both levels | sign-off mutation check |
-| Setup and hold, func, final, slow and fast | no negative slack | partition +0.384 / +0.134 ns, top +0.093 / +0.112 ns | 008 |
-| Flat timing across the hierarchy | no negative slack in any mode | func passes; shift and capture fail (hold -3.805 ns, setup -4.419 ns) | 008, `make checks` |
-| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.200 ns slow, 1.404 ns fast | 008, `make checks` |
-| Hold buffers | under 2% of cell area | partition 0.24%, top 0.22% (func repair; shift and capture estimated) | 008, `make checks` |
-| Chain balance, lockups | within 5%, lockup at every crossing | 0.3% to 0.5%, pass | chain check in CI |
-| Scan shift through every chain | every bit | 209,280 bits at block level, pass | 008, `make checks` |
-| Router violations | none | 0 at both levels | 008 |
-| Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 54,816 synthesized | synthesis after run 001 |
-| Top cells (locked limit) | 36,000; synthesis up to 54,000 | 32,897 synthesized | synthesis after run 001 |
-| Block area and shape | about 6.8 mm2, about 2:1 | 11.58 mm2, 5.76 x 2.01 mm | 008 |
-| Utilization | 63% | partition 61.2% of its placeable rows | 002 |
+| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 020, bench `test=workload` |
+| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | sign-off coverage check at 4a10012 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 19 | 020 |
+| Setup and hold, every mode, slow and fast, sign-off | no negative slack | partition +0.465 / +0.055 ns, top +0.007 / +0.050 ns | 011, 021 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; worst setup +0.008 ns (func slow), worst hold +0.009 ns (capture fast) | 021, `make checks` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.424 ns slow, 1.528 ns fast | 021, `make checks` |
+| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 1.12% | 021, `make checks` |
+| Chain balance, lockups | within 5%, lockup at every crossing | 0.2% and 0.3%, pass | chain check in CI |
+| Scan shift through every chain, 1 to 3 capture cycles | every bit | 209,280 bits at block level, pass | 021, `make checks` |
+| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 021, `make checks` |
+| Equivalence, final netlist to RTL | proved | both levels | `make equiv`, CI |
+| Router violations | none | 0 at both levels | 021 |
+| DRC and LVS | clean | pass at both levels | 020, 021 |
+| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.034%, top 0.170% | 020 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.007%, top 0.058% (partitions at their own shift power) | 020 |
+| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 021, `make check-tm2-spacing` |
+| Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 52,921 synthesized | 020 |
+| Top cells (locked limit) | 36,000; synthesis up to 54,000 | 25,149 synthesized | 020 |
+| Block area and shape | about 6.8 mm2, about 2:1 | 11.50 mm2, 5.76 x 2.00 mm | 021 |
+| Utilization, final | 63% | partition 65.7%, top band 76.3% | 021, floorplan check on the final layout |
 | FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification |
-| Static IR drop | 1.0% partition, 0.6% top | not judged by a sign-off run yet | |
 
 ## Layout of the repository
 
