@@ -47,7 +47,7 @@ rebuilds; run 020 is the layout of commit 6fc452f.
 | Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 021, `make checks` |
 | Equivalence, final netlist to RTL | proved | both levels | `make equiv`, CI |
 | Router violations | none | 0 at both levels | 021 |
-| DRC and LVS | clean | pass at both levels | 020, 021 |
+| DRC and LVS | clean | partition pass (021); top LVS pass (021), DRC pass on the layout of 6fc452f (020) and not yet run on 021's | 020, 021 |
 | Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.034%, top 0.170% | 020 |
 | Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.007%, top 0.058% (partitions at their own shift power) | 020 |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 021, `make check-tm2-spacing` |
