@@ -206,6 +206,18 @@ Utilization is standard-cell area over the placeable core, which leaves
 out macros, partitions, their halos and the port-buffer strips. The
 target is 63% at both levels.
 
+Coding rules
+------------
+
+A pipeline's per-stage valid bits are a packed vector
+(``logic [STAGES-1:0] valid``), not a one-bit unpacked array: the
+sign-off command's Verilog reader numbers the bits of an unpacked array
+register in the reverse order, so its register check paired the final
+netlist's ``valid[k]`` with the RTL's ``valid[STAGES-1-k]`` and failed
+on the lane's CORDIC and polynomial stages (run 020). The packed form has
+the same function, and the equivalence checker proves the netlists equal
+to it.
+
 Routing layers
 --------------
 

@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 63% utilization of the final cell area (about 1.09 mm2 of
+# cells over 1.73 mm2 of rows) beside the four line-cache banks and their halos
+[[goal]]
+figure = "die_area_um2"
+max = 2410000

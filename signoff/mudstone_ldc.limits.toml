@@ -88,3 +88,15 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_face_px_per_cycle"
 min = 0.4
+
+# corner detector throughput: front-face pixels taken per cycle while beats wait
+# at its input, over whole front faces of all four cameras
+[[goal]]
+figure = "bench_fast9_px_per_cycle"
+min = 2.0
+
+# outline at RTL freeze, about 2:1: four partitions at their own outline along the
+# south edge, channels, and the north band at 63% utilization beside its memories
+[[goal]]
+figure = "die_area_um2"
+max = 12000000

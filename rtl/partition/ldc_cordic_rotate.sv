@@ -27,7 +27,7 @@ module ldc_cordic_rotate
 
   localparam int STAGES = 1 + (COUNT + PER_STAGE - 2) / PER_STAGE;
 
-  logic                          valid [STAGES];
+  logic [STAGES-1:0] valid;
   logic signed [WIDTH-1:0]       x [STAGES];
   logic signed [WIDTH-1:0]       y [STAGES];
   logic signed [ANGLE_WIDTH-1:0] z [STAGES];

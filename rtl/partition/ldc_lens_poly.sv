@@ -27,7 +27,7 @@ module ldc_lens_poly #(
   localparam logic signed [15:0] INVERSE_GAIN = 16'sd9949;
 
   // control and side pipeline
-  logic                  valid [STAGES];
+  logic [STAGES-1:0] valid;
   logic [SIDE_WIDTH-1:0] side [STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
