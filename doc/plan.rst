@@ -58,12 +58,19 @@ The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
 64-pixel segment leaves in nine beats, so the arbiter has about five
 times the bandwidth it needs. The four front faces bring 4 x 107,584
 pixels per frame, 0.54 per cycle at 160 frames per second. The
-requirements ask for a detector that takes two pixels per cycle. The
-built detector peaks at 1.33, because its suppression row needs a
-macro cycle of its own in every group of four pixels (see the corner
-detector in the specification). It keeps up with the front faces with a
-margin of 2.5, and the shortfall against the stated rate is an open
-item.
+requirements ask for a detector that takes two pixels per cycle, and it
+peaks at exactly that. It takes a group of eight pixels of one camera in
+a step of four cycles, and a step may follow the one before after four
+cycles whatever the cameras. The earlier layout peaked at 1.33, because
+its suppression row needed a macro cycle of its own in every group of
+four pixels. Now each group keeps its six line slots in two of the three
+macros, three in each, so those two are busy for three reads and the new
+row's write, and the third reads and rewrites one suppression word in
+the same four cycles (see the corner detector in the specification).
+The schedule model (``python3 model/fast9_schedule.py``) gives 2.0000
+pixels per cycle over whole frames of the four cameras, a margin of 3.7
+over the front faces. Where corners are dense the corner FIFO, which
+sends one record every three cycles, holds the detector instead.
 
 Clocks and modes
 ----------------

@@ -292,10 +292,10 @@ Corner detector
 ^^^^^^^^^^^^^^^
 
 The detector sees each partition's front-face segments (face code 0) as
-they enter the top. It takes their pixel beats two at a time, a group of
-four pixels starting at a column that is a multiple of four, from the
-partitions in turn. It runs FAST-9 on each camera's 328x328 front
-face, in raster order. A segment with frame-start or row 0 of the front
+they enter the top. It takes their pixel beats two at a time, a pair of
+four pixels starting at a column that is a multiple of four, and each
+camera gathers two pairs into a group of eight columns. It runs FAST-9
+on each camera's 328x328 front face, in raster order. A segment with frame-start or row 0 of the front
 face starts that camera's detector at row 0. The detector needs the
 front face in ascending row order, so ORDER bit 0 must be clear in every
 partition while the detector is enabled.
@@ -330,76 +330,132 @@ Clearing CONTROL bit 0 stops the detector at once. Once it is set
 again, each camera's detector waits for its next segment with
 frame-start or row 0.
 
-The six line delays of each camera are kept in three 512x64 macros. A
-192-bit word across the three macros holds four columns of six lines,
-two lines per macro. Row ``y`` goes to slot ``y mod 6``, which is the
-32-bit half ``(y mod 6) mod 2`` of macro ``(y mod 6) div 2``, with column
-``4g + i`` in bits ``8i+7:8i`` of the half, at address ``82c + g`` for
-camera ``c``.
+The six line delays of each camera and its suppression row share three
+512x64 macros. Group ``k`` (0 to 40) covers columns ``8k`` to ``8k + 7``.
+Each camera has a collection buffer of one group, which takes a pair
+whenever it is not full, so the partitions' beats keep moving while a
+group waits. A step handles one group of one camera and lasts four
+cycles.
 
-The suppression keeps one row per camera in the words that the line
-delays leave free (4 cameras x 82 words are pixels). For each column it
-holds ``M``, the largest score of the column and its two neighbours in
-the row, and a candidate bit ``C``, set where the score beats the three
-above and the left neighbour and ties or beats the right one. A
-candidate's ``M`` is its own score, so a candidate of row ``y - 1`` is
-reported when its ``M`` is at least the ``M`` of its column in row ``y``.
-Group ``g`` keeps ``M`` of column ``4g + i`` in bits ``13i+11:13i`` and
-``C`` in bit ``13i+12`` of the word at address ``328 + 41c + (g div 2)``
-of macro ``g mod 2``. Two full score rows would take 656 words where the
-macros have 552 free, and the two macros that are idle while a line is
-written change from row to row, so the score row is read and rewritten
-in a cycle of its own.
+Each group has three words in every macro, at addresses ``128c + 3k``
+to ``128c + 3k + 2`` for camera ``c``, so the highest address used is
+506. The roles of the macros turn with the group: macro ``k mod 3`` is
+the score macro S of the group, macro ``(k + 1) mod 3`` is A and macro
+``(k + 2) mod 3`` is B. Row ``y`` is kept in slot ``y mod 6``, and a
+slot word holds column ``8k + i`` in bits ``8i+7:8i``.
 
-Each group of camera ``c``, row ``y``, starting in cycle ``s``, goes
-through these cycles. The centres of the group are ``(4g - 3 + i, y - 3)``
-and its reports are for ``(4g - 4 + i, y - 4)``, ``i`` = 0 to 3.
+.. list-table:: Words of group ``k``, camera ``c``
+   :header-rows: 1
+
+   * - Macro
+     - ``128c + 3k``
+     - ``128c + 3k + 1``
+     - ``128c + 3k + 2``
+   * - A
+     - slot 0
+     - slot 1
+     - slot 2
+   * - B
+     - slot 3
+     - slot 4
+     - slot 5
+   * - S
+     - suppression word, first half
+     - suppression word, second half
+     - unused
+
+For each column the suppression keeps ``M``, the largest score of the
+column and its two neighbours in the row, and a candidate bit ``C``, set
+where the score beats the three above (the ``M`` of the row above) and
+the left neighbour and ties or beats the right one. A candidate's ``M``
+is its own score, so a candidate of row ``r`` is reported when its ``M``
+is at least the ``M`` of its column in row ``r + 1``. Suppression word
+``j`` (0 to 40) holds columns ``8j - 4`` to ``8j + 3`` of one centre
+row. Column ``8j - 4 + i`` keeps ``M`` in bits ``13i+11:13i`` and ``C``
+in bit ``13i+12`` of the first half for ``i`` below 4, and at ``i - 4``
+in the second half otherwise. Bits 63:52 are zero.
+
+The step of group ``k`` in row ``y`` rewrites word ``k - 2`` of centre
+row ``y - 3``, and groups 0 and 1 rewrite words 39 and 40 of centre row
+``y - 4``. A word therefore stays at the place of the group that
+rewrites it, and a row needs no closing step. Word ``j`` needs the
+scores of columns ``8j - 5`` to ``8j + 4``, which come from the
+camera's steps three and two back (groups ``j - 1`` and ``j``). Each
+camera keeps the scores of its last two steps for this.
+
+Each step of camera ``c``, group ``k``, row ``y``, starting in cycle
+``s``, goes through these cycles. Its centres are ``(8k - 3 + i, y - 3)``
+for ``i`` = 0 to 7.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
-     - Macros
+     - A and B
+     - S
      - Detector
    * - ``s``
-     - read word ``82c + g`` of all three
-     - takes both beats
+     - read slots 0 and 3
+     - read the first half of the old word
+     - takes the group from the collection buffer
    * - ``s + 1``
-     - write row ``y`` into its slot under the bit mask
-     - read data at the macro outputs
+     - read slots 1 and 4
+     - read the second half
+     -
    * - ``s + 2``
-     - read the score word of group ``g - 1``, write the camera's
-       pending score word (group ``g - 2``)
-     - read data registered, FAST-9 on two centres
+     - read slots 2 and 5
+     - write the first half of the new word
+     - slots 0 and 3 registered, first half of the new word and its
+       reports
    * - ``s + 3``
-     - free for the next group
-     - FAST-9 on the other two centres
+     - write row ``y`` into its slot
+     - write the second half
+     - slots 1 and 4 registered, second half and its reports
    * - ``s + 4``
      -
-     - score word registered, first two scores
-   * - ``s + 5``
      -
-     - last two scores
-   * - ``s + 6``
+     - window loaded (six slots, row ``y`` and six columns of history),
+       first record to the corner FIFO
+   * - ``s + 5`` to ``s + 8``
      -
-     - ``M`` and ``C`` of group ``g - 1``, kept as the camera's pending
-       score word
-   * - ``s + 7``
      -
-     - reports of group ``g - 1`` in row ``y - 4``
-   * - ``s + 8``
+     - FAST-9 on centres ``2p`` and ``2p + 1`` in cycle ``s + 5 + p``,
+       records go on one a cycle up to ``s + 7``
+   * - ``s + 7`` to ``s + 10``
      -
-     - records to the corner FIFO, one a cycle
+     -
+     - two scores a cycle kept for the camera
 
-A group starts at least three cycles after the previous one, and at
-least five after the previous group of its camera, so its pending score
-word is ready in its score cycle. The detector therefore peaks at four
-pixels in three cycles across the cameras (1.33 per cycle), against the
-0.54 per cycle that four front faces need at 160 frames per second. A
-row ends with a step ``g = 82`` that takes no pixels and settles column
-324, and row 327 is followed by a row 328 of 83 such steps whose scores
-are all zero, which reports row 324. No two adjacent positions are
-both reported, so a group gives at most two records.
+The old word is read two cycles before its half is written, since read
+data is registered at the macro pins. Every macro does at most one
+operation in each of a step's four cycles and none outside them, so a
+step can start four cycles after the one before, whatever the cameras.
+A step's first four scores are kept by cycle ``s + 9`` and all eight
+by ``s + 11``. The camera's step two later writes them in its cycles 2
+and 3, no earlier than ``s + 10`` and ``s + 11``. The detector therefore
+takes eight pixels in four cycles, two pixels per cycle, against the
+0.54 per cycle that four front faces need at 160 frames per second.
+The schedule model ``model/fast9_schedule.py`` steps whole frames of the
+four cameras through the round robin, checks every macro cycle and
+every word that is read, and gives 2.0000 pixels per cycle over the
+cycles in which a group waits or a step with pixels runs.
+
+Words 0 to 40 cover columns -4 to 323. Each camera keeps ``M`` and ``C``
+of column 324 in registers, which the step of word 40 updates. Its
+record would be a fifth in that step, so it waits for the camera's next
+step (word 0 of the next centre row) and goes out ahead of column 3,
+which keeps raster order. No two adjacent positions are both reported,
+so a step gives at most four records. A step reports only rows 3 to 324
+and columns 3 to 324, so words left from an earlier frame report
+nothing.
+
+After group 40 of row 327 the camera runs a blank row 328 of 41 steps
+and a row 329 of three steps (groups 0 to 2), with no pixels and all
+scores zero. They write words 39 and 40 of centre row 324, report row
+324 against a zero row and send the waiting column 324 of row 324. A
+blank step starts only when no camera has a full collection buffer, so
+it never delays a waiting group. The camera's next frame waits in its
+buffer until the blank steps are done.
 
 Corner FIFO
 ^^^^^^^^^^^
@@ -409,11 +465,12 @@ record written takes the port before a read. The FIFO is not
 show-ahead: it reads the oldest record only while ``corner_valid`` is
 low, and the register at the macro's read pins drives ``corner_data``
 two cycles later. It therefore sends at most one record every three
-cycles, which is also the detector's peak: no two reported corners
-touch, so at most a quarter of the four pixels that the detector takes
-in three cycles is reported. The detector starts no group while 240 or
-more records wait, which leaves room for the records of the groups
-already under way.
+cycles, while the detector makes up to one a cycle where corners are
+dense. The FIFO then fills and holds the detector, which starts no step
+while 240 or more records wait. A step sends its records in cycles
+``s + 4`` to ``s + 7``, so when a step starts, only its own records and
+those of the step before are still to come. That is at most eight, and
+240 + 8 fits in 256, so no record is lost.
 
 Register port
 ^^^^^^^^^^^^^
