@@ -16,7 +16,7 @@ module corner_fifo (
   output logic [31:0] corner_data
 );
 
-  // Room kept for the records of groups already in the detector
+  // Room kept for the records of the two steps already under way in the detector
   localparam int unsigned HOLD_LEVEL = 240;
 
   logic [7:0] write_address;
