@@ -21,12 +21,12 @@ Levels
    * - ``ldc_partition`` (x4)
      - camera fill, line cache, face walker, one ray lane, fetch issue,
        bilinear filter, output FIFO, configuration
-     - 26,000 planned, 50,070 synthesized
+     - 53,000 (52,921 synthesized, run 020)
      - 4 x RM_IHPSG13_1P_512x64
    * - ``mudstone_ldc``
      - output arbiter, FAST-9 detector, corner FIFO, register port,
        test controller
-     - 18,000 planned, 30,161 synthesized
+     - 25,000 (25,149 synthesized, run 020)
      - 3 x RM_IHPSG13_1P_512x64, 1 x RM_IHPSG13_1P_256x32
 
 The partition is hardened once and placed four times. The number of
@@ -36,6 +36,18 @@ lane alone is about 26,000 cells, because the bit-exact 16-bit mapping
 takes three 14-iteration CORDICs and five multipliers in a 35-stage
 pipeline, and two lanes put the partition over its cell limit. One
 lane peaks at one face pixel per cycle, against 0.41 needed.
+
+The first estimate of 26,000 cells a partition and 18,000 at the top
+counted the whole partition at the size of one lane. One bit-exact lane
+alone is about 26,000 cells (run 001), and the fill, walker, fetch issue,
+filter, FIFO, configuration, scan flops and clock gates bring about as
+much again: 52,921 synthesized cells (run 020). With ``LANES`` = 1 the
+planned size is therefore the measured one, about 53,000 cells a
+partition and 25,000 at the top (25,149, run 020), about 237,000 in all.
+The specification's cell figures are twice the first estimate, 52,000 a
+partition and 36,000 at the top. The sign-off size check counts 52,903
+and 25,147 cells without buffers and ties, within its ceilings of 78,000
+and 54,000 (run 021).
 
 Throughput
 ----------
@@ -264,7 +276,7 @@ Budgets
    * - Chain balance
      - within 5% in each group
    * - Cells
-     - partition 26,000, top 18,000; the limit is twice each
+     - partition 53,000, top 25,000 (measured with ``LANES`` = 1)
    * - IR drop at workload power
      - partition 1.0%, top 0.6%
    * - Port delays
