@@ -19,7 +19,7 @@ endef
 # Scripts take their settings from the environment and write their own outputs.
 PNR := laypnr
 PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -1)
-PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # $(call pnr,SCRIPT,LOG)
 define pnr
