@@ -19,7 +19,10 @@ include tools/equiv.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME PDK_ROOT
-export FLOW_THREADS := $(THREADS)
+# Every layout stage runs on this many threads, whatever THREADS says, since
+# placement, repair and routing give different layouts on other counts.
+override FLOW_THREADS := 8
+export FLOW_THREADS
 
 PARTITION_VIEWS := $(VIEWS_DIR)/ldc_partition.lef \
   $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(VIEWS_DIR)/ldc_partition_$(corner).lib)

@@ -89,7 +89,6 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-set_thread_count $ROUTE_THREADS
 set routing_layers [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER]
 detailed_route -output_drc $results/route_drc.rpt {*}$routing_layers
 

@@ -10,8 +10,9 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 
-# The function checks and the layout run side by side, each with its own
-# share of the machine's 15 cores.
+# The function checks and the layout run side by side. The layout stages
+# always take the flow's fixed 8 threads (Makefile), and the function
+# checks and the other layout steps take CI_JOBS.
 jobs=${CI_JOBS:-7}
 
 # Coverage counts from RTL freeze on; CI_COVERAGE=0 leaves it out.

@@ -86,7 +86,6 @@ set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1 Top
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set ROUTE_THREADS 8
 set ROUTED_REPAIR_ROUNDS 3
 # Slew and load limits keep a margin for the slow corner's extra wire capacitance.
 set SLEW_MARGIN 20
