@@ -26,23 +26,26 @@ set bank_width [microns [$bank_master_db getHeight]]
 set bank_height [microns [$bank_master_db getWidth]]
 lassign $MACRO_PLACE_HALO halo_x halo_y
 
-# The two banks of a column share one halo between them, and a few rows
-# at each end of the column carry port logic.
-set edge_space [expr {$bank_edge_rows * $row_height}]
-set column_height [expr {2 * $bank_height + 2 * $halo_y}]
-set core_height [expr {ceil((2 * $edge_space + $column_height) / $row_height) * $row_height}]
-
-set logic_area [cell_area]
-set bank_keepout [expr {4 * ($bank_width + $halo_x) * ($bank_height + 2 * $halo_y)}]
-set core_width [expr {($logic_area * $placement_growth * 100.0 / $CORE_UTILIZATION + $bank_keepout) / $core_height}]
+# The width is set for the block's shape, and the height gives the rows
+# that the final cell area needs at the target utilization beside the
+# banks and their halos. The two banks of a column share one halo between
+# them, and the column stands in the middle of the core height, with port
+# logic at both ends.
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 
 # The die width plus the top's channel is a whole number of TopMetal1
 # strap pitches, so that the top's straps line up with those of every
 # partition and join them end to end.
-set die_width [expr {$core_width + $margin_left + $margin_right}]
-set die_width [expr {ceil(($die_width + $top_channel) / $topmetal1_pitch) * $topmetal1_pitch - $top_channel}]
+set die_width [expr {ceil(($partition_width + $top_channel) / $topmetal1_pitch) * $topmetal1_pitch - $top_channel}]
 set core_width [expr {floor(($die_width - $margin_left - $margin_right) / $site_width) * $site_width}]
+
+set logic_area [cell_area]
+set bank_keepout [expr {4 * ($bank_width + $halo_x) * ($bank_height + 2 * $halo_y)}]
+set row_area [expr {$logic_area * $final_growth * 100.0 / $CORE_UTILIZATION}]
+set edge_space [expr {$bank_edge_rows * $row_height}]
+set column_height [expr {2 * $bank_height + 2 * $halo_y}]
+set core_height [expr {max(($row_area + $bank_keepout) / $core_width, $column_height + 2 * $edge_space)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set core_llx $margin_left
 set core_lly $margin_bottom

@@ -1,10 +1,14 @@
 # Partition settings by stage
 
 # Floorplan
+# The target holds on the final layout. Cell area grows from the
+# scan-swapped netlist to the final layout by 9.6% (995,113 to 1,090,306 um2
+# in run 021): the scan_en tree, lockup latches, port buffers, the clock
+# tree and the repairs.
 set CORE_UTILIZATION 63
-# Cell area grows from the scan-swapped netlist to the placed design by the
-# scan_en tree, lockup latches, port buffers and electrical repair.
-set placement_growth 1.03
+set final_growth 1.096
+# Four partitions side by side make a block of about 2:1 at this width.
+set partition_width 1190.0
 set PLACE_SITE CoreSite
 set core_margin {3.78 3.78 1.92 1.92}
 set MACRO_PLACE_HALO {10.0 10.0}
@@ -13,7 +17,7 @@ set IO_PLACER_H Metal5
 set IO_PLACER_V Metal4
 set camera_ports {cam_*}
 # The north pins must fit the gap that the top leaves between its
-# line-delay macros, which stand over the channels between partitions.
+# line-delay macros.
 set north_pin_window 100.0
 set top_channel 10.0
 
