@@ -81,7 +81,8 @@
       "tests/cases/geometry",
       "tests/cases/frames",
       "tests/cases/descending",
-      "tests/cases/extremes"
+      "tests/cases/extremes",
+      "tests/cases/fast9rate"
     ],
     "plusargs": [
       "+test=workload",
@@ -90,6 +91,7 @@
       "+test=frames",
       "+test=descending",
       "+test=extremes",
+      "+test=fast9rate",
       "+test=registers",
       "+test=shift"
     ]

@@ -188,6 +188,15 @@ operation.
        634 to 638 pixels, which ends inside the last word.
      - Segments; ERRORS and STATUS against the model.
      - lens and ray saturation, incidence clamp, short lines
+   * - ``+test=fast9rate``
+     - Case ``fast9rate``: every camera narrows its field of view to a
+       tenth and turns the half faces down, so that the first 48 lines
+       of an open frame bring the front face alone, row after row. The
+       cameras are unpaced, and ``pix_ready`` and ``corner_ready`` stay
+       high.
+     - Segments and corners; prints ``FIGURE fast9_px_per_cycle`` (see
+       below).
+     - the detector's rate
    * - ``+test=registers``
      - Reset values, two write patterns over every writable register,
        unlisted and read-only addresses, COMMIT, PENDING and
@@ -209,6 +218,36 @@ operation.
      - The functional ports stay quiet and ``scan_out`` is never
        unknown. This run gives the shift activity for power.
      - shift power
+
+Detector rate
+-------------
+
+The ``fast9rate`` run measures how fast the corner detector takes
+front-face pixels while it has work. The testbench sees the detector
+only through ``pix_``, so the measurement rests on the segment buffer
+that the top keeps for each partition. A front-face segment can only be
+granted once the detector has taken all of its pixel beats, and the
+buffer takes the beats of the next segment only after the previous
+segment of its partition has left. We therefore say that a front-face
+segment is open at the detector from the cycle after the last beat of
+the previous segment of the same camera is taken on ``pix_`` up to the
+cycle before its own header beat is taken. A cycle counts as waiting
+when at least one camera has a front-face segment open. The pixels
+taken are the lengths of the front-face segments whose header beats
+come after the first front-face header beat of the run, and the window
+ends with the last front-face header beat.
+
+``FIGURE fast9_px_per_cycle`` is the pixels taken divided by the
+waiting cycles in the window. The open time also holds the
+partition's delay in producing the segment and the wait for a grant,
+so the figure is a lower bound on the rate of the detector. The case
+keeps that error small: each partition offers its front face at about
+0.8 pixels per cycle, so the four together offer more than the
+detector can take, and the few corners never fill the corner FIFO.
+On the RTL of commit ee0af25 the run reads 1.3177, from 430,272
+pixels in 326,524 waiting cycles. The peak of four pixels in three
+cycles would give 1.3333, and the difference is the step without
+pixels that closes every row of every camera (3,936 cycles).
 
 The chain flush (every chain shifted through and compared) needs the
 chain definition of a netlist, so the project's scan shift simulation

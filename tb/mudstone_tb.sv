@@ -691,6 +691,14 @@ module mudstone_tb;
   int last_pixel_cycle [CAMERAS];
   bit front_start_seen [CAMERAS];
 
+  // detector rate: a camera's front-face segment is open at the detector
+  // from the cycle after its camera's previous segment left pix_ until its
+  // header beat appears
+  int buffer_free_cycle [CAMERAS];
+  int front_open_start [$];
+  int front_header_cycle [$];
+  int front_length [$];
+
   function automatic void segment_done();
     int k;
     int index;
@@ -775,6 +783,11 @@ module mudstone_tb;
       segment_bytes = 0;
       segment_crc = 32'hFFFFFFFF;
       segment_open = 1'b1;
+      if (pix_data[31:29] == 3'd0) begin
+        front_open_start.push_back(buffer_free_cycle[segment_camera]);
+        front_header_cycle.push_back(int'(cycle));
+        front_length.push_back(segment_length);
+      end
       return;
     end
 
@@ -798,6 +811,7 @@ module mudstone_tb;
                      (segment_length + 7) / 8 - segment_beats, describe_header(segment_header)));
     if (segment_beats == 0) begin
       segment_open = 1'b0;
+      buffer_free_cycle[segment_camera] = int'(cycle) + 1;
       segment_done();
     end
   endfunction
@@ -1121,6 +1135,8 @@ module mudstone_tb;
     check_registers_after_run();
     if (test_name == "workload")
       report_throughput();
+    if (test_name == "fast9rate")
+      report_detector_rate();
     if (test_name == "geometry" && corner_drain < 200)
       fail($sformatf("the corner FIFO held only %0d records after the stall", corner_drain));
     // counters clear on a write, OUT_OF_WINDOW on a write of 1
@@ -1155,6 +1171,45 @@ module mudstone_tb;
         lowest = rate;
     end
     $display("FIGURE face_px_per_cycle %.4f", lowest);
+  endtask
+
+  // Front-face pixels per cycle in which some front-face segment is open at
+  // the detector, from the first front-face header on pix_ to the last. The
+  // open time also holds the partition's own delay and the wait for a grant,
+  // so the figure is a lower bound on the detector's rate.
+  task automatic report_detector_rate();
+    int first;
+    int last;
+    int start;
+    int waiting;
+    longint pixels;
+    bit open_cycle[];
+    if (front_header_cycle.size() < 2) begin
+      fail("too few front-face segments to measure the detector");
+      return;
+    end
+    first = front_header_cycle[0];
+    last = front_header_cycle[front_header_cycle.size() - 1];
+    open_cycle = new[last - first];
+    pixels = 0;
+    foreach (front_header_cycle[i]) begin
+      if (front_header_cycle[i] == first)
+        continue;
+      pixels += front_length[i];
+      start = front_open_start[i] > first ? front_open_start[i] : first;
+      for (int c = start; c < front_header_cycle[i]; c++)
+        open_cycle[c - first] = 1'b1;
+    end
+    waiting = 0;
+    foreach (open_cycle[c])
+      if (open_cycle[c])
+        waiting++;
+    $display("%0d front-face pixels in %0d cycles with a front-face segment open, cycles %0d to %0d",
+             pixels, waiting, first, last);
+    if (waiting == 0)
+      fail("no cycle with a front-face segment open");
+    else
+      $display("FIGURE fast9_px_per_cycle %.4f", real'(pixels) / real'(waiting));
   endtask
 
   // register-port and test-controller resets in mid-traffic, each with an
@@ -1685,6 +1740,7 @@ module mudstone_tb;
       face_pixels[k] = 0;
       first_pixel_cycle[k] = -1;
       last_pixel_cycle[k] = -1;
+      buffer_free_cycle[k] = 0;
       front_start_seen[k] = 1'b0;
       corner_index[k] = 0;
       corner_ignore[k] = 1'b0;
