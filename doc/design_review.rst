@@ -217,8 +217,14 @@ plan by a reviewer who had only the requirements and the plan.
        about two lines twice a frame.
      - Medium
      - Open, with the detector rate (R3-2). The workload run still
-       measures 0.412 face pixels per cycle with all cameras paced.
-     - The workload run's ``face_px_per_cycle``.
+       measures 0.412 face pixels per cycle with all cameras paced. The
+       backlog is larger than estimated: on the RTL of commit ee0af25
+       the cameras are held up to 4.3 lines behind their pace at line
+       181 and up to 6.5 lines at line 368. Every camera is back on
+       pace by its last line, and nothing is lost.
+     - The workload run, which prints how far each camera's lines fall
+       behind the 160 fps pace in each half of the frame and checks
+       every segment and record.
    * - R4-5
      - The throughput budget counted two lanes and no probes; one lane
        issues 1,667 tokens a line against about 775 on average and

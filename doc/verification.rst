@@ -101,9 +101,12 @@ operation.
        always high.
      - Segments and corners; prints ``FIGURE face_px_per_cycle``, the
        lowest over the cameras of face pixels per cycle between the
-       first and the last pixel beat of its frame. Its activity is the
+       first and the last pixel beat of its frame. It also prints, for
+       each camera and each half of the frame, the line whose first
+       beat was taken furthest behind the camera's pace, which is the
+       walker's backlog as the camera sees it. Its activity is the
        power workload.
-     - DR-3, DR-10
+     - DR-3, DR-10, R4-4
    * - ``+test=backpressure +seed=2``
      - Case ``backpressure``, cameras unpaced, random ``pix_ready`` and
        ``corner_ready`` whose duty changes every 64 to 1,023 cycles

@@ -514,6 +514,13 @@ module mudstone_tb;
   int update_next [CAMERAS];
   int rendered [CAMERAS][$];
 
+  // lateness of paced lines behind their schedule, which shows the walker's backlog
+  int line_scheduled [CAMERAS];
+  int line_late [CAMERAS];
+  int most_late [CAMERAS][2];
+  int most_late_line [CAMERAS][2];
+  int late_lines [CAMERAS];
+
   // framing errors as the fill should count them
   int error_short_frames [CAMERAS];
   int error_short_lines [CAMERAS];
@@ -578,6 +585,16 @@ module mudstone_tb;
       camera_sofs[k]++;
       rendered[k].push_back(line_frame[k][camera_line[k]]);
     end
+    if (paced && camera_beat[k] == 0) begin
+      automatic int half = line_number[k][camera_line[k]] < HEIGHT / 2 ? 0 : 1;
+      line_late[k] = int'(cycle) - line_scheduled[k];
+      if (line_late[k] > most_late[k][half]) begin
+        most_late[k][half] = line_late[k];
+        most_late_line[k][half] = line_number[k][camera_line[k]];
+      end
+      if (line_late[k] >= LINE_PERIOD)
+        late_lines[k]++;
+    end
     camera_beat[k]++;
     if (camera_beat[k] == line_beats(k, camera_line[k])) begin
       camera_beat[k] = 0;
@@ -624,6 +641,7 @@ module mudstone_tb;
             return;
           camera_line_start[k] = int'(cycle);
           camera_stall_reported[k] = 1'b0;
+          line_scheduled[k] = camera_next_start[k];
           if (paced)
             camera_next_start[k] += LINE_PERIOD;
         end
@@ -1167,6 +1185,12 @@ module mudstone_tb;
       rate = real'(face_pixels[k]) / real'(last_pixel_cycle[k] - first_pixel_cycle[k] + 1);
       $display("camera %0d: %0d face pixels in cycles %0d to %0d, %.4f per cycle", k, face_pixels[k],
                first_pixel_cycle[k], last_pixel_cycle[k], rate);
+      for (int half = 0; half < 2; half++)
+        $display("camera %0d: in the %s half, line %0d most behind the camera's pace, by %0d cycles (%.2f lines)",
+                 k, half == 0 ? "upper" : "lower", most_late_line[k][half], most_late[k][half],
+                 real'(most_late[k][half]) / real'(LINE_PERIOD));
+      $display("camera %0d: %0d lines a line period or more late, the last line %0d cycles late", k,
+               late_lines[k], line_late[k]);
       if (rate < lowest)
         lowest = rate;
     end
@@ -1717,6 +1741,11 @@ module mudstone_tb;
       camera_abort_frame[k] = -1;
       camera_next_start[k] = 0;
       camera_line_start[k] = 0;
+      line_scheduled[k] = 0;
+      line_late[k] = 0;
+      most_late[k] = '{0, 0};
+      most_late_line[k] = '{0, 0};
+      late_lines[k] = 0;
       camera_stall_reported[k] = 1'b0;
       camera_sofs[k] = 0;
       camera_junk[k] = 0;
