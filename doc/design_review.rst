@@ -239,8 +239,15 @@ plan by a reviewer who had only the requirements and the plan.
        the detector's peak; the detector then slows to half its rate.
      - Low
      - Open. No record is lost, since a full FIFO holds the detector.
-     - The ``geometry`` run's corner-stall case checks that no record
-       is lost; the rate under dense corners is not measured.
+       The test image gives at most about 0.12 records per front-face
+       pixel (the reference model over 300 geometries and thresholds),
+       so it cannot fill the FIFO by rate alone, which needs a quarter
+       at 1.33 pixels per cycle and a sixth at two.
+     - The ``geometry`` run: two front faces with the densest corners
+       of the test image (21,663 records), a stall of ``corner_ready``
+       that fills the FIFO and holds the detector, a drain at one
+       record every three cycles, then random ``corner_ready``. Every
+       record is checked in order.
    * - R4-7
      - ``scan_en`` must reach every scan-enable pin within one 10 ns
        ``test_clk`` cycle before phase 0 pulses, so the 40% budget of

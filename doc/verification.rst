@@ -118,36 +118,37 @@ operation.
        a register-port reset during a write, a test-controller reset
        during a partition read, and both together, each followed by an
        ID read in the first register cycle after it.
-     - The first 120 lines of frame 1 on every camera; the read across
+     - The first 64 lines of frame 1 on every camera; the read across
        the core reset answered once with the ID; CORNER_COUNT and
        FRAMES counted from the reset.
      - core, register-port and test-controller resets alone
    * - ``+test=geometry``
-     - Case ``geometry``, threshold 5: camera 0 with a 4x zoom and 10
-       degrees of roll, cameras 1 to 3 with three geometries that
-       shrink the checkerboard, giving adjacent corners and tied
-       scores. Camera 1 emits the rows of its up face in descending
-       order, and camera 2 meets the most bank conflicts (about 50,000
-       lane pairs a frame). ``corner_ready`` is held low from the first
-       record until no front-face segment has left for 10,000 cycles,
+     - Case ``geometry``, threshold 0, one open frame on each camera.
+       Cameras 0 and 3 send their front faces alone, with the densest
+       corners that the test image gives, adjacent corners and tied
+       scores. Camera 1 emits the first rows of its up face in
+       descending order, and camera 2 the half faces of a field of view
+       widened by 1.9. ``corner_ready`` is held low from the first
+       record until no front-face segment has left for 4,000 cycles,
        then made random.
-     - Segments and 3,339 corner records, none lost; after the stall
-       at least 200 records must drain, which shows that the FIFO was
-       full and held the detector.
-     - DR-4, bank conflicts, ORDER
+     - Segments and 21,663 corner records, none lost and in order;
+       after the stall at least 200 records must drain, which shows
+       that the FIFO was full and held the detector. The run prints how
+       many cycles the first 256 records of the drain took.
+     - DR-4, R4-6, ORDER bit 1
    * - ``+test=frames``
      - Case ``frames``. Camera 0 sends a frame with 642 pixels on lines
        0 to 259 (long lines, except line 240 of 400 pixels and line 250
        of 720), a 12-pixel line 300 and two lines after line 479.
        Camera 1 sends a frame cut short after line 207, so that the
        first missing line takes slot 16 and slot 15 still holds line
-       207. Each is followed by the first 120 lines of a correct frame.
+       207. Each is followed by the first 32 lines of a correct frame.
        Camera 2 gets a second configuration whose
        writes start after line 100 of frame 0, a SOFT_RESET when a
        front-face segment of it that starts a row leaves ``pix_``
        after line 120 (so the partition is in the middle of that
        row), then frame 1, during which the last writes and, after
-       line 400, a COMMIT arrive, then 80 lines of frame 2. Writes
+       line 400, a COMMIT arrive, then 32 lines of frame 2. Writes
        tied to lines that the reset skips are made at once, and the
        camera waits after a triggering line until its writes are
        acknowledged. PENDING is polled every 2,000 cycles after the

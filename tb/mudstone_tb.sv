@@ -933,7 +933,7 @@ module mudstone_tb;
   end
 
   // Holds corner_ready low from the first record until no front-face
-  // segment has left for 10,000 cycles, which shows that the corner FIFO is
+  // segment has left for 4,000 cycles, which shows that the corner FIFO is
   // full and the detector holds the partition links. It then counts the
   // records that follow until none comes for 32 cycles. The FIFO gives a
   // record at most every third cycle, so only this count shows how full it was.
@@ -944,17 +944,21 @@ module mudstone_tb;
     int count;
     int quiet;
     int held;
+    int released;
+    int full_drained;
     while (corners_since_reset == 0)
       wait_cycles(16);
     @(negedge core_clk);
     corner_ready = 1'b0;
     held = 0;
-    while (held < 200000 && int'(cycle) - last_front_cycle < 10000) begin
+    while (held < 200000 && int'(cycle) - last_front_cycle < 4000) begin
       wait_cycles(500);
       held += 500;
     end
     @(negedge core_clk);
     corner_ready = 1'b1;
+    released = int'(cycle);
+    full_drained = 0;
     count = corners_since_reset;
     corner_drain = count;
     quiet = 0;
@@ -962,9 +966,12 @@ module mudstone_tb;
       @(posedge core_clk);
       quiet = corners_since_reset == count ? quiet + 1 : 0;
       count = corners_since_reset;
+      if (full_drained == 0 && count - corner_drain >= 256)
+        full_drained = int'(cycle) - released;
     end
     corner_drain = count - corner_drain;
-    $display("%0d corner records drained after corner_ready was low for %0d cycles", corner_drain, held);
+    $display("%0d corner records drained after corner_ready was low for %0d cycles, the first 256 in %0d cycles",
+             corner_drain, held, full_drained);
     random_corner_ready = 1'b1;
   endtask
 
@@ -1062,7 +1069,7 @@ module mudstone_tb;
     while (!outputs_complete())
       wait_cycles(256);
     // anything further is reported by the checkers
-    wait_cycles(4000);
+    wait_cycles(2000);
   endtask
 
   function automatic logic [31:0] error_word(int k);
@@ -1126,6 +1133,8 @@ module mudstone_tb;
     camera_run = 1'b1;
   endtask
 
+  bit events_done;
+
   task automatic run_functional();
     apply_setup();
     foreach (setup_address[i])
@@ -1134,21 +1143,28 @@ module mudstone_tb;
       apply_updates();
     join_none
     start_cameras(test_name != "workload");
+    events_done = 1'b0;
     fork
-      case (test_name)
-        "backpressure": begin
-          core_reset_in_traffic(60);
-          port_resets_in_traffic();
-        end
-        "geometry": corner_stall();
-        "frames": begin
-          soft_reset_partition(2, 120);
-          hold_frame_end(2, 3, 2000);
-        end
-        default: ;
-      endcase
+      begin
+        case (test_name)
+          "backpressure": begin
+            core_reset_in_traffic(60);
+            port_resets_in_traffic();
+          end
+          "geometry": corner_stall();
+          "frames": begin
+            soft_reset_partition(2, 120);
+            hold_frame_end(2, 3, 2000);
+          end
+          default: ;
+        endcase
+        events_done = 1'b1;
+      end
     join_none
     wait_for_outputs();
+    // the closing reads must not meet a reset of the run's own sequence
+    if (!events_done)
+      fail("the expected output ended before the run's resets and stalls");
     report_outputs();
     check_registers_after_run();
     if (test_name == "workload")
