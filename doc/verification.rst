@@ -128,7 +128,8 @@ operation.
        corners that the test image gives, adjacent corners and tied
        scores. Camera 1 emits the first rows of its up face in
        descending order, and camera 2 the half faces of a field of view
-       widened by 1.9. ``corner_ready`` is held low from the first
+       widened by 1.9 with the largest k1, which reach past both sides
+       of the image. ``corner_ready`` is held low from the first
        record until no front-face segment has left for 4,000 cycles,
        then made random.
      - Segments and 21,663 corner records, none lost and in order;
