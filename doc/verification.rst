@@ -76,7 +76,8 @@ agree with ``summary.hex``.
 Runs
 ----
 
-Every run starts with all three resets asserted together at time zero,
+Every run starts with all three resets asserted together 0.5 ns after
+time zero (see Random start states below),
 each held for its minimum length (16 core cycles, 8 register cycles, 4
 test cycles), and the first register access starts in the first
 register cycle after ``reg_rst_n`` rises. Apart from the workload, each
@@ -272,7 +273,10 @@ it with ``signoff run signoff/NAME.toml --only coverage -j 4`` on the
 seven runs of commit 8ad1532 (with the RTL of 6fc452f, whose reset
 synchronizers have no test-mode bypass), and with ``--only
 bench,coverage`` once the ``extremes`` run and the stall in ``frames``
-were added, on the RTL of commit 2db8d57.
+were added, on the RTL of commit 2db8d57. The last rows are from
+``--only design,bench,coverage`` on the testbench and cases of commit
+169adb0 with the RTL of commit ee0af25, after the runs were shortened,
+with ``fast9rate`` among the top's runs only.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +299,14 @@ were added, on the RTL of commit 2db8d57.
      - 99.04% (413 of 417)
    * - ``mudstone_ldc``
      - eight
+     - 99.86% (1,416 of 1,418)
+     - 99.19% (611 of 616)
+   * - ``ldc_partition``
+     - eight, shortened
+     - 100% (955 of 955)
+     - 99.04% (413 of 417)
+   * - ``mudstone_ldc``
+     - nine
      - 99.86% (1,416 of 1,418)
      - 99.19% (611 of 616)
 
@@ -411,7 +423,13 @@ commit 2db8d57, with the ``extremes`` run (``signoff run
 signoff/NAME.toml --only mutants -j 4``) catch the same counts, and
 the same mutants survive. So did a run with ``--only bench,mutants``
 at each level on the RTL of commit 4a10012, in which the bench took
-30 s at the top level and 34 s at the partition level.
+30 s at the top level and 34 s at the partition level. With the shortened runs of commit 169adb0 and the ``fast9rate`` run
+at the top, on the RTL of commit ee0af25 (``signoff run
+signoff/NAME.toml --only design,bench,mutants -j 4``, with coverage at
+the partition level), the top level caught 26 of 30 and 19 of 20 and
+the partition level 27 of 30 and 16 of 20, and the same mutants
+survive. The top's survivors were the same on commit ee0af25 before
+the change.
 
 No check of specified behaviour can catch the survivors. We planted
 each of them except the LONG_FRAMES counter by hand in a copy of the
@@ -514,55 +532,143 @@ Results
 -------
 
 The sign-off bench check (``signoff run signoff/mudstone_ldc.toml
---only bench,coverage -j 4``) on the RTL of commit 2db8d57, with the
-``extremes`` run and the stall in ``frames``, on a machine shared with
-other jobs:
+--only design,bench -j 4 -v``) on the testbench of commit 73b9d9f with
+the RTL of commit ee0af25, on a machine with a load of 16 to 19 on its
+15 cores:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
+     - Core cycles
      - Seconds
    * - ``test=workload``
      - pass, ``face_px_per_cycle`` 0.4120
-     - 10.8
+     - 812,810
+     - 9.3
    * - ``test=backpressure,seed=2``
      - pass
-     - 2.0
+     - 85,501
+     - 2.1
    * - ``test=geometry``
      - pass
-     - 9.3
+     - 218,627
+     - 2.4
    * - ``test=frames``
      - pass
-     - 14.2
+     - 723,325
+     - 8.9
    * - ``test=descending``
      - pass
-     - 0.7
+     - 65,455
+     - 1.0
    * - ``test=extremes``
      - pass
+     - 26,392
      - 0.5
+   * - ``test=fast9rate``
+     - pass, ``fast9_px_per_cycle`` 1.3177
+     - 344,039
+     - 4.5
    * - ``test=registers``
      - pass
-     - 0.7
+     - 46,167
+     - 1.0
    * - ``test=shift``
      - pass
+     - 3,867
      - 0.0
 
-The sign-off command allows 40 s for all runs together. The eight runs
-took 33.5 s there, and 41.2 s in a later check while both levels ran at
-once on a loaded machine. The seven runs before had taken 27.2 s on an
-idle machine and 41.4 s on a loaded one. The ``extremes`` run adds
-28,400 core cycles (about 0.5 s) and the stall in ``frames`` 2,000.
-Shortening frame 2 of camera 2 in ``frames`` from 120 to 80 lines
-saves 53,000 of the 67,000 core cycles that ``descending`` adds.
-The runs also pass from all-ones and random starts (``START=ones``,
-``START=random`` with seeds 3 and 7, and for ``extremes`` and the
-changed ``frames`` with seed 3), and ``registers`` and ``descending``
-pass in the project's simulator. Seed 11 once stopped every run
-except ``shift`` at 4 ns on the FAST-9 assertion that the select copies
-follow ``stage[3]`` (``rtl/top/fast9.sv``): the bench held the resets
-low from time zero, so no asynchronous clear saw an edge, and the first
-clock edge compared registers that still held their random start. The
-bench now drops the resets 0.5 ns after time zero, and all seven runs of
-that time passed from seed 11 (``START=random SEED=11``).
+The sign-off command allows 40 s for all runs together. These nine
+runs took 29.6 s. The same runs took 31.7 s and 34.6 s in the coverage
+and mutation checks of commit 169adb0, while other simulations shared
+the machine. Before this change the eight runs took 2.63 million core
+cycles and 41 s under a similar load. A run costs about 13 us per core
+cycle whatever the design does, since the simulator evaluates the
+whole design on every clock edge, so only simulated cycles count. We
+cut them as follows, with every run and check kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Core cycles before and after
+   * - ``geometry``
+     - Open frames. The corner checks need only the front faces, so
+       cameras 0 and 3 send their front faces alone and stop after the
+       last front row, camera 1 stops after the first rows of its
+       descending up face, and camera 2 after 100 lines.
+     - 746,192 and 218,627
+   * - ``frames``
+     - 32 lines instead of 120 after the long and short frames, and 32
+       instead of 80 of camera 2's frame 2.
+     - 758,476 and 723,325
+   * - ``backpressure``
+     - 64 checked lines instead of 120, which still outlast the resets
+       in traffic (the run now fails if the output ends first).
+     - 164,861 and 85,501
+   * - every functional run
+     - 2,000 cycles instead of 4,000 for extra output at the end, and
+       4,000 instead of 10,000 without a front-face segment to end the
+       stall in ``geometry``.
+     - 12,000 and 6,000 in all
+
+The workload is a whole frame of four cameras paced at 160 frames per
+second (812,810 cycles), and ``frames`` needs a whole frame on every
+camera, so together they hold two thirds of the time. Camera 2 of
+``frames`` sets that run's length: its soft reset must fall in a
+front-face row, which the reference geometry first emits in epoch 137,
+and a whole frame follows. The ``fast9rate`` run needs the four whole
+front faces at the detector's rate, and on a detector that takes two
+pixels per cycle it will need about 110,000 cycles fewer.
+
+Random start states
+-------------------
+
+Seed 11 once stopped every run except ``shift`` at 4 ns on the FAST-9
+assertion that the select copies follow ``stage[3]``
+(``rtl/top/fast9.sv``). The cause was in the testbench. It held the
+three resets low from time zero, so in a two-state simulation that
+starts every register at random the reset pins never fall, and no
+asynchronous clear acts before the first clock edge. At that edge the
+top's reset synchronizer still holds its random start, which releases
+the assertion's ``disable iff``, while ``stage`` and ``second_pair``
+still hold random values, and the comparison fails. On silicon an
+asserted reset clears these registers at once, so the design has no
+fault there. The testbench now lowers the resets 0.5 ns after time zero,
+so every asynchronous clear sees its edge. A copy of the testbench that
+holds the resets low from time zero again stops ``extremes`` at 4 ns
+from seed 11 (Verilator, random start), and seed 3 passes.
+
+The project's simulator runs the testbench in four states, so there a
+reset that is low from time zero still falls from unknown, and the copy
+passes. Its trial mode that runs the design alone in two states from a
+random start (see the tool notes) is the check that matters for this
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator and start
+     - Seeds
+     - Runs
+     - Result
+   * - the project's simulator, design in two states from a random start
+     - 11, 3, 7, 29
+     - ``extremes``, ``registers``, ``descending``,
+       ``backpressure,seed=2``, ``geometry``
+     - all pass, no assertion fails
+   * - the project's simulator, design in two states from a random start
+     - 11
+     - ``fast9rate``, ``shift``, ``frames``, ``workload``
+     - all pass, no assertion fails
+   * - Verilator as the sign-off command builds it, every register and
+       memory at random (``+verilator+rand+reset+2``)
+     - 11, 5
+     - all nine
+     - all pass, no assertion fails
+
+These runs used the testbench of commit 169adb0 with the RTL of commit
+ee0af25.

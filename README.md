@@ -19,7 +19,7 @@ of the sign-off command itself (`signoff/pending`, row
 timing in every mode and corner on its final layout, and its `levels`
 check waits on the partition. Several of the specification's targets
 are missed: the block is 11.5 mm2 against about 6.8 mm2, the corner
-detector peaks at 1.33 pixels per cycle against 2, and the top band is
+detector takes 1.32 pixels per cycle against 2 (`fast9rate` run), and the top band is
 76% full at the end against 63%. `signoff/pending` lists every known
 miss with its figure.
 
@@ -55,7 +55,7 @@ rebuilds; run 020 is the layout of commit 6fc452f.
 | Top cells (locked limit) | 36,000; synthesis up to 54,000 | 25,149 synthesized | 020 |
 | Block area and shape | about 6.8 mm2, about 2:1 | 11.50 mm2, 5.76 x 2.00 mm | 021 |
 | Utilization, final | 63% | partition 65.7%, top band 76.3% | 021, floorplan check on the final layout |
-| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification |
+| FAST-9 rate | 2 pixels per cycle | 1.3177 (1.33 peak) | bench `test=fast9rate` at 169adb0 |
 
 ## Layout of the repository
 
