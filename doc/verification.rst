@@ -250,6 +250,13 @@ so the figure is a lower bound on the rate of the detector. The case
 keeps that error small: each partition offers its front face at about
 0.8 pixels per cycle, so the four together offer more than the
 detector can take, and the few corners never fill the corner FIFO.
+The ends of the run are the exception. Once a camera has sent its
+last front-face segment, fewer partitions share the detector, and when
+only one or two cameras still have segments open (about 400 cycles at
+the end) a partition's lane, at one pixel per cycle, cannot keep a
+detector of two pixels per cycle fed. On a candidate detector of that
+rate the run read 1.9993, where the slope of the pixels taken against
+time over the cycles in which all four cameras were busy was 1.9999.
 On the RTL of commit ee0af25 the run reads 1.3177, from 430,272
 pixels in 326,524 waiting cycles. The peak of four pixels in three
 cycles would give 1.3333, and the difference is the step without
