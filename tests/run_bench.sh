@@ -84,8 +84,8 @@ run_one() {
      ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   fi
-  figure=$(grep '^FIGURE face_px_per_cycle' "$log" | cut -d' ' -f3 || true)
-  printf '%s %d %s %s\n' "$verdict" "$milliseconds" "$name" "${figure:+face_px_per_cycle $figure}"
+  figure=$(grep -e '^FIGURE face_px_per_cycle' -e '^FIGURE fast9_px_per_cycle' "$log" | cut -d' ' -f2,3 || true)
+  printf '%s %d %s %s\n' "$verdict" "$milliseconds" "$name" "$figure"
 }
 export -f run_one
 export build objects period
