@@ -292,12 +292,28 @@ $(TOP_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: $(TOP_DIR)/views.sha | $(TOP_
 	$(call pnr,flow/views.tcl,$(TOP_DIR)/views_fast.log)
 
 # Hand-off
-# Each level's GDS, abstract, timing models, netlist, parasitics, scan
-# chains, and the constraints of every mode as they read on the final layout.
+# Each level's database (DEF), GDS, abstract, timing model at every corner,
+# netlist, parasitics at every corner, the constraints of every mode as they
+# read on the final layout, the scan chains, and the IR drop reports of the
+# functional workload and of shift, with a manifest. The files follow the
+# flow's stage keys, so an out-of-date stage is rebuilt first. The IR reports
+# come from sign-off runs, which make does not start: a missing report, or
+# one of another layout, fails the target.
+#
+#   make handoff HANDOFF_RUN=022
 HANDOFF_DIR := build/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_RUN ?=
 MODES := func shift capture
+SPEF_CORNERS := slow typ fast
 
-# $(call handoff_level,LEVEL,PARTITION_VIEWS_FOR_ITS_SESSIONS)
+# Run folders of the IR reports, one for each level and mode
+HANDOFF_IR_FUNC_ldc_partition ?= $(SIGNOFF_DIR)/ldc_partition
+HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
+HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift
+HANDOFF_IR_SHIFT_mudstone_ldc ?= $(POWER_DIR)/mudstone_ldc-shift
+
+# $(call handoff_level,LEVEL,PARTITION_VIEWS_FOR_ITS_SESSIONS,CHAIN_OPTIONS)
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/final.gds
 	mkdir -p $$(@D)
@@ -311,6 +327,11 @@ $(HANDOFF_DIR)/$(1)/$(1)_scan_chains.def: $(PNR_DIR)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(PNR_DIR)/$(1)/scan_chains.def $$@
 
+$(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(PNR_DIR)/$(1)/final.odb scripts/scan_chain_table.py scripts/check_chains.py \
+  | $(PARTITION_DIR)/final.odb
+	mkdir -p $$(@D)
+	python3 scripts/scan_chain_table.py $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/scan_chains.def $(3) --out $$@
+
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/views/$(1).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
@@ -319,30 +340,47 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/views/$(1)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_LEVEL = $(1)
-$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_RESULTS = $(PNR_DIR)/$(1)
-$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_SPEF = $(HANDOFF_DIR)/$(1)/$(1).spef
-$(HANDOFF_DIR)/$(1)/$(1).spef: export FLOW_PARTITION_VIEWS = $(2)
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(PNR_DIR)/$(1)/final.sha | $(PNR_DIR)/$(1)/final.odb
-	$$(call pnr,flow/spef.tcl,$(HANDOFF_DIR)/$(1)/spef.log)
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_LEVEL = $(1)
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_RESULTS = $(PNR_DIR)/$(1)
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_CORNER = $$*
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_SPEF = $$@
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: flow/spef.tcl $(PNR_DIR)/$(1)/final.sha | $(PNR_DIR)/$(1)/final.odb
+	mkdir -p $$(@D)
+	$$(call pnr,flow/spef.tcl,$(HANDOFF_LOGS)/$(1)_spef_$$*.log)
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_LEVEL = $(1)
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_RESULTS = $(PNR_DIR)/$(1)
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC = constraints/$(1)/$$*.sdc
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC_OUT = $$@
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_PARTITION_VIEWS = $(2)
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc constraints/boundary.sdc $(PNR_DIR)/$(1)/final.sha \
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc constraints/boundary.sdc flow/sdc.tcl $(PNR_DIR)/$(1)/final.sha \
   | $(PNR_DIR)/$(1)/final.odb
-	$$(call pnr,flow/sdc.tcl,$(HANDOFF_DIR)/$(1)/sdc_$$*.log)
+	mkdir -p $$(@D)
+	$$(call pnr,flow/sdc.tcl,$(HANDOFF_LOGS)/$(1)_sdc_$$*.log)
 
-HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .def .lef .spef _scan_chains.def \
-  $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc))
+# Checked against the layout on every call, since the runs are not make's
+$(HANDOFF_DIR)/$(1)/$(1)_ir_func.rpt: $(PNR_DIR)/$(1)/final.odb FORCE
+	mkdir -p $$(@D)
+	python3 scripts/handoff_ir.py $$(HANDOFF_IR_FUNC_$(1)) --def $(PNR_DIR)/$(1)/final.def --mode func --out $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_ir_shift.rpt: $(PNR_DIR)/$(1)/final.odb FORCE
+	mkdir -p $$(@D)
+	python3 scripts/handoff_ir.py $$(HANDOFF_IR_SHIFT_$(1)) --def $(PNR_DIR)/$(1)/final.def --mode shift --out $$@
+
+HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.def .gds .lef .v _scan_chains.def _scan_chains.txt \
+  $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(MODES),_$(mode).sdc) _ir_func.rpt _ir_shift.rpt)
 endef
 
-$(eval $(call handoff_level,ldc_partition,))
-$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR)))
+$(eval $(call handoff_level,ldc_partition,,))
+$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
+  --lef $(VIEWS_DIR)/ldc_partition.lef))
 
-handoff: $(HANDOFF_FILES)
+# Written last, and again on every call, with the checkout's commit
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ $(HANDOFF_FILES)
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 # Floorplan targets on both placed designs
 check-floorplan: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
