@@ -401,6 +401,17 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
+# Figures for the integration notes: pins by edge and layer with the supply
+# taps, and the insertion delay's spread at each corner
+INTEGRATION_DIR := build/integration
+
+.PHONY: integration-figures
+integration-figures: insertion-delay
+	mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/pins_by_edge.py $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/mudstone_ldc_pins.tsv
+	python3 scripts/pins_by_edge.py $(PARTITION_DIR)/final.def --out $(INTEGRATION_DIR)/ldc_partition_pins.tsv
+	python3 scripts/insertion_spread.py --reports $(FLAT_DIR) --out $(INTEGRATION_DIR)/insertion_spread.tsv
+
 # Floorplan targets on both placed designs
 check-floorplan: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
 	FLOW_LEVEL=ldc_partition FLOW_RESULTS=$(PARTITION_DIR) FLOW_DEF=$(PARTITION_DIR)/place.def \
