@@ -24,14 +24,20 @@ def read_pins(path):
         name = found.group(1)
         direction = re.search(r"\+ DIRECTION (\w+)", statement)
         use = re.search(r"\+ USE (\w+)", statement)
-        layers = re.findall(r"\+ LAYER (\S+)", statement)
-        places = re.findall(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", statement)
-        if len(layers) != len(places) or not places:
-            raise SystemExit(f"{path}: pin {name} has {len(layers)} layers and {len(places)} places")
-        for layer, (x, y) in zip(layers, places):
-            pins.append({"name": name.replace("\\", ""), "direction": direction.group(1) if direction else "",
-                         "use": use.group(1) if use else "SIGNAL", "layer": layer,
-                         "x": float(x) / units, "y": float(y) / units})
+        # a pin may have several ports, each with shapes around its own place
+        chunks = statement.split("+ PORT")[1:] if "+ PORT" in statement else [statement]
+        for chunk in chunks:
+            shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", chunk)
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", chunk)
+            if not shapes or not place:
+                raise SystemExit(f"{path}: pin {name} has a port without a shape or a place")
+            for layer, *box in shapes:
+                x0, y0, x1, y1 = (float(value) / units for value in box)
+                pins.append({"name": name.replace("\\", ""), "direction": direction.group(1) if direction else "",
+                             "use": use.group(1) if use else "SIGNAL", "layer": layer,
+                             "x": float(place.group(1)) / units + (x0 + x1) / 2,
+                             "y": float(place.group(2)) / units + (y0 + y1) / 2,
+                             "width": x1 - x0, "height": y1 - y0})
     return die, pins
 
 
@@ -82,13 +88,25 @@ def main():
         layers = sorted({pin["layer"] for pin in on_edge})
         lines.append(f"{edge}\t{len(on_edge)}\t{','.join(layers) if layers else '-'}")
 
-    lines += ["", "supply\tlayer\tx_um\ty_um"]
-    for pin in sorted(supplies, key=lambda pin: (pin["name"], -pin["y"], pin["x"])):
-        lines.append(f"{pin['name']}\t{pin['layer']}\t{pin['x']:.2f}\t{pin['y']:.2f}")
+    # Supply shapes by net, layer and size; long lists as a range
+    lines += ["", "supply\tlayer\tshapes\tsize_um\tcentres_um"]
+    kinds = {}
+    for pin in supplies:
+        key = (pin["name"], pin["layer"], f"{pin['width']:.2f} x {pin['height']:.2f}")
+        kinds.setdefault(key, []).append((pin["x"], pin["y"]))
+    for (name, layer, size), centres in sorted(kinds.items()):
+        centres.sort(key=lambda centre: (-centre[1], centre[0]))
+        if len(centres) <= 8:
+            where = " ".join(f"({x:.2f}, {y:.2f})" for x, y in centres)
+        else:
+            xs = sorted({x for x, _ in centres})
+            ys = sorted({y for _, y in centres})
+            where = f"x {xs[0]:.2f} to {xs[-1]:.2f}, y {ys[0]:.2f} to {ys[-1]:.2f}"
+        lines.append(f"{name}\t{layer}\t{len(centres)}\t{size}\t{where}")
 
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"wrote {arguments.out}: {len(signals)} signal pins in {len(groups)} groups, {len(supplies)} supply taps")
+    print(f"wrote {arguments.out}: {len(signals)} signal pins in {len(groups)} groups, {len(supplies)} supply shapes")
     return 0
 
 
