@@ -1,72 +1,433 @@
 Mudstone-LDC integration notes
 ==============================
 
-These notes are for the chip team that places ``mudstone_ldc``. The
-ports, registers and resets are in ``doc/interface.rst``.
+``mudstone_ldc`` is a hardened block in IHP SG13G2. It holds four copies
+of the partition ``ldc_partition`` in a row along its south edge, one
+for each camera, and a band of top-level logic with four SRAMs along its
+north edge. The chip places it as one macro, from the files that
+``make handoff`` writes. Ports, registers and resets are described in
+``doc/interface.rst``. These notes give what the chip team needs beyond
+that: the outline and pins, supply, clocks, port budgets, the test
+protocol and the known misses.
 
-Placement and pins
-------------------
+Figures name the run that measured them. Run 022 is the hand-off check
+on the layouts of run 021, which ``make flow`` builds from commit
+5497c27 and later, made with ``make handoff`` and
+``make integration-figures``.
 
-The block is a rectangle of about 3.64 mm by 1.94 mm. Camera pins are on
-the south edge, each camera's under its partition. ``pix_`` and
-``corner_`` pins and ``core_clk`` and ``core_rst_n`` are on the north
-edge, with the clock and reset near the middle. Register and test pins
-are on the west edge. Signal pins are on layers up to TopMetal1.
-TopMetal2 inside the block carries only supply, so the chip grid can
-run TopMetal2 over the block and meet its taps.
+Hand-off files
+--------------
+
+``make handoff HANDOFF_RUN=NNN`` writes ``build/handoff/``, with one
+folder for the block and one for the partition. ``MANIFEST.txt`` lists
+every file with its size, SHA-256 checksum, the run and the commit
+(``git describe``) of the checkout that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.def``
+     - final placed and routed database
+   * - ``LEVEL.gds``
+     - final layout, the kit's cells, the SRAMs and (at the top) the
+       partitions merged in
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions
+   * - ``LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - timing model at each corner
+   * - ``LEVEL.v``
+     - final netlist, without fill cells
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics at each corner
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode as they read on the final layout
+   * - ``LEVEL_scan_chains.def``, ``LEVEL_scan_chains.txt``
+     - chain order as stitched, and a table of every chain with its
+       ports, length, segments, phases and lockup latches
+   * - ``LEVEL_ir_func.rpt``, ``LEVEL_ir_shift.rpt``
+     - static IR drop at the functional workload and in scan shift,
+       copied from the sign-off and power runs
+   * - ``ldc_partition_liberty_check.tsv``
+     - the partition's models checked against its flat timing
+
+The parasitics come from one extraction of the final layout at nominal,
+the one that sign-off reads. The slow corner has every capacitance
+multiplied by 1.12 and the fast corner by 0.88, with resistance
+unchanged, as sign-off reads them. The values are scaled in the file and
+the unit stays ``*C_UNIT 1 PF``.
+
+Each timing model is written in a session with only its own corner
+loaded, from the functional constraints without their
+``set_driving_cell`` lines. A driving cell on the clock port would be
+counted into every arc, and with several corners loaded every model
+would take the slow corner's clock-to-output. The models describe the
+functional mode, with ``scan_en`` left free so that its arcs are kept.
+They carry no shift or capture arcs on ``test_clk``, and ``test_mode``
+has no arcs. Test-mode timing of the block was signed off with its own
+constraints (run 021) and is not in the models.
+
+The hand-off checks the partition's slow and fast models against the
+partition's own flat timing on its final layout, through the final
+netlist and the corner parasitics, under the same constraints. Every
+checked arc agreed within 1.6 ps (run 022), against a bound of 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow, model / flat
+     - Fast, model / flat
+   * - ``clk`` to ``rect_valid`` (north edge), rise, latest
+     - 2.193 / 2.192 ns
+     - 0.954 / 0.953 ns
+   * - ``cam_valid`` setup (south edge), rise, with 0.25 ns uncertainty
+     - -0.031 / -0.031 ns
+     - 0.081 / 0.081 ns
+   * - ``cam_data[0]`` hold, rise, with 0.05 ns uncertainty
+     - 1.033 / 1.033 ns
+     - 0.495 / 0.495 ns
+   * - ``scan_en`` setup in capture, fall
+     - 0.967 / 0.967 ns
+     - 0.560 / 0.560 ns
+
+The block's own models are not checked this way, since the block has no
+level above it in this project.
+
+Outline and pins
+----------------
+
+The block is 5760.00 um by 1995.84 um (run 022). Signal pins are on
+three edges: the camera ports on the south edge under their partitions,
+the pixel and corner outputs with ``core_clk`` and ``core_rst_n`` on the
+north edge, and the register port and the test pins together on the west
+edge. The east edge has no pins.
+
+.. list-table:: Signal pins by edge (run 022)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Groups, from the west or from the south (um)
+   * - north
+     - 104
+     - Metal4
+     - ``core_clk`` 2880.0, ``core_rst_n`` 2897.3, ``pix_`` 3865 to
+       4854, ``corner_`` 5233 to 5333
+   * - south
+     - 80
+     - Metal4
+     - ``cam0_`` 505 to 589, ``cam1_`` 1945 to 2029, ``cam2_`` 3385 to
+       3469, ``cam3_`` 4815 to 4909
+   * - west
+     - 117
+     - Metal5
+     - ``scan_in``, ``scan_out``, ``test_``, ``scan_en`` and ``reg_``,
+       all between 1648 and 1791
+   * - east
+     - 0
+     -
+     -
+
+``make integration-figures`` writes the full list, pin group by pin
+group, to ``build/integration/mudstone_ldc_pins.tsv``, and the
+partition's to ``ldc_partition_pins.tsv``.
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, so chip wiring does not cross the block and reaches only
+the pin shapes. Note that the block's TopMetal1 supply stripes start
+0.63 um below the south edge (run 022), so the obstruction does too, and
+anything placed below the block must keep that distance plus the
+layer's spacing.
 
 Supply
 ------
 
-Each rail has six TopMetal2 taps, three on the north edge and three on
-the south edge, and these are the block's only supply pins. The static
-drop inside the block is held to 1.6% of the supply at the workload
-power, leaving the chip grid its own share of the 2% limit at 1.25
-times that power.
+VDD and VSS each enter at six square TopMetal2 taps, 30 um a side, three
+near the north edge and three near the south edge. These are the
+block's only supply pins. Inside the block, TopMetal2 straps 20 um wide
+run east-west over the full width, TopMetal1 carries the current
+north-south, and the partitions are joined on TopMetal1.
+
+.. list-table:: Supply taps, centres in um (run 022)
+   :header-rows: 1
+
+   * - Rail
+     - North taps (y)
+     - South taps (y)
+     - x
+   * - VDD
+     - 1965.84
+     - 66.00
+     - 960, 2880, 4800
+   * - VSS
+     - 1929.84
+     - 30.00
+     - 960, 2880, 4800
+
+The workload draws 324.4 mW at the typical corner (run 020), which is
+270 mA on each rail at 1.2 V. The taps' share of it was not extracted;
+an even split would be 45 mA a tap. In scan shift the groups shift one
+at a time, and each partition draws 13.45 mW (run 020).
+
+The static drop budget is 2% of the supply at 1.25 times the workload
+power, which is 1.6% at the workload power itself, split between the
+partition (1.0%) and the top (0.6%). With each rail fed only at its six
+taps, the drop inside the block is 0.033% in the partition (run 021)
+and 0.170% at the top (run 020). The drop of the chip grid up to the
+taps comes on top of these.
 
 Clocks
 ------
 
-``core_clk`` (128 MHz) and ``reg_clk`` (50 MHz) are independent. The
-insertion delay from the ``core_clk`` pin to every sink is at most
-5.1 ns at the slow corner, because the frame-buffer writer and the
-tracker are balanced to the same tree. The block's port timing counts
-from the mean arrival of the clock at its port registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Edge
+     - Modes
+   * - ``core_clk``
+     - 128 MHz (7.8125 ns)
+     - north
+     - functional
+   * - ``reg_clk``
+     - 50 MHz, asynchronous to ``core_clk``
+     - west
+     - functional
+   * - ``test_clk``
+     - 100 MHz
+     - west
+     - shift and capture; the test controller's ring counter in every
+       mode
+
+The insertion delay of ``core_clk``, from the pin to every register and
+SRAM clock pin across the hierarchy, must stay at or below 5.1 ns at the
+slow corner. It is measured on the flat design with the final
+parasitics of both levels (run 022, ``make integration-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Spread
+     - Margin to 5.1 ns
+   * - slow
+     - 2.648 ns
+     - 3.424 ns
+     - 0.776 ns
+     - 1.676 ns
+   * - typical
+     - 1.679 ns
+     - 2.204 ns
+     - 0.525 ns
+     - 2.896 ns
+   * - fast
+     - 1.144 ns
+     - 1.528 ns
+     - 0.384 ns
+     - 3.572 ns
+
+The earliest arrivals are SRAM clock pins, which are tapped about 0.5 ns
+ahead of their registers on purpose to give the read data more time. The
+latest are registers of the corner detector at the top. Each
+partition's own spread is 0.688 ns at slow. The insertion delays of
+``reg_clk`` and ``test_clk`` were not extracted; their arcs are in the
+timing models.
+
+Port budgets
+------------
+
+The block's constraints give each interface a share of its clock period
+outside the block, counted from the clock's mean arrival at the block's
+registers, not from the clock pin. The chip timing should use the
+models, which carry each port's arcs relative to the clock pin. The
+budgets below are what the block was closed against.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Input delay
-     - Output delay
-   * - cameras
+     - Mode
+     - Clock
+     - Input and output delay outside the block
+   * - cameras (``camK_``)
+     - func
+     - ``core_clk``
      - 2.8 ns
-     - 2.8 ns
-   * - ``pix_``
+   * - pixels (``pix_``)
+     - func
+     - ``core_clk``
      - 3.9 ns
-     - 3.9 ns
-   * - ``corner_``
+   * - corners (``corner_``)
+     - func
+     - ``core_clk``
      - 4.3 ns
-     - 4.3 ns
-   * - register port (reg_clk)
-     - 10 ns
-     - 10 ns
-   * - ``scan_in``, ``scan_out`` (shift)
-     - 20 ns
-     - 20 ns
+   * - register port (``reg_``)
+     - func
+     - ``reg_clk``
+     - 10.0 ns
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``core_clk``
+     - 3.125 ns, ``scan_out`` from the falling edge
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - phases 4 and 0
+     - 20 ns of the 50 ns shift cycle each
+   * - every functional port
+     - shift
+     - ``test_clk``
+     - 4.0 ns
+   * - every functional port, ``scan_en``, ``scan_in``
+     - capture
+     - ``test_clk``
+     - 4.0 ns
+   * - ``scan_out``
+     - capture
+     - ``test_clk``
+     - 4.0 ns from the falling edge
+
+Minimum delays are 0 ns everywhere. ``core_rst_n``, ``reg_rst_n`` and
+``test_rst_n`` reach only their synchronizers and are bounded to
+7.8125 ns instead of timed, with no hold check. The register port's
+crossings between ``reg_clk`` and ``core_clk`` are bounded to one core
+period inside the block.
 
 Test
 ----
 
-``test_mode`` is static during a test. ``test_clk`` runs at 100 MHz, and
-every shift burst is a whole number of five-cycle shift cycles. The
-chain definition file lists the 16 chains, their lengths and cells.
-``scan_out`` is valid for strobing only in shift.
+Scan test needs ``test_mode`` high for the whole test. It selects
+``test_clk`` for every group through the group clock muxes, and it
+should change only while ``core_clk``, ``reg_clk`` and ``test_clk`` are
+all low. While it is high, ``camK_ready``, ``pix_valid``,
+``corner_valid`` and ``reg_ack`` stay low.
 
-Hand-off views
---------------
+There are 16 chains. Chain ``k`` enters at ``scan_in[k]``, passes two
+segments of the top (the register-clock domain, then the core domain),
+then partitions 3, 2, 1 and 0, and leaves at ``scan_out[k]``. Every
+segment ends in a lockup latch on its own group's clock.
 
-``make handoff`` builds the GDS, LEF, Liberty for the slow, typical and
-fast corners, the netlist, SPEF and the SDC of each mode, for the block
-and for the partition. They are build products and are not kept in the
-repository.
+.. list-table:: Chains (run 022)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, ``scan_in[k]`` to ``scan_out[k]``
+   * - Flops a chain
+     - 2612 to 2616
+   * - Top segments
+     - 363 or 364 flops, two lockup latches
+   * - Each partition's segment
+     - 562 or 563 flops, one lockup latch
+   * - Lockup latches a chain
+     - 6
+
+``build/handoff/mudstone_ldc/mudstone_ldc_scan_chains.txt`` lists every
+segment with its group, phase, length and lockup latch. The cell order
+is in ``mudstone_ldc_scan_chains.def`` and, for each partition, in
+``ldc_partition_scan_chains.def``.
+
+A shift cycle is five ``test_clk`` cycles. With ``scan_en`` high, phases
+0 to 4 pulse in turn: partition ``k`` shifts on phase ``k`` and the top
+on phase 4, 10 ns apart, so that the groups' shift currents never add. A
+chain runs from later phases to earlier ones, so in each shift cycle a
+group captures before the group that feeds it launches. ``scan_in`` is
+applied and ``scan_out`` strobed once a shift cycle. A full load takes
+2616 shift cycles, 130.8 us at 100 MHz. Each burst is a whole number of
+shift cycles and starts again at phase 0.
+
+For capture, ``scan_en`` falls and any number of ``test_clk`` cycles
+follow, in which every group is clocked together. ``scan_en`` has one
+``test_clk`` cycle from the tester to every scan-enable pin, of which
+the tester takes 4.0 ns.
+
+The reset synchronizers' flops are not on the chains, so the tester
+holds ``core_rst_n`` and ``reg_rst_n`` high while it shifts. In capture
+a tester can also load registers through the register port, as
+``doc/interface.rst`` describes.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - every core-domain register, the configuration included
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - the register-clock side of the register port
+   * - ``test_rst_n``
+     - 4 ``test_clk`` cycles
+     - the test controller's ring counter
+
+Each reset is asserted asynchronously and released two cycles of its
+own clock after its pin rises, so its clock must run during the release.
+The resets are independent and no order between them is required. The
+master must hold ``reg_req`` low while ``reg_rst_n`` is low. A register
+write that reaches the core while ``core_rst_n`` is low is carried out
+after the reset ends.
+
+Registers
+---------
+
+The register map, the access rules of the register port and the effect
+of each reset are in ``doc/interface.rst``.
+
+Known misses
+------------
+
+The block is not signed off. These misses are listed in
+``signoff/pending``, each with the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Block area
+     - 11.50 mm2 (5.76 x 2.00 mm, 2.9:1) against about 6.8 mm2 at 2:1
+     - 001, 021
+   * - Top band utilization
+     - 76.3% of the band's rows on the final layout against 63%
+     - 021
+   * - Corner detector rate
+     - 1.33 pixels per cycle at peak against 2.0
+     - specification
+   * - Partition cells
+     - 52,921 synthesized against 26,000 planned, within the locked
+       limit
+     - 020
+   * - Top cells
+     - 25,149 synthesized against 18,000 planned, within the locked
+       limit
+     - 020
+   * - Partition sign-off, register check
+     - open on a fault of the sign-off command; the equivalence proof
+       stands in
+     - 020
+   * - Partition sign-off, gate-level simulation
+     - no verdict within the time limit on the final netlist
+     - 021
+   * - Top sign-off, levels
+     - waits on the partition's verdict
+     - 021
+   * - Top DRC
+     - not finished on the layout of run 021; passed on run 020's
+     - 020, 021
+   * - Merged-grid IR drop
+     - 0.421% at workload and 0.086% at shift power in a separate
+       build, not yet run on the main build
+     - 009
