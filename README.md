@@ -70,7 +70,7 @@ rebuilds; run 020 is the layout of commit 6fc452f.
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration for each level, the locked limits and the pending list |
 | `designs/` | design descriptions that the sign-off command reads |
-| `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, scan shift, reset, hold area, insertion delay, flat timing) and the CI driver |
+| `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, scan shift, reset, hold area, insertion delay, flat timing, timing models), the hand-off and integration figure scripts, and the CI driver |
 | `doc/` | specification, interface, plan, integration notes, design review, verification plan |
 | `runs/` | the run table and the records of deciding runs |
 
@@ -113,8 +113,13 @@ each. It prints each configuration's verdict and fails unless every one
 says SIGNOFF PASS, so a SIGNOFF OPEN fails it too.
 
 Other targets: `make flow` (both levels to GDS), `make checks` (the
-project's own checks on the final layouts), `make handoff` (GDS, LEF,
-Liberty, netlist, SPEF and SDC by mode), `make partition` and `make top`
+project's own checks on the final layouts), `make handoff
+HANDOFF_RUN=NNN` (each level's DEF, GDS, LEF, Liberty and SPEF at every
+corner, netlist, SDC by mode, scan chain table and IR reports, with a
+manifest; see `doc/integration.rst`), `make check-views` (the
+partition's timing models against its flat timing), `make
+integration-figures` (pins by edge and insertion delay by corner for the
+integration notes), `make partition` and `make top`
 (flow through placement),
 `make cases` (regenerate the test cases from the model), `make rebuild`
 (every result again from the committed files). Build results go to
