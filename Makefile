@@ -307,7 +307,10 @@ HANDOFF_RUN ?=
 MODES := func shift capture
 SPEF_CORNERS := slow typ fast
 
-# Run folders of the IR reports, one for each level and mode
+# Run folders of the IR reports, one for each level and mode: the whole
+# sign-off runs (make signoff) for the workload, make power-shift for shift.
+# A run of the power and IR checks alone serves as well, for example
+#   make handoff HANDOFF_RUN=022 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power
 HANDOFF_IR_FUNC_ldc_partition ?= $(SIGNOFF_DIR)/ldc_partition
 HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
 HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift

@@ -56,17 +56,18 @@ def main():
         if "Worstcase IR drop" not in logs[net]:
             fail(f"{path} holds no drop figure")
 
-    figures = report.get("figures", {})
+    # The power check's notes say what the drop leaves out, such as blocks
+    # counted only by their stated power.
+    power = report.get("checks", {}).get("power") or {}
     with open(arguments.out, "w") as out:
         out.write(f"# Static IR drop of {report.get('name')} in {arguments.mode} mode\n")
-        out.write(f"# from {report_path} (verdict {report.get('verdict')}), on {layout} sha256 {judged[layout]}\n\n")
-        if "power_mw" in figures:
-            out.write(f"power: {figures['power_mw']:.2f} mW\n")
-        out.write(f"ir check: {ir.get('status')}\n")
-        for item in ir["items"]:
-            out.write(f"  {item.get('status')}  {item.get('name')}: {item.get('text')}\n")
-        for note in ir.get("notes", []):
-            out.write(f"  note: {note}\n")
+        out.write(f"# from {report_path} (verdict {report.get('verdict')}), on {layout} sha256 {judged[layout]}\n")
+        for name, check in (("power", power), ("ir", ir)):
+            out.write(f"\n{name} check: {check.get('status', 'not run')}\n")
+            for item in check.get("items", []):
+                out.write(f"  {item.get('status')}  {item.get('name')}: {item.get('text')}\n")
+            for note in check.get("notes", []):
+                out.write(f"  note: {note}\n")
         for net, text in logs.items():
             out.write(f"\n# ir/{net}.log\n{text}")
     print(f"wrote {arguments.out}: {ir.get('status')}, " + ", ".join(item.get("text", "") for item in ir["items"]))
