@@ -110,25 +110,36 @@ def phase_of(group):
     return int(found.group(1)) if found else TOP_PHASE
 
 
-def segments(elements, partition_chains, index, own_group):
-    """Segments of one chain in shift order: group, flops, lockup at its end."""
+def clock_source(design, root):
+    """The cell that drives a clock root, or the root net itself where a port drives it."""
+    driver = design.driver(root) if root else None
+    if driver is None or driver[0] == "PIN":
+        return root or "-"
+    return driver[0]
+
+
+def segments(design, elements, partition_chains, index, own_group):
+    """Segments of one chain in shift order: group, clock, flops, lockup at its end."""
     rows = []
     flops = 0
-    for kind, instance, _ in elements:
+    root = None
+    for kind, instance, clock in elements:
         if kind == "flop":
             flops += 1
+            root = clock
         elif kind == "lockup":
-            rows.append((own_group, flops, instance))
+            rows.append((own_group, clock_source(design, clock), flops, instance))
             flops = 0
         elif kind == "partition":
             if flops:
-                rows.append((own_group, flops, "none"))
+                rows.append((own_group, clock_source(design, root), flops, "none"))
                 flops = 0
             cells = partition_chains[f"chain_{index}"]["cells"]
             lockups = [cell for cell in cells if cell.startswith("scan_lockup_")]
-            rows.append((instance, len(cells) - len(lockups), "/".join([instance] + lockups[-1:])))
+            rows.append((instance, clock_source(design, design.clock_root(instance, "clk")),
+                         len(cells) - len(lockups), "/".join([instance] + lockups[-1:])))
     if flops:
-        rows.append((own_group, flops, "none"))
+        rows.append((own_group, clock_source(design, root), flops, "none"))
     return rows
 
 
@@ -171,13 +182,17 @@ def main():
             faults.append(f"chain {index}: the netlist's order differs from {arguments.chains}")
             continue
 
-        rows = segments(elements, partition_chains, index, "top" if top_level else level)
-        length = sum(flops for _, flops, _ in rows)
-        lockups = sum(1 for _, _, lockup in rows if lockup != "none")
+        rows = segments(design, elements, partition_chains, index, "top" if top_level else level)
+        length = sum(row[2] for row in rows)
+        lockups = sum(1 for row in rows if row[3] != "none")
         chain_rows.append((f"chain_{index}", f"scan_in[{index}]", f"scan_out[{index}]", length, lockups))
-        for order, (group, flops, lockup) in enumerate(rows):
+        for order, (group, clock, flops, lockup) in enumerate(rows):
             phase = phase_of(group) if top_level else "-"
-            segment_rows.append((f"chain_{index}", order, group, phase, flops, lockup))
+            # a partition's clock comes from its own group's clock mux
+            mux = re.search(r"g_part\[(\d)\]", clock)
+            if top_level and group != "top" and (not mux or int(mux.group(1)) != phase):
+                faults.append(f"chain {index}: {group} is clocked from {clock}, not from its group's mux")
+            segment_rows.append((f"chain_{index}", order, group, phase, clock, flops, lockup))
 
     if faults:
         for fault in faults:
@@ -195,7 +210,8 @@ def main():
         out.write("\n# Segments in shift order from scan_in, each with the lockup latch at its end\n")
         if not top_level:
             out.write("# At the top, partition u_partK shifts on phase K and the top's own segments on phase 4.\n")
-        out.write("chain\tsegment\tgroup\tphase\tflops\tlockup\n")
+        out.write("# clock: the cell that drives the segment's clock tree\n")
+        out.write("chain\tsegment\tgroup\tphase\tclock\tflops\tlockup\n")
         for row in segment_rows:
             out.write("\t".join(str(value) for value in row) + "\n")
     print(f"wrote {arguments.out}: {len(chain_rows)} chains, {min(lengths)} to {max(lengths)} flops")
