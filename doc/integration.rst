@@ -6,9 +6,8 @@ of the partition ``ldc_partition`` in a row along its south edge, one
 for each camera, and a band of top-level logic with four SRAMs along its
 north edge. The chip places it as one macro, from the files that
 ``make handoff`` writes. Ports, registers and resets are described in
-``doc/interface.rst``. These notes give what the chip team needs beyond
-that: the outline and pins, supply, clocks, port budgets, the test
-protocol and the known misses.
+*Mudstone-LDC interface*, and these notes add what the chip team needs
+beyond it.
 
 Figures name the run that measured them. Run 022 is the hand-off check
 on the layouts of run 021, which ``make flow`` builds from commit
@@ -34,7 +33,7 @@ every file with its size, SHA-256 checksum, the run and the commit
      - final layout, the kit's cells, the SRAMs and (at the top) the
        partitions merged in
    * - ``LEVEL.lef``
-     - abstract: outline, pins and obstructions
+     - abstract with outline, pins and obstructions
    * - ``LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
      - timing model at each corner
@@ -99,11 +98,11 @@ level above it in this project.
 Outline and pins
 ----------------
 
-The block is 5760.00 um by 1995.84 um (run 022). Signal pins are on
-three edges: the camera ports on the south edge under their partitions,
-the pixel and corner outputs with ``core_clk`` and ``core_rst_n`` on the
-north edge, and the register port and the test pins together on the west
-edge. The east edge has no pins.
+The block is 5760.00 um by 1995.84 um (run 022). The camera ports are
+on the south edge, each under its partition. The pixel and corner
+outputs are on the north edge with ``core_clk`` and ``core_rst_n``, and
+the register port and the test pins are together on the west edge. The
+east edge has no pins.
 
 .. list-table:: Signal pins by edge (run 022)
    :header-rows: 1
@@ -168,17 +167,32 @@ north-south, and the partitions are joined on TopMetal1.
      - 30.00
      - 960, 2880, 4800
 
-The workload draws 324.4 mW at the typical corner (run 020), which is
-270 mA on each rail at 1.2 V. The taps' share of it was not extracted;
-an even split would be 45 mA a tap. In scan shift the groups shift one
-at a time, and each partition draws 13.45 mW (run 020).
+The workload draws 326.1 mW at the typical corner, each partition
+counted at the 72.25 mW of its own run (run 022, partitions from run
+021). That is 272 mA on each rail at 1.2 V, or 45 mA a tap if the six
+taps share it evenly. The share of each tap was not extracted. In scan shift the groups
+shift one at a time, and the block draws 75.8 mW, 63 mA a rail, with
+each partition counted at 13.45 mW (run 022, partitions from run 020).
 
 The static drop budget is 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power itself, split between the
 partition (1.0%) and the top (0.6%). With each rail fed only at its six
-taps, the drop inside the block is 0.033% in the partition (run 021)
-and 0.170% at the top (run 020). The drop of the chip grid up to the
-taps comes on top of these.
+taps, the drop inside the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload, VDD / VSS
+     - Shift, VDD / VSS
+   * - partition (limit 1.0%)
+     - 0.033% / 0.026% (run 021)
+     - 0.0064% / 0.0068% (run 022)
+   * - top (limit 0.6%)
+     - 0.172% / 0.128% (run 022)
+     - 0.053% / 0.046% (run 022)
+
+The drop of the chip grid up to the taps comes on top of these.
 
 Clocks
 ------
@@ -201,8 +215,8 @@ Clocks
    * - ``test_clk``
      - 100 MHz
      - west
-     - shift and capture; the test controller's ring counter in every
-       mode
+     - shift and capture, and the test controller's ring counter in
+       every mode
 
 The insertion delay of ``core_clk``, from the pin to every register and
 SRAM clock pin across the hierarchy, must stay at or below 5.1 ns at the
@@ -237,7 +251,7 @@ The earliest arrivals are SRAM clock pins, which are tapped about 0.5 ns
 ahead of their registers on purpose to give the read data more time. The
 latest are registers of the corner detector at the top. Each
 partition's own spread is 0.688 ns at slow. The insertion delays of
-``reg_clk`` and ``test_clk`` were not extracted; their arcs are in the
+``reg_clk`` and ``test_clk`` were not extracted. Their arcs are in the
 timing models.
 
 Port budgets
@@ -335,8 +349,8 @@ is in ``mudstone_ldc_scan_chains.def`` and, for each partition, in
 ``ldc_partition_scan_chains.def``.
 
 A shift cycle is five ``test_clk`` cycles. With ``scan_en`` high, phases
-0 to 4 pulse in turn: partition ``k`` shifts on phase ``k`` and the top
-on phase 4, 10 ns apart, so that the groups' shift currents never add. A
+0 to 4 pulse in turn, 10 ns apart, so that the groups' shift currents
+never add. Partition ``k`` shifts on phase ``k`` and the top on phase 4. A
 chain runs from later phases to earlier ones, so in each shift cycle a
 group captures before the group that feeds it launches. ``scan_in`` is
 applied and ``scan_out`` strobed once a shift cycle. A full load takes
@@ -351,7 +365,7 @@ the tester takes 4.0 ns.
 The reset synchronizers' flops are not on the chains, so the tester
 holds ``core_rst_n`` and ``reg_rst_n`` high while it shifts. In capture
 a tester can also load registers through the register port, as
-``doc/interface.rst`` describes.
+*Mudstone-LDC interface* describes under "Test protocol".
 
 Resets
 ------
@@ -382,8 +396,9 @@ after the reset ends.
 Registers
 ---------
 
-The register map, the access rules of the register port and the effect
-of each reset are in ``doc/interface.rst``.
+The register map is in *Mudstone-LDC interface*, under "Registers", with
+the outcome of requests that meet under "Where requests meet" and the
+effect of each reset under "Resets".
 
 Known misses
 ------------
@@ -415,8 +430,8 @@ The block is not signed off. These misses are listed in
        limit
      - 020
    * - Partition sign-off, register check
-     - open on a fault of the sign-off command; the equivalence proof
-       stands in
+     - open on a fault of the sign-off command, with the equivalence
+       proof standing in
      - 020
    * - Partition sign-off, gate-level simulation
      - no verdict within the time limit on the final netlist
@@ -425,7 +440,7 @@ The block is not signed off. These misses are listed in
      - waits on the partition's verdict
      - 021
    * - Top DRC
-     - not finished on the layout of run 021; passed on run 020's
+     - not finished on the layout of run 021, passed on run 020's
      - 020, 021
    * - Merged-grid IR drop
      - 0.421% at workload and 0.086% at shift power in a separate
