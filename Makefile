@@ -405,7 +405,9 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
 # Figures for the integration notes: pins by edge and layer with the supply
-# taps, and the insertion delay's spread at each corner
+# taps, the current through each tap at the workload and in shift, from the
+# same runs as the hand-off's IR reports, and the insertion delay's spread
+# at each corner
 INTEGRATION_DIR := build/integration
 
 .PHONY: integration-figures
@@ -413,6 +415,8 @@ integration-figures: insertion-delay
 	mkdir -p $(INTEGRATION_DIR)
 	python3 scripts/pins_by_edge.py $(TOP_DIR)/final.def --out $(INTEGRATION_DIR)/mudstone_ldc_pins.tsv
 	python3 scripts/pins_by_edge.py $(PARTITION_DIR)/final.def --out $(INTEGRATION_DIR)/ldc_partition_pins.tsv
+	python3 scripts/tap_currents.py $(TOP_DIR)/final.def --run workload=$(HANDOFF_IR_FUNC_mudstone_ldc) \
+	  --run shift=$(HANDOFF_IR_SHIFT_mudstone_ldc) --out $(INTEGRATION_DIR)/mudstone_ldc_taps.tsv
 	python3 scripts/insertion_spread.py --reports $(FLAT_DIR) --out $(INTEGRATION_DIR)/insertion_spread.tsv
 
 # Floorplan targets on both placed designs
