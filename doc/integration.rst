@@ -151,28 +151,46 @@ block's only supply pins. Inside the block, TopMetal2 straps 20 um wide
 run east-west over the full width, TopMetal1 carries the current
 north-south, and the partitions are joined on TopMetal1.
 
-.. list-table:: Supply taps, centres in um (run 022)
+The workload draws 326.1 mW at the typical corner (run 022), with each
+partition counted at the 72.25 mW of its own run, which is 272 mA a rail
+at 1.2 V. In scan shift the groups shift one at a time, and the block draws
+75.8 mW, 63 mA a rail, with each partition counted at 13.45 mW. The
+south taps carry more, because the partitions stand along that edge.
+
+.. list-table:: Supply taps, centres in um, and their currents (run 022)
    :header-rows: 1
 
    * - Rail
-     - North taps (y)
-     - South taps (y)
      - x
+     - y
+     - Workload
+     - Shift
    * - VDD
-     - 1965.84
-     - 66.00
      - 960, 2880, 4800
+     - 1965.84 (north)
+     - 38.6, 41.0, 37.0 mA
+     - 9.6, 10.1, 9.2 mA
+   * - VDD
+     - 960, 2880, 4800
+     - 66.00 (south)
+     - 52.0, 52.3, 50.9 mA
+     - 11.5, 11.6, 11.2 mA
    * - VSS
-     - 1929.84
-     - 30.00
      - 960, 2880, 4800
+     - 1929.84 (north)
+     - 27.1, 29.9, 25.1 mA
+     - 7.5, 8.0, 7.1 mA
+   * - VSS
+     - 960, 2880, 4800
+     - 30.00 (south)
+     - 60.3, 70.2, 59.2 mA
+     - 12.9, 15.1, 12.6 mA
 
-The workload draws 326.1 mW at the typical corner, each partition
-counted at the 72.25 mW of its own run (run 022, partitions from run
-021). That is 272 mA on each rail at 1.2 V, or 45 mA a tap if the six
-taps share it evenly. The share of each tap was not extracted. In scan shift the groups
-shift one at a time, and the block draws 75.8 mW, 63 mA a rail, with
-each partition counted at 13.45 mW (run 022, partitions from run 020).
+The tap currents come from sign-off's static solution of each rail, fed
+only at its taps, with the partitions' power taken from their own runs
+(72.25 mW from run 021 at the workload, 13.45 mW from run 020 in shift).
+``make integration-figures`` writes them to
+``build/integration/mudstone_ldc_taps.tsv``.
 
 The static drop budget is 2% of the supply at 1.25 times the workload
 power, which is 1.6% at the workload power itself, split between the

@@ -119,7 +119,12 @@ Integration figures
 
 ``make integration-figures`` on the same layouts: 104 signal pins on
 the north edge and 80 on the south edge on Metal4, 117 on the west edge
-on Metal5, none on the east edge. The core_clk insertion delay is 2.648
+on Metal5, none on the east edge. The tap currents are read from the
+solved grid of the workload and shift IR runs, as the current in the
+resistors that leave each tap. Over each rail's six taps they add up to
+271.7 mA at the workload and 63.2 mA in shift, which is the runs' power
+over 1.2 V. The south taps carry 51 to 70 mA at the workload and the
+north taps 25 to 41 mA. The core_clk insertion delay is 2.648
 to 3.424 ns at slow, 1.679 to 2.204 ns at typical and 1.144 to 1.528 ns
 at fast, the same as run 021's check.
 
