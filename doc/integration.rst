@@ -9,10 +9,9 @@ north edge. The chip places it as one macro, from the files that
 *Mudstone-LDC interface*, and these notes add what the chip team needs
 beyond it.
 
-Figures name the run that measured them. Run 022 is the hand-off check
-on the layouts of run 021, which ``make flow`` builds from commit
-5497c27 and later, made with ``make handoff`` and
-``make integration-figures``.
+Figures name the run that measured them. Run 022 is the hand-off made
+by ``make handoff`` and ``make integration-figures`` on the layouts of
+run 021, which ``make flow`` builds from commit 5497c27 and later.
 
 Hand-off files
 --------------
@@ -53,7 +52,7 @@ every file with its size, SHA-256 checksum, the run and the commit
      - the partition's models checked against its flat timing
 
 The parasitics come from one extraction of the final layout at nominal,
-the one that sign-off reads. The slow corner has every capacitance
+made with the kit's rules as sign-off makes it. The slow corner has every capacitance
 multiplied by 1.12 and the fast corner by 0.88, with resistance
 unchanged, as sign-off reads them. The values are scaled in the file and
 the unit stays ``*C_UNIT 1 PF``.
@@ -92,8 +91,7 @@ checked arc agreed within 1.6 ps (run 022), against a bound of 20 ps:
      - 0.967 / 0.967 ns
      - 0.560 / 0.560 ns
 
-The block's own models are not checked this way, since the block has no
-level above it in this project.
+The block's own models have not been checked this way yet.
 
 Outline and pins
 ----------------
@@ -269,8 +267,8 @@ The earliest arrivals are SRAM clock pins, which are tapped about 0.5 ns
 ahead of their registers on purpose to give the read data more time. The
 latest are registers of the corner detector at the top. Each
 partition's own spread is 0.688 ns at slow. The insertion delays of
-``reg_clk`` and ``test_clk`` were not extracted. Their arcs are in the
-timing models.
+``reg_clk`` and ``test_clk`` were not extracted. The register port's
+arcs on ``reg_clk`` are in the timing models.
 
 Port budgets
 ------------
