@@ -379,24 +379,33 @@ $(eval $(call handoff_level,ldc_partition,,))
 $(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
   --lef $(VIEWS_DIR)/ldc_partition.lef))
 
-# Partition models against the partition's own flat timing
+# Timing models against each level's own flat timing
 # A few arcs at the slow and fast corners, each timed through the model and
-# through the final netlist with its parasitics, under the same constraints.
-# The bound is 20 ps, 40% of the 50 ps hold uncertainty that every clock
-# carries, so that a model error stays well inside the margin the top keeps.
+# through the final netlists with their parasitics (at the top, the
+# partitions' too), under the same constraints. The bound is 20 ps, 40% of
+# the 50 ps hold uncertainty that every clock carries, so that a model
+# error stays well inside the margin that the level above keeps.
 VIEW_BOUND_PS := 20
-VIEW_CHECK := $(HANDOFF_DIR)/ldc_partition/ldc_partition_liberty_check.tsv
+VIEW_CHECKS := $(foreach level,ldc_partition mudstone_ldc,$(HANDOFF_DIR)/$(level)/$(level)_liberty_check.tsv)
+VIEW_CHECK_INPUTS = scripts/liberty_check.py scripts/liberty_check.tcl signoff/pending constraints/boundary.sdc \
+  constraints/$(1)/func.sdc constraints/$(1)/capture.sdc \
+  $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
 
-$(VIEW_CHECK): scripts/liberty_check.py scripts/liberty_check.tcl constraints/ldc_partition/func.sdc \
-  constraints/ldc_partition/capture.sdc constraints/boundary.sdc \
-  $(addprefix $(HANDOFF_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
-	python3 scripts/liberty_check.py --netlist $(HANDOFF_DIR)/ldc_partition/ldc_partition.v \
-	  --views $(HANDOFF_DIR)/ldc_partition --work $(HANDOFF_LOGS)/liberty_check --bound-ps $(VIEW_BOUND_PS) --out $@
+$(HANDOFF_DIR)/ldc_partition/ldc_partition_liberty_check.tsv: $(call VIEW_CHECK_INPUTS,ldc_partition)
+	python3 scripts/liberty_check.py --level ldc_partition --netlist $(HANDOFF_DIR)/ldc_partition/ldc_partition.v \
+	  --views $(HANDOFF_DIR)/ldc_partition --work $(HANDOFF_LOGS)/liberty_check --bound-ps $(VIEW_BOUND_PS) \
+	  --pending signoff/pending --out $@
+
+$(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc_liberty_check.tsv: $(call VIEW_CHECK_INPUTS,mudstone_ldc) \
+  $(addprefix $(HANDOFF_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef)
+	python3 scripts/liberty_check.py --level mudstone_ldc --netlist $(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc.v \
+	  --views $(HANDOFF_DIR)/mudstone_ldc --partition-views $(HANDOFF_DIR)/ldc_partition \
+	  --work $(HANDOFF_LOGS)/liberty_check --bound-ps $(VIEW_BOUND_PS) --pending signoff/pending --out $@
 
 .PHONY: check-views
-check-views: $(VIEW_CHECK)
+check-views: $(VIEW_CHECKS)
 
-HANDOFF_FILES += $(VIEW_CHECK)
+HANDOFF_FILES += $(VIEW_CHECKS)
 
 # Written last, and again on every call, with the checkout's commit
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE

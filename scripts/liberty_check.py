@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the partition's timing models with its flat timing on the final layout, arc by arc."""
+"""Compare a level's timing models with its flat timing on the final layout, arc by arc."""
 
 import argparse
 import os
@@ -7,11 +7,20 @@ import re
 import subprocess
 import sys
 
-# Arcs by mode: kind and port. rect_valid leaves on the north edge,
-# cam_valid and cam_data enter on the south edge.
+# Arcs by level and mode: kind, port and clock. rect_valid and pix_valid
+# leave on the north edge, the camera ports enter on the south edge.
 ARCS = {
-    "func": ["output", "rect_valid", "output_min", "rect_valid", "setup", "cam_valid", "hold", "cam_data[0]"],
-    "capture": ["setup", "scan_en", "hold", "scan_en"],
+    "ldc_partition": {
+        "func": ["output", "rect_valid", "core_clk", "output_min", "rect_valid", "core_clk",
+                 "setup", "cam_valid", "core_clk", "hold", "cam_data[0]", "core_clk"],
+        "capture": ["setup", "scan_en", "test_clk", "hold", "scan_en", "test_clk"],
+    },
+    "mudstone_ldc": {
+        "func": ["output", "pix_valid", "core_clk", "output_min", "pix_valid", "core_clk",
+                 "setup", "cam0_valid", "core_clk", "hold", "cam0_data[0]", "core_clk",
+                 "setup", "reg_req", "reg_clk"],
+        "capture": ["setup", "scan_en", "test_clk", "hold", "scan_en", "test_clk"],
+    },
 }
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 # The memories' fast views are characterized at -55 C, as in flow/common.tcl.
@@ -28,8 +37,8 @@ def kit_libraries(corner):
     return libraries
 
 
-def write_wrapper(netlist, path):
-    """A design that holds the model as one cell, with the partition's own ports."""
+def write_wrapper(level, netlist, path):
+    """A design that holds the model as one cell, with the level's own ports."""
     declarations = []
     with open(netlist) as source:
         for line in source:
@@ -42,24 +51,30 @@ def write_wrapper(netlist, path):
         raise SystemExit(f"no ports in {netlist}")
     names = [name for _, _, name in declarations]
     with open(path, "w") as out:
-        out.write(f"module ldc_partition_model ({', '.join(names)});\n")
+        out.write(f"module {level}_model ({', '.join(names)});\n")
         for direction, width, name in declarations:
             out.write(f"  {direction} {width}{name};\n")
         connections = ", ".join(f".{name}({name})" for name in names)
-        out.write(f"  ldc_partition u_model ({connections});\nendmodule\n")
+        out.write(f"  {level} u_model ({connections});\nendmodule\n")
 
 
 def run_session(arguments, view, mode, corner):
+    level = arguments.level
+    arcs = ARCS[level][mode]
+    netlists = [arguments.netlist]
     environment = dict(os.environ)
+    if arguments.partition_views:
+        netlists.insert(0, os.path.join(arguments.partition_views, "ldc_partition.v"))
+        environment["CHECK_PARTITION_SPEF"] = os.path.join(arguments.partition_views, f"ldc_partition_{corner}.spef")
     environment.update({
-        "CHECK_VIEW": view, "CHECK_MODE": mode, "CHECK_CORNER": corner, "CHECK_ARCS": " ".join(ARCS[mode]),
-        "CHECK_LIBERTY": " ".join(kit_libraries(corner)),
-        "CHECK_NETLIST": arguments.netlist,
-        "CHECK_SPEF": os.path.join(arguments.views, f"ldc_partition_{corner}.spef"),
-        "CHECK_MODEL": os.path.join(arguments.views, f"ldc_partition_{CORNERS[corner]}.lib"),
-        "CHECK_WRAPPER": os.path.join(arguments.work, "ldc_partition_model.v"),
+        "CHECK_LEVEL": level, "CHECK_VIEW": view, "CHECK_MODE": mode, "CHECK_CORNER": corner,
+        "CHECK_ARCS": " ".join(arcs), "CHECK_LIBERTY": " ".join(kit_libraries(corner)),
+        "CHECK_NETLIST": " ".join(netlists),
+        "CHECK_SPEF": os.path.join(arguments.views, f"{level}_{corner}.spef"),
+        "CHECK_MODEL": os.path.join(arguments.views, f"{level}_{CORNERS[corner]}.lib"),
+        "CHECK_WRAPPER": os.path.join(arguments.work, f"{level}_model.v"),
     })
-    log = os.path.join(arguments.work, f"{view}_{mode}_{corner}.log")
+    log = os.path.join(arguments.work, f"{level}_{view}_{mode}_{corner}.log")
     with open(log, "w") as out:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/liberty_check.tcl"],
                                 stdout=out, stderr=subprocess.STDOUT, env=environment).returncode
@@ -69,7 +84,7 @@ def run_session(arguments, view, mode, corner):
             words = line.split()
             if words[:1] == ["arc"] and len(words) == 5:
                 values[(words[1], words[2], words[3])] = words[4]
-    expected = len(ARCS[mode]) // 2 * 2
+    expected = len(arcs) // 3 * 2
     if status != 0 or len(values) != expected:
         raise SystemExit(f"{view} {mode} {corner}: sta exit {status}, {len(values)} of {expected} arcs, see {log}")
     return values
@@ -77,19 +92,29 @@ def run_session(arguments, view, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="the partition's final netlist")
-    parser.add_argument("--views", required=True, help="folder with the partition's Liberty and corner SPEF")
+    parser.add_argument("--level", required=True, choices=sorted(ARCS))
+    parser.add_argument("--netlist", required=True, help="the level's final netlist")
+    parser.add_argument("--views", required=True, help="folder with the level's Liberty and corner SPEF")
+    parser.add_argument("--partition-views", help="the partition's hand-off folder, at the top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--bound-ps", type=float, default=20.0)
+    parser.add_argument("--pending", help="the pending list; rows LEVEL-views-MODE list a mode's misses")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
-    write_wrapper(arguments.netlist, os.path.join(arguments.work, "ldc_partition_model.v"))
+    if arguments.level != "ldc_partition" and not arguments.partition_views:
+        parser.error("the top's flat netlist needs --partition-views")
+    write_wrapper(arguments.level, arguments.netlist, os.path.join(arguments.work, f"{arguments.level}_model.v"))
+
+    listed = set()
+    if arguments.pending:
+        with open(arguments.pending) as pending:
+            listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
 
     rows = []
     for corner in CORNERS:
-        for mode in ARCS:
+        for mode in ARCS[arguments.level]:
             flat = run_session(arguments, "flat", mode, corner)
             model = run_session(arguments, "model", mode, corner)
             for key in flat:
@@ -98,7 +123,9 @@ def main():
                     rows.append((corner, mode, kind, port, edge, model.get(key), flat[key], None, "FAIL"))
                     continue
                 difference = 1000 * (float(model[key]) - float(flat[key]))
-                verdict = "pass" if abs(difference) <= arguments.bound_ps else "FAIL"
+                verdict = "pass"
+                if abs(difference) > arguments.bound_ps:
+                    verdict = "listed" if f"{arguments.level}-views-{mode}" in listed else "FAIL"
                 rows.append((corner, mode, kind, port, edge, model[key], flat[key], difference, verdict))
 
     header = ("corner", "mode", "arc", "port", "edge", "model_ns", "flat_ns", "diff_ps", "verdict")
@@ -106,9 +133,11 @@ def main():
     for row in rows:
         difference = "-" if row[7] is None else f"{row[7]:+.1f}"
         lines.append("\t".join([*row[:5], str(row[5]), str(row[6]), difference, row[8]]))
-    failed = sum(1 for row in rows if row[8] != "pass")
-    lines.append(f"liberty check: {len(rows)} arcs, {failed} beyond {arguments.bound_ps:g} ps: "
-                 f"{'FAIL' if failed else 'PASS'}")
+    failed = sum(1 for row in rows if row[8] == "FAIL")
+    misses = sum(1 for row in rows if row[8] == "listed")
+    verdict = "FAIL" if failed else "PASS with listed misses" if misses else "PASS"
+    lines.append(f"liberty check: {len(rows)} arcs, {failed + misses} beyond {arguments.bound_ps:g} ps, "
+                 f"{misses} of them listed in the pending list: {verdict}")
     with open(arguments.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))

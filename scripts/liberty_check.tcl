@@ -1,7 +1,8 @@
-# Partition arcs at one corner, in one mode, on the flat netlist or on its
+# A level's arcs at one corner, in one mode, on the flat netlist or on its
 # timing model, in OpenSTA. Prints one line per arc and edge:
 #   arc KIND PORT EDGE VALUE_NS
 
+set level $::env(CHECK_LEVEL)
 set view $::env(CHECK_VIEW)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -12,13 +13,21 @@ if {$view eq "flat"} {
   foreach library $::env(CHECK_LIBERTY) {
     read_liberty $library
   }
-  read_verilog $::env(CHECK_NETLIST)
-  link_design ldc_partition
+  foreach netlist $::env(CHECK_NETLIST) {
+    read_verilog $netlist
+  }
+  link_design $level
   read_spef $::env(CHECK_SPEF)
+  # At the top, each partition's own parasitics under its instance
+  if {[info exists ::env(CHECK_PARTITION_SPEF)]} {
+    foreach partition [get_cells -filter "ref_name == ldc_partition" *] {
+      read_spef -path [get_full_name $partition] $::env(CHECK_PARTITION_SPEF)
+    }
+  }
 } else {
   read_liberty $::env(CHECK_MODEL)
   read_verilog $::env(CHECK_WRAPPER)
-  link_design ldc_partition_model
+  link_design ${level}_model
 }
 
 # Constraints as the views read them
@@ -27,21 +36,19 @@ if {$view eq "flat"} {
 set ::clock_tree_built 1
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/ldc_partition/$mode.sdc
+read_sdc constraints/$level/$mode.sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
-set clock [lindex [all_clocks] 0]
-set period [get_property $clock period]
 
 # Port delays of the checked arcs
 # The constraints count port budgets from a register near the mean clock
 # arrival, which the model has no equivalent of, so the checked ports get
 # plain delays of zero from the clock edge at the clock pin.
-foreach {kind port} $arcs {
+foreach {kind port clock} $arcs {
   if {[string match output* $kind]} {
     set_output_delay 0.0 -clock $clock [get_ports $port]
   } else {
@@ -56,7 +63,8 @@ foreach {kind port} $arcs {
 # pin that the input needs, from the check's slack with the input at the
 # edge: setup = period - slack, hold = -slack. These hold the clock
 # uncertainty, which both views read from the same constraints.
-foreach {kind port} $arcs {
+foreach {kind port clock} $arcs {
+  set period [get_property [get_clocks $clock] period]
   foreach edge {rise fall} {
     switch $kind {
       output - output_min {
