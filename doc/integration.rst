@@ -48,8 +48,8 @@ every file with its size, SHA-256 checksum, the run and the commit
    * - ``LEVEL_ir_func.rpt``, ``LEVEL_ir_shift.rpt``
      - static IR drop at the functional workload and in scan shift,
        copied from the sign-off and power runs
-   * - ``ldc_partition_liberty_check.tsv``
-     - the partition's models checked against its flat timing
+   * - ``LEVEL_liberty_check.tsv``
+     - the level's models checked against its flat timing
 
 The parasitics come from one extraction of the final layout at nominal,
 made with the kit's rules as sign-off makes it. The slow corner has every capacitance
@@ -67,10 +67,11 @@ They carry no shift or capture arcs on ``test_clk``, and ``test_mode``
 has no arcs. Test-mode timing of the block was signed off with its own
 constraints (run 021) and is not in the models.
 
-The hand-off checks the partition's slow and fast models against the
-partition's own flat timing on its final layout, through the final
-netlist and the corner parasitics, under the same constraints. Every
-checked arc agreed within 1.6 ps (run 022), against a bound of 20 ps:
+The hand-off checks each level's slow and fast models against the
+level's own flat timing on its final layout, through the final netlists
+and the corner parasitics (at the top, with the four partitions), under
+the same constraints, with a bound of 20 ps (``make check-views``). In
+the functional mode every checked arc agreed within 6 ps (run 022):
 
 .. list-table::
    :header-rows: 1
@@ -78,20 +79,41 @@ checked arc agreed within 1.6 ps (run 022), against a bound of 20 ps:
    * - Arc
      - Slow, model / flat
      - Fast, model / flat
-   * - ``clk`` to ``rect_valid`` (north edge), rise, latest
+   * - ``core_clk`` to ``pix_valid``, rise, latest
+     - 5.157 / 5.151 ns
+     - 2.108 / 2.108 ns
+   * - ``cam0_valid`` setup, rise, with 0.25 ns uncertainty
+     - -1.241 / -1.240 ns
+     - -0.474 / -0.471 ns
+   * - ``cam0_data[0]`` hold, rise, with 0.05 ns uncertainty
+     - 2.425 / 2.423 ns
+     - 1.128 / 1.126 ns
+   * - ``reg_req`` setup, rise, with 0.25 ns uncertainty
+     - 2.269 / 2.269 ns
+     - 1.028 / 1.028 ns
+   * - partition, ``clk`` to ``rect_valid``, rise, latest
      - 2.193 / 2.192 ns
      - 0.954 / 0.953 ns
-   * - ``cam_valid`` setup (south edge), rise, with 0.25 ns uncertainty
-     - -0.031 / -0.031 ns
-     - 0.081 / 0.081 ns
-   * - ``cam_data[0]`` hold, rise, with 0.05 ns uncertainty
-     - 1.033 / 1.033 ns
-     - 0.495 / 0.495 ns
-   * - ``scan_en`` setup in capture, fall
+   * - partition, ``scan_en`` setup in capture, fall
      - 0.967 / 0.967 ns
      - 0.560 / 0.560 ns
 
-The block's own models have not been checked this way yet.
+The block's models do not hold capture mode. In capture, ``scan_en``
+reaches the functional clock gates and registers on ``test_clk``
+through the group clock muxes, and the models, written in the
+functional mode, carry only its arcs to the shift phase gates. At the
+fast corner the flat block needs ``scan_en`` 0.891 ns ahead of the
+``test_clk`` edge, 0.25 ns of uncertainty included, where the model says
+0.489 ns (run 022). Test-mode
+timing at the chip must therefore use the block's capture constraints,
+not its models. This is listed among the misses below.
+
+The arcs show that the block's clock insertion delay is inside them.
+At the slow corner ``pix_valid`` leaves 5.15 ns after the ``core_clk``
+edge at the pin, and the camera inputs must be held 2.42 ns after it.
+The chip's clock tree should therefore reach the block's ``core_clk``
+pin ahead of the chip's own registers by about the block's insertion
+delay, which the section on clocks gives.
 
 Outline and pins
 ----------------
@@ -458,6 +480,9 @@ The block is not signed off. These misses are listed in
    * - Top DRC
      - not finished on the layout of run 021, passed on run 020's
      - 020, 021
+   * - Block timing models in capture
+     - ``scan_en`` setup 0.40 to 0.48 ns optimistic at the fast corner
+     - 022
    * - Merged-grid IR drop
      - 0.421% at workload and 0.086% at shift power in a separate
        build, not yet run on the main build

@@ -20,7 +20,7 @@ functional workload and of shift. ``MANIFEST.txt`` lists them with size,
 checksum, run and commit.
 
 The corner SPEF files now carry their scaled capacitances in the values
-(x1.12 slow, x0.88 fast) and keep ``*C_UNIT 1 PF``; before, the hand-off
+(x1.12 slow, x0.88 fast) and keep ``*C_UNIT 1 PF``. Before, the hand-off
 had one nominal file. The chain table is made from ``scan_chains.def``
 and the final netlist. It traces each chain in the netlist from
 ``scan_in[k]`` to ``scan_out[k]``, across the partitions, and fails when
@@ -66,7 +66,7 @@ only stated.
 Timing models against flat timing
 ---------------------------------
 
-``make check-views`` times a few of the partition's arcs twice at the
+``make check-views`` times a few of each level's arcs twice at the
 slow and fast corners in OpenSTA: through the model, as one cell in a
 wrapper with the partition's ports, and through the final netlist with
 the hand-off's corner SPEF. Both read the same constraints, the
@@ -114,6 +114,40 @@ constraints at the top as the flat cells are. With the slow model given
 as the fast one, the check failed 12 of the 12 fast arcs, by 111 to
 1240 ps.
 
+The same check at the top times the block's models against the flat
+top with its four partitions, each partition's parasitics read under its
+instance. A flat session takes about 2.5 minutes, the whole check 11.
+In the functional mode every arc agreed within 5.9 ps. In capture the
+fast model is optimistic for ``scan_en`` setup::
+
+   corner  mode     arc         port          edge  model_ns  flat_ns  diff_ps  verdict
+   slow    func     output      pix_valid     rise   5.1570   5.1511    +5.9   pass
+   slow    func     setup       cam0_valid    rise  -1.2413  -1.2398    -1.5   pass
+   slow    func     hold        cam0_data[0]  rise   2.4248   2.4232    +1.6   pass
+   slow    func     setup       reg_req       rise   2.2686   2.2686    +0.0   pass
+   slow    capture  setup       scan_en       rise   0.8342   0.8342    +0.0   pass
+   slow    capture  hold        scan_en       fall   3.3910   3.3903    +0.7   pass
+   fast    func     output      pix_valid     rise   2.1081   2.1081    +0.0   pass
+   fast    func     setup       cam0_valid    rise  -0.4736  -0.4711    -2.5   pass
+   fast    func     hold        cam0_data[0]  rise   1.1284   1.1263    +2.1   pass
+   fast    capture  setup       scan_en       rise   0.4892   0.8913  -402.1   listed
+   fast    capture  setup       scan_en       fall   0.4412   0.9201  -478.9   listed
+   fast    capture  hold        scan_en       rise   1.4447   1.4447    +0.0   pass
+
+These are 12 of the 28 rows, and the hand-off holds the table. The flat
+design's worst ``scan_en`` setup at fast ends on a functional clock gate
+of the top (``clockgate$_605``), which in capture is clocked by
+``test_clk`` through the core clock mux. The models are written from the
+functional constraints, where that gate is on ``core_clk``, so in
+capture they hold only the arcs to the shift phase gates, which are on
+``test_clk`` in every mode. At slow the two views agree, which was not
+traced further. This is a limit of functional-mode models,
+not an error of the model writer, and it is listed in
+``signoff/pending`` as ``mudstone_ldc-views-capture``. The check reports
+those two arcs as listed and fails on any other. A capture-mode model of
+the block, or the chip timing its test mode with the block's capture
+constraints, would close it.
+
 Integration figures
 -------------------
 
@@ -139,5 +173,5 @@ Found on the way
 * The models hold only functional-mode arcs (``scan_en`` included).
   Test-mode timing across the block's pins is not in them.
 
-Not run here: the top's models against a flat timing of the top, the
-kit's DRC and LVS on the streamed GDS files, and a whole sign-off run.
+Not run here: the kit's DRC and LVS on the streamed GDS files, a timing
+check of the models in shift, and a whole sign-off run.
