@@ -116,8 +116,8 @@ Other targets: `make flow` (both levels to GDS), `make checks` (the
 project's own checks on the final layouts), `make handoff
 HANDOFF_RUN=NNN` (each level's DEF, GDS, LEF, Liberty and SPEF at every
 corner, netlist, SDC by mode, scan chain table and IR reports, with a
-manifest; see `doc/integration.rst`), `make check-views` (the
-partition's timing models against its flat timing), `make
+manifest; see `doc/integration.rst`), `make check-views` (each
+level's timing models against its own flat timing), `make
 integration-figures` (pins by edge and insertion delay by corner for the
 integration notes), `make partition` and `make top`
 (flow through placement),
