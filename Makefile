@@ -295,7 +295,8 @@ $(TOP_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: $(TOP_DIR)/views.sha | $(TOP_
 # Each level's database (DEF), GDS, abstract, timing model at every corner,
 # netlist, parasitics at every corner, the constraints of every mode as they
 # read on the final layout, the scan chains, and the IR drop reports of the
-# functional workload and of shift, with a manifest. The files follow the
+# functional workload and of shift, with each level's timing models checked
+# against its flat timing and a manifest. The files follow the
 # flow's stage keys, so an out-of-date stage is rebuilt first. The IR reports
 # come from sign-off runs, which make does not start: a missing report, or
 # one of another layout, fails the target.
@@ -309,8 +310,10 @@ SPEF_CORNERS := slow typ fast
 
 # Run folders of the IR reports, one for each level and mode: the whole
 # sign-off runs (make signoff) for the workload, make power-shift for shift.
-# A run of the power and IR checks alone serves as well, for example
-#   make handoff HANDOFF_RUN=022 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power
+# A run of the power and IR checks alone serves as well, but at the top it
+# counts the partitions at nothing unless its configuration states their
+# power, as the shift configuration does. For example
+#   make handoff HANDOFF_RUN=022 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power72
 HANDOFF_IR_FUNC_ldc_partition ?= $(SIGNOFF_DIR)/ldc_partition
 HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
 HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift
