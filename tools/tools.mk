@@ -37,6 +37,15 @@ mkdir -p $(dir $(4))
 $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
+# $(call simulate_random,FILE_LIST,TOP,SEED,LOG,MODULE)
+# MODULE and all below it run in two states from a random start, and cells
+# without their specify delays, so every change falls on its clock edge.
+define simulate_random
+mkdir -p $(dir $(4))
+$(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(5) -nospecify \
+  > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1 | head -1)
