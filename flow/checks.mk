@@ -113,6 +113,26 @@ $(FLAT_TIMING): $(FLAT_DIR)/timing-%.rpt: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK
 	$(call pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/timing-$*.log)
 	@grep '^flat timing' $(FLAT_DIR)/timing-$*.log
 
+# Shift timing of every phase crossing of the chains, with the hold buffers
+# on each crossing's paths, flat at the fast corner
+SHIFT_HOLD_REPORT := $(FLAT_DIR)/shift-hold-fast.rpt
+
+.PHONY: shift-hold
+shift-hold: export FLOW_LEVEL = mudstone_ldc
+shift-hold: export FLOW_RESULTS = $(TOP_DIR)
+shift-hold: export CHECK_PARTITION_VIEWS = $(PARTITION_CHECK_VIEWS)
+shift-hold: export CHECK_TOP_VIEWS = $(TOP_CHECK_VIEWS)
+shift-hold: export CHECK_MODE = shift
+shift-hold: export CHECK_CORNER = fast
+shift-hold: export CHECK_REPORT = $(SHIFT_HOLD_REPORT)
+shift-hold: export CHECK_STAGE = $(TOP_CHECK_STAGE)
+shift-hold: export CHECK_PARTITION_STAGE = $(PARTITION_CHECK_STAGE)
+shift-hold: export CHECK_PARTITION_RESULTS = $(PARTITION_DIR)
+shift-hold: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	mkdir -p $(FLAT_DIR)
+	$(call pnr,scripts/shift_hold.tcl,$(FLAT_DIR)/shift-hold-fast.log)
+	@cat $(SHIFT_HOLD_REPORT)
+
 # No constraint limits the slew on clock paths, so there is no clock-pin
 # slew to measure. This fails as soon as one does, until that check exists.
 clock-slew:
