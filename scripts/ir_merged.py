@@ -21,6 +21,7 @@ parser.add_argument("--partition-power", required=True, help="instances.tsv of t
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and memories")
 parser.add_argument("--volts", type=float, default=1.2, help="supply of the corner that the power was taken at")
 parser.add_argument("--limit", type=float, default=1.6, help="largest drop on either net, in percent of the supply")
+parser.add_argument("--scale", type=float, default=1.0, help="factor on every instance's power")
 parser.add_argument("--taps", type=int, default=6, help="TopMetal2 pins that each net must have")
 parser.add_argument("--out", required=True, help="folder for the merged layout, the power list and the solver's files")
 parser.add_argument("--pnr", default="openroad -exit -no_init -no_splash", help="command that runs an OpenROAD Tcl script")
@@ -87,7 +88,7 @@ def read_power(path):
         fail(f"cannot read {path}: {error}")
     if not rows or "instance" not in rows[0] or "total_w" not in rows[0]:
         fail(f"{path} has no instance and total_w columns")
-    return {row["instance"]: float(row["total_w"]) for row in rows}
+    return {row["instance"]: float(row["total_w"]) * args.scale for row in rows}
 
 
 top_header, top = sections(args.top_def)
@@ -227,6 +228,7 @@ if solved.returncode != 0:
 
 # Judge
 failed = False
+summary = [["net", "drop_mv", "drop_pct", "limit_pct", "scale", "power_mw", "instance", "x_um", "y_um"]]
 for net, level in (("VDD", args.volts), ("VSS", 0.0)):
     path = out / f"{net}.voltage.csv"
     if not path.is_file():
@@ -241,6 +243,11 @@ for net, level in (("VDD", args.volts), ("VSS", 0.0)):
     share = 100.0 * drop / args.volts
     verdict = "ok" if share <= args.limit else "FAIL"
     failed |= share > args.limit
+    summary.append([net, f"{drop * 1e3:.3f}", f"{share:.4f}", f"{args.limit:g}", f"{args.scale:g}",
+                    f"{(top_watts + len(copies) * part_watts) * 1e3:.3f}", worst["Instance"],
+                    f"{float(worst['X location']):.1f}", f"{float(worst['Y location']):.1f}"])
     print(f"{net}: worst drop {drop * 1e3:.2f} mV, {share:.3f}% of {args.volts:g} V (limit {args.limit:g}%), "
           f"at {worst['Instance']} ({float(worst['X location']):.1f}, {float(worst['Y location']):.1f}) {verdict}")
+with open(out / "summary.tsv", "w") as stream:
+    stream.writelines("\t".join(row) + "\n" for row in summary)
 sys.exit(1 if failed else 0)
