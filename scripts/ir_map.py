@@ -91,11 +91,16 @@ def colour(fraction):
 
 
 pixels = [[(40, 40, 40) if value is None else colour(value / largest) for value in line] for line in grid]
+# Taps, at least 7 pixels wide with a black rim so they stand out
 for x0, y0, x1, y1 in taps:
-    for line in range(int((top - y1) / args.pixel_um), int((top - y0) / args.pixel_um) + 1):
-        for column in range(int((x0 - left) / args.pixel_um), int((x1 - left) / args.pixel_um) + 1):
-            if 0 <= line < height and 0 <= column < width:
-                pixels[line][column] = (255, 255, 255)
+    row = int((top - (y0 + y1) / 2) / args.pixel_um)
+    column = int(((x0 + x1) / 2 - left) / args.pixel_um)
+    half = max(3, int((x1 - x0) / args.pixel_um / 2))
+    for line in range(row - half - 1, row + half + 2):
+        for place in range(column - half - 1, column + half + 2):
+            if 0 <= line < height and 0 <= place < width:
+                rim = abs(line - row) > half or abs(place - column) > half
+                pixels[line][place] = (0, 0, 0) if rim else (255, 255, 255)
 # Colour bar along the bottom, from no drop to the worst
 pixels += [[(0, 0, 0)] * width] + [[colour(column / (width - 1)) for column in range(width)]] * 6
 

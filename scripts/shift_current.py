@@ -194,6 +194,27 @@ print(f"shift current: {cycles} shift cycles from {start * timescale / 1000:.3f}
 if args.check_only:
     sys.exit(0)
 
+# Register toggles
+# A register's Q pin flips in a shift cycle where its chain neighbour held
+# the other value, so the share tells how much of the chain content the
+# run has made random.
+def group_of(name):
+    below = name[len(prefix):]
+    return below.split(".")[0] if below.split(".")[0] in clocks and below.split(".")[0] != "top" else "top"
+
+
+registers = {group: set() for group in groups}
+for code, names in variables.items():
+    for name, size in names:
+        if name.startswith(prefix) and name.endswith(".Q") and size == 1:
+            registers[group_of(name)].add(code)
+flips = {group: 0 for group in groups}
+owner = {code: group for group, codes in registers.items() for code in codes}
+for moment, code, flipped in changes:
+    if code in owner and start <= moment < stop:
+        flips[owner[code]] += 1
+toggle_share = {group: flips[group] / (cycles * len(registers[group])) if registers[group] else 0.0 for group in groups}
+
 # Window files
 # Each window's file holds only the bit flips that fell into that window,
 # over the whole span, so the timer's toggle counts are exact and its
@@ -283,6 +304,7 @@ with open(out / "current.csv", "w", newline="") as table:
                         + [f"{sum(row):.3f}"])
     row = [average[group] * 1e3 for group in groups]
     writer.writerow(["mean", ""] + [f"{value:.3f}" for value in row] + [f"{sum(row):.3f}"])
+    writer.writerow(["register_toggle_pct", ""] + [f"{100 * toggle_share[group]:.1f}" for group in groups] + [""])
     row = [leakage[group] * 1e3 for group in groups]
     writer.writerow(["leakage", ""] + [f"{value:.3f}" for value in row] + [f"{sum(row):.3f}"])
 
@@ -294,6 +316,9 @@ for index in range(windows):
           + f"  {sum(row):8.3f}")
 row = [average[group] * 1e3 for group in groups]
 print("mean    " + "  ".join(f"{value:8.3f}" for value in row) + f"  {sum(row):8.3f}")
+print("toggles " + "  ".join(f"{100 * toggle_share[group]:7.1f}%" for group in groups)
+      + "            (registers flipping in a shift cycle, of "
+      + ", ".join(str(len(registers[group])) for group in groups) + ")")
 print(f"peak window {peak}: {sum(current[peak, group] for group in groups) * 1e3:.3f} mA; "
       f"all groups on one phase: {one_phase * 1e3:.3f} mA; "
       f"mean {sum(average.values()) * 1e3:.3f} mA ({sum(average.values()) * args.volts * 1e3:.2f} mW)")
