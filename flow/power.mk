@@ -26,10 +26,16 @@ IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   shift-current-bad
 
 # Workload power and static drop of each level, in folders of their own so
-# that a whole sign-off run keeps its report
+# that a whole sign-off run keeps its report. A run of the top takes each
+# partition's power from the partition's whole run, which a power run
+# alone does not leave, so the top runs from a configuration that states
+# the power of the partition run just made.
 power-func:
 	signoff run signoff/ldc_partition.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/ldc_partition-power
-	signoff run signoff/mudstone_ldc.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/mudstone_ldc-power
+	printf 'include = "signoff/mudstone_ldc.toml"\nname = "mudstone_ldc-power"\n\n[power]\nmacro_mw.ldc_partition = %s\n' \
+	  "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(POWER_DIR)/ldc_partition-power/report.json)" > $(POWER_DIR)/mudstone_ldc-power.toml
+	signoff run $(POWER_DIR)/mudstone_ldc-power.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/mudstone_ldc-power
 
 power-shift:
 	signoff run signoff/ldc_partition.shift.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/ldc_partition-shift
