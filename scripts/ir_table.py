@@ -170,7 +170,7 @@ with open(out / "ir_table.csv", "w", newline="") as stream:
 text = [".. list-table::", "   :header-rows: 1", ""]
 for row in table:
     text.append(f"   * - {row[0]}")
-    text += [f"     - {cell}" for cell in row[1:]]
+    text += [f"     - {cell}".rstrip() for cell in row[1:]]
 (out / "ir_table.rst").write_text("\n".join(text) + "\n")
 widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
 for row in table:
