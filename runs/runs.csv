@@ -24,3 +24,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 021,2026-12-24,mudstone_ldc,signoff,0.007,0.000,0.050,,0,731591,slack clocks electrical crossings equiv power IR pass on the final layout; flat timing all modes pass; hold buffers 1.12%; utilization 76.3% of the band
 022,2026-12-24,ldc_partition,handoff,,,,,,,hand-off of run 021's layout: slow and fast models within 1.6 ps of flat timing on 24 arcs (bound 20 ps); 16 chains of 562 to 563 flops; shift 13.52 mW and IR 0.0064%
 022,2026-12-24,mudstone_ldc,handoff,,,,,,,hand-off of run 021's layout: models within 5.9 ps of the flat top in func; capture scan_en setup 0.40 to 0.48 ns optimistic at fast (listed); 16 chains of 2612 to 2616 flops; workload 326.09 mW (partitions stated at 72.25 mW) and IR 0.172%; shift 75.81 mW and IR 0.053%; insertion 3.424 ns slow
+022,2026-12-25,mudstone_ldc,final,,,0.046,,,,shift hold flat fast: every chain crossing met (0.046 ns at scan_in; 15.3 ns or more between groups); shift current peak 82.2 mA in the top's window against 315.8 mA on one phase; merged IR 0.397% workload and 0.100% shift against 1.6%; layouts before the outline change
