@@ -56,34 +56,21 @@ reset-x: export RESET_DIR = $(CHECK_DIR)/reset
 reset-x: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	bash scripts/reset_x.sh
 
-# Hold buffers, with a hold repair in each mode on top of the flow's own
-# The sessions run in a chain, func, shift, then capture, each on the
-# database that the one before left.
+# Hold buffers on each level's checked layout
 HOLD_DIR := $(CHECK_DIR)/hold
-HOLD_SESSIONS := $(foreach level,ldc_partition mudstone_ldc,$(foreach mode,func shift capture,$(HOLD_DIR)/$(level)-$(mode).odb))
 
-hold-area: $(HOLD_DIR)/ldc_partition-capture.odb $(HOLD_DIR)/mudstone_ldc-capture.odb
+hold-area: $(HOLD_DIR)/ldc_partition.log $(HOLD_DIR)/mudstone_ldc.log
 
-$(HOLD_DIR)/ldc_partition-func.odb: export CHECK_FROM = $(PARTITION_DIR)/$(PARTITION_CHECK_STAGE).odb
-$(HOLD_DIR)/ldc_partition-shift.odb: $(HOLD_DIR)/ldc_partition-func.odb
-$(HOLD_DIR)/ldc_partition-capture.odb: $(HOLD_DIR)/ldc_partition-shift.odb
-$(HOLD_DIR)/mudstone_ldc-func.odb: export CHECK_FROM = $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
-$(HOLD_DIR)/mudstone_ldc-shift.odb: $(HOLD_DIR)/mudstone_ldc-func.odb
-$(HOLD_DIR)/mudstone_ldc-capture.odb: $(HOLD_DIR)/mudstone_ldc-shift.odb
+$(HOLD_DIR)/ldc_partition.log: export FLOW_RESULTS = $(PARTITION_DIR)
+$(HOLD_DIR)/ldc_partition.log: export CHECK_STAGE = $(PARTITION_CHECK_STAGE)
+$(HOLD_DIR)/mudstone_ldc.log: export FLOW_RESULTS = $(TOP_DIR)
+$(HOLD_DIR)/mudstone_ldc.log: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(HOLD_DIR)/mudstone_ldc.log: export CHECK_STAGE = $(TOP_CHECK_STAGE)
+$(HOLD_DIR)/%.log: export FLOW_LEVEL = $*
 
-$(HOLD_DIR)/ldc_partition-%.odb: export FLOW_RESULTS = $(PARTITION_DIR)
-$(HOLD_DIR)/ldc_partition-%.odb: export CHECK_STAGE = $(PARTITION_CHECK_STAGE)
-$(HOLD_DIR)/mudstone_ldc-%.odb: export FLOW_RESULTS = $(TOP_DIR)
-$(HOLD_DIR)/mudstone_ldc-%.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
-$(HOLD_DIR)/mudstone_ldc-%.odb: export CHECK_STAGE = $(TOP_CHECK_STAGE)
-$(HOLD_SESSIONS): export FLOW_LEVEL = $(firstword $(subst -, ,$*))
-$(HOLD_SESSIONS): export CHECK_MODE = $(lastword $(subst -, ,$*))
-$(HOLD_DIR)/%-shift.odb $(HOLD_DIR)/%-capture.odb: export CHECK_FROM = $(filter-out FORCE,$^)
-$(HOLD_SESSIONS): export CHECK_TO = $@
-
-$(HOLD_SESSIONS): $(HOLD_DIR)/%.odb: FORCE
-	$(call pnr,scripts/hold_area.tcl,$(HOLD_DIR)/$*.log)
-	@grep -e '^hold repair' -e '^hold buffers' $(HOLD_DIR)/$*.log
+$(HOLD_DIR)/%.log: FORCE
+	$(call pnr,scripts/hold_area.tcl,$@)
+	@grep '^hold buffers' $@
 
 # Flat timing of the top with its four partitions, a session for each
 # corner and mode
