@@ -431,11 +431,14 @@ integration-figures: insertion-delay
 	  --run shift=$(HANDOFF_IR_SHIFT_mudstone_ldc) --out $(INTEGRATION_DIR)/mudstone_ldc_taps.tsv
 	python3 scripts/insertion_spread.py --reports $(FLAT_DIR) --out $(INTEGRATION_DIR)/insertion_spread.tsv
 
-# Floorplan targets on both placed designs
-check-floorplan: $(PARTITION_DIR)/place.odb $(TOP_DIR)/place.odb
+# Floorplan targets on both levels: the placed design, and the final
+# layout's cells for the utilization
+check-floorplan: $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb
 	FLOW_LEVEL=ldc_partition FLOW_RESULTS=$(PARTITION_DIR) FLOW_DEF=$(PARTITION_DIR)/place.def \
+	  FLOW_FINAL_DEF=$(PARTITION_DIR)/final.def \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 	FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(TOP_DIR) FLOW_DEF=$(TOP_DIR)/place.def FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
+	  FLOW_FINAL_DEF=$(TOP_DIR)/final.def \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Layout pictures for the documents

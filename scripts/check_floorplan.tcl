@@ -1,6 +1,6 @@
-# Holds a placed level and its flow settings to the floorplan targets.
-# Run by OpenROAD on a stage's DEF: FLOW_LEVEL, FLOW_RESULTS, FLOW_DEF
-# (and FLOW_PARTITION_VIEWS at the top). Exits 1 on any miss.
+# Holds a level's layout and its flow settings to the floorplan targets.
+# Run by OpenROAD on the placed DEF (FLOW_DEF) and the final DEF
+# (FLOW_FINAL_DEF), whose cells give the utilization. Exits 1 on any miss.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
@@ -25,7 +25,8 @@ proc verdict {ok name detail} {
 
 # Targets
 set target_utilization 63.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
+set aspect_range {1.9 2.1}
 set widest_channel 30.0
 set planned_channel 10.0
 set camera_strip 15.0
@@ -75,10 +76,13 @@ proc centre_um {inst} {
   list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]
 }
 
+# Boxes that only touch do not overlap. The margin keeps a halo edge
+# computed in microns from reading a touching cell as inside.
 proc overlaps {a b} {
   lassign $a allx ally aurx aury
   lassign $b bllx blly burx bury
-  expr {$allx < $burx && $bllx < $aurx && $ally < $bury && $blly < $aury}
+  set margin 0.001
+  expr {$allx < $burx - $margin && $bllx < $aurx - $margin && $ally < $bury - $margin && $blly < $aury - $margin}
 }
 
 # Settings
@@ -94,7 +98,8 @@ verdict [expr {$halo_x >= [lindex $least_halo 0] && $halo_y >= [lindex $least_ha
 # Placeable core
 # Rows are cut around blocks and their halos. At the top, only the band
 # north of the partitions counts: the camera strip and the channels hold
-# port buffers and wires.
+# port buffers and wires. Rows stay as the floorplan made them, and the
+# cells are those of the final layout, read from its DEF.
 set band_south $die_lly
 foreach inst $partitions {
   set band_south [expr {max($band_south, [lindex [box_um [$inst getBBox]] 3])}]
@@ -106,16 +111,57 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + ($urx - $llx) * ($ury - $lly)}]
   }
 }
-set cell_area 0.0
-foreach inst $cells {
-  lassign [box_um [$inst getBBox]] llx lly urx ury
-  if {$lly >= $band_south} {
-    set cell_area [expr {$cell_area + ($urx - $llx) * ($ury - $lly)}]
+
+proc final_cell_area {def_path band_south} {
+  set db [ord::get_db]
+  set file [open $def_path]
+  set units 0
+  set inside 0
+  set entry ""
+  set area 0.0
+  set counted 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+      set inside [regexp {^COMPONENTS } $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+    append entry " " $line
+    if {![string match "*;" [string trimright $line]]} {
+      continue
+    }
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $entry -> name master_name]} {
+      error "$def_path: unread component: $entry"
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "$def_path: $name is a $master_name, which no library holds"
+    }
+    if {!([$master isBlock] || [$master isFiller])} {
+      if {![regexp {\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry -> x y]} {
+        error "$def_path: $name has no place"
+      }
+      if {double($y) / $units >= $band_south} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr counted
+      }
+    }
+    set entry ""
   }
+  close $file
+  if {$units == 0 || $counted == 0} {
+    error "$def_path: no units or no cells"
+  }
+  return $area
 }
+
+set cell_area [final_cell_area $::env(FLOW_FINAL_DEF) $band_south]
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (%.0f um2 of cells over %.0f um2 of rows), target %.0f +/- %.0f" \
+  [format "%.1f%% on the final layout (%.0f um2 of cells over %.0f um2 of rows), target %.0f +/- %.0f" \
     $utilization $cell_area $row_area $target_utilization $utilization_tolerance]
 
 # Outline at the target
@@ -296,6 +342,11 @@ if {$level eq "mudstone_ldc"} {
   set strip [expr {[lindex $bottoms 0] - $die_lly}]
   verdict [expr {[llength $partitions] == 4 && [llength $bottoms] == 1 && abs($strip - $camera_strip) < 1.0}] \
     partitions/row "[llength $partitions] partitions with bottoms at $bottoms, camera strip [format %.2f $strip] um"
+  set aspect [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
+  lassign $aspect_range least_aspect most_aspect
+  verdict [expr {$aspect >= $least_aspect && $aspect <= $most_aspect}] outline/aspect \
+    [format "%.2f x %.2f mm, %.2f:1, target %.1f:1 to %.1f:1" [expr {($die_urx - $die_llx) / 1000.0}] \
+      [expr {($die_ury - $die_lly) / 1000.0}] $aspect $least_aspect $most_aspect]
   set widest [tcl::mathfunc::max {*}$channels]
   verdict [expr {$widest <= $widest_channel && abs([tcl::mathfunc::min {*}$channels] - $planned_channel) < 0.5}] \
     partitions/channels "channels $channels um, plan $planned_channel, at most $widest_channel"
