@@ -145,10 +145,15 @@ foreach net [concat [gated_clock_nets $core_root] [gated_clock_nets $register_ro
     lappend gated_nets [$net getName]
   }
 }
-foreach tree_nets [list $gated_nets [list [$core_root getName] [$register_root getName]]] {
-  clock_tree_synthesis -clk_nets $tree_nets -buf_list $CTS_BUF_LIST -root_buf $CTS_ROOT_BUF \
-    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
-}
+# A gate's tree takes small buffers and one cluster as wide as its few
+# registers spread. With the root trees' buffers, each of the 782 gates
+# got a 16x root buffer and two or three 8x leaves, and the clock trees
+# were the largest growth of the top's cell area (run 022).
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $gated_buffers -root_buf $gated_root_buffer \
+  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $gated_cluster_diameter
+clock_tree_synthesis -clk_nets [list [$core_root getName] [$register_root getName]] \
+  -buf_list $CTS_BUF_LIST -root_buf $CTS_ROOT_BUF \
+  -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

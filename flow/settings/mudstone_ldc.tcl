@@ -53,6 +53,10 @@ set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60.0
+# Trees behind the clock gates, about six registers each
+set gated_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set gated_root_buffer sg13g2_buf_4
+set gated_cluster_diameter 150.0
 set scan_leaf_buffer sg13g2_buf_4
 set scan_root_buffer sg13g2_buf_16
 set scan_direct_reach 150.0
