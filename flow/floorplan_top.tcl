@@ -67,10 +67,10 @@ set fifo_width [microns [[$fifo getMaster] getWidth]]
 set fifo_height [microns [[$fifo getMaster] getHeight]]
 
 # Outline
-# The partitions and their channels set the width. The north band is sized
-# for the top's cells at the target utilization beside its memories and
+# The partitions and their channels set the width. The north band holds the
+# top's final cell area at the target utilization beside its memories and
 # their halos. It is at least as tall as a line-delay macro with a strip of
-# logic rows, or with the FIFO if the FIFO must stand over a line delay.
+# logic rows.
 set side_margin [expr {$partition_channel / 2.0}]
 set die_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_margin}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
@@ -80,14 +80,8 @@ set band_south [expr {$strip_height + $partition_height}]
 set logic_area [cell_area]
 set memory_keepout [expr {3 * ($delay_width + 2 * $halo_x) * ($delay_height + 2 * $halo_y) \
   + ($fifo_width + 2 * $halo_x) * ($fifo_height + 2 * $halo_y)}]
-set band_height [expr {($logic_area * $placement_growth * 100.0 / $CORE_UTILIZATION + $memory_keepout) / $die_width}]
-set delay_pitch [expr {max($partition_width + $partition_channel, $delay_width + 2 * $halo_x)}]
-set delay_reach [expr {$die_width / 2.0 + $delay_pitch + $delay_width / 2.0 + $halo_x}]
-if {$delay_reach > $die_width - $side_margin - $fifo_width - $halo_x} {
-  set band_floor [expr {$delay_height + $fifo_height + 4 * $halo_y}]
-} else {
-  set band_floor [expr {$delay_height + 2 * $halo_y + $band_logic_rows * $row_height}]
-}
+set band_height [expr {($logic_area * $final_growth * 100.0 / $CORE_UTILIZATION + $memory_keepout) / $die_width}]
+set band_floor [expr {$delay_height + 2 * $halo_y + $band_logic_rows * $row_height}]
 set band_height [expr {max($band_height, $band_floor)}]
 
 # Wiring channel
@@ -123,20 +117,45 @@ foreach inst $camera_order index {0 1 2 3} {
 }
 
 # Line-delay macros
-# Each macro stands over a channel between two partitions, which leaves the
-# partitions' north pin windows free for their wires. Where the macros are
-# too wide for that, they close up around the middle channel.
+# The three macros stand together at the middle of the band, so that the
+# detector between their pins keeps its 192-bit word together. The middle
+# one stands between the north pin windows of partitions 1 and 2, and the
+# outer ones just beyond them, since those pins' wires overflowed TopMetal1
+# where they had to cross a macro.
+set north_low 1e9
+set north_high -1e9
+foreach mterm [$partition_master_db getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND} || [string match cam_* [$mterm getName]]} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set north_low [expr {min($north_low, [microns [$box xMin]])}]
+      set north_high [expr {max($north_high, [microns [$box xMax]])}]
+    }
+  }
+}
 set delay_y [expr {ceil(($band_south + $halo_y) / $row_height) * $row_height}]
-set middle_channel [expr {[lindex $partition_x 2] - $partition_channel / 2.0}]
-foreach inst $line_delays index {-1 0 1} {
-  set x [expr {$middle_channel + $index * $delay_pitch - $delay_width / 2.0}]
+set die_middle [expr {$die_width / 2.0}]
+set delay_places [list \
+  [expr {[lindex $partition_x 1] + $north_low - $window_clearance - $delay_width}] \
+  [expr {$die_middle - $delay_width / 2.0}] \
+  [expr {[lindex $partition_x 2] + $north_high + $window_clearance}]]
+foreach inst $line_delays x $delay_places {
   set x [expr {round($x / $site_width) * $site_width}]
   # Mirrored, the pin edge faces the logic strip to the north.
   place_macro -macro_name [$inst getName] -location [list $x $delay_y] -orientation MX -exact
   $inst setPlacementStatus FIRM
 }
+lassign $delay_places west_x middle_x east_x
+if {$middle_x - $west_x < $delay_width + 2 * $halo_x || $east_x - $middle_x < $delay_width + 2 * $halo_x} {
+  error "line-delay macros overlap: west $west_x, middle $middle_x, east $east_x"
+}
+set delay_north [expr {$delay_y + $delay_height}]
 
-# FIFO macro at the north-east corner under the channel, pins facing south to the logic strip
+# FIFO macro at the north-east corner under the channel, pins facing south
+# to the logic strip. East of partition 3's clock mux, it stays clear of the
+# clock trunk.
 set fifo_x [expr {floor(($die_width - $side_margin - $fifo_width) / $site_width) * $site_width}]
 set fifo_y [expr {$strip_north - ceil($fifo_height / $row_height) * $row_height}]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $fifo_y] -orientation R0 -exact
@@ -162,7 +181,6 @@ foreach mterm [$partition_master_db getMTerms] {
   }
 }
 
-set die_middle [expr {$die_width / 2.0}]
 place_pin -pin_name core_clk -layer $IO_PLACER_V -location [list $die_middle $die_height] -force_to_die_boundary
 set_io_pin_constraint -pin_names core_rst_n \
   -region top:[expr {$die_middle - 20.0}]-[expr {$die_middle + 20.0}]
@@ -182,7 +200,10 @@ foreach name [port_names $north_ports] {
   }
 }
 set_io_pin_constraint -pin_names [port_names $corner_ports] -region top:$corner_west-$corner_east
-set_io_pin_constraint -pin_names $north_pins -region top:$side_margin-[expr {$corner_west - 10.0}]
+# The pixel outputs leave from the arbiter, which collects all four
+# partitions' streams at the middle of the band, west of the core clock.
+set pixel_east [expr {$die_middle - 30.0}]
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {$pixel_east - $pixel_window}]-$pixel_east
 
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[expr {$band_south + $halo_y}]-$die_height
 
@@ -194,12 +215,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Clock muxes and phase gates
-# Each partition's clock mux stands just north of that partition's clock
-# pin, and the core mux beside the core clock pin, so that the trunk alone
-# decides how the clock travels. The register mux and the shift phase gates
-# stay at the west end beside the register and test ports.
+# Each partition's clock mux stands north of the line delays in line with
+# that partition's clock pin, so that every partition's clock crosses the
+# band's first 200 um alike, and the core mux beside the core clock pin, so
+# that the trunk alone decides how the clock travels. The register mux and
+# the shift phase gates stay at the west end beside the register and test
+# ports.
 set muxes [clock_muxes $partition_master]
-set mux_y [expr {$band_south + $halo_y + $row_height / 2.0}]
+set mux_y [expr {$delay_north + $halo_y + $row_height / 2.0}]
 foreach entry [dict get $muxes partition_muxes] {
   lassign $entry partition mux
   set pin_box [[$partition findITerm clk] getBBox]

@@ -1,16 +1,19 @@
 # Top settings by stage
 
 # Floorplan
+# The target holds on the final layout. Cell area grows from the
+# scan-swapped netlist to the final layout by the clock trees, the scan_en
+# and test_mode trees, port buffers, repair and hold buffers.
 set CORE_UTILIZATION 63
-# Cell area grows from the scan-swapped netlist to the placed design by the
-# scan_en tree, lockup latches, port buffers and electrical repair.
-set placement_growth 1.08
+set final_growth 1.25
 set PLACE_SITE CoreSite
 # A 5 um halo on each side closes the 10 um channels between partitions.
 # One row above and below a block keeps the rails' vias clear of it, and
 # leaves three rows of the camera strip for the port buffers.
 set MACRO_PLACE_HALO {5.0 3.78}
 set partition_channel 10.0
+# Room between a partition's north pin window and the line-delay macro beside it
+set window_clearance 10.0
 set camera_strip_rows 4
 set band_logic_rows 8
 set wiring_channel_rows 24
@@ -19,6 +22,7 @@ set IO_PLACER_H Metal5
 set IO_PLACER_V Metal4
 set camera_ports {cam%d_*}
 set north_ports {pix_* corner_*}
+set pixel_window 400.0
 set corner_ports {corner_*}
 set west_ports {reg_* test_* scan_*}
 # Clock muxes and phase gates stand this far inside the edge by their pins.
