@@ -91,6 +91,36 @@ foreach memory [concat [instances_of $bank_master] [instances_of $fifo_master]] 
 }
 puts "Registers and their buffers moved to memory pins: $pinned"
 
+# Registers at output ports
+# A register that drives one of these output ports stands in the core next
+# to the port's pin, with the buffers that placement put between them, so
+# that the port's budget pays only for the pin's own wire. Its other loads,
+# its own hold feedback and the scan chain, keep a whole cycle.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_pinned 0
+foreach name [port_names $port_registers] {
+  set movers {}
+  set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    lappend movers [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+    continue
+  }
+  lappend movers [$driver getInst]
+  set pin [[$block findBTerm $name] getBBox]
+  foreach inst $movers {
+    set master [$inst getMaster]
+    set x [expr {min(max([$pin xCenter], [$core xMin] + [$master getWidth]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin] + [$master getHeight]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  incr port_pinned
+}
+puts "Registers moved to output pins: $port_pinned"
+
 # Tie cells
 # Synthesis shares a tie cell among many pins, such as the reset pins of
 # registers without a reset, and repairs then buffer that constant net in

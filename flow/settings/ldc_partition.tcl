@@ -42,6 +42,9 @@ set topmetal1_offset 10.0
 # Placement
 set PLACE_DENSITY 0.70
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Output ports whose registers stand by their pins: none, since the
+# partition meets its port budgets without
+set port_registers {}
 
 # Clock tree
 set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

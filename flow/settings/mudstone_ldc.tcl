@@ -51,6 +51,8 @@ set tap_length 30.0
 # Placement
 set PLACE_DENSITY 0.70
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Output ports whose registers stand by their pins
+set port_registers {pix_*}
 
 # Clock tree
 set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
