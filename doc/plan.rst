@@ -177,53 +177,109 @@ horizontal interpolation, then the vertical interpolation.
 Floorplan
 ---------
 
-The block is 5.76 mm by 2.01 mm (11.58 mm2, run 008). The partitions
-stand in a row along the south edge, each 1.43 mm by 1.63 mm, with
-10 um channels between them and a 15 um strip along the south edge for
-the camera port buffers. The top band, about 0.28 mm of logic and
-macros, runs along the north edge, with a wiring channel between it and
-the die edge that keeps the placer from spreading top cells over the
-partitions (run 007).
+The block is 4.80 mm by 2.46 mm (11.81 mm2, 1.95:1, run 023). The four
+partitions stand in a row along the south edge, each 1.19 mm by
+2.01 mm, with 10 um channels between them and a 15 um strip along the
+south edge for the camera port buffers. The top band, 0.34 mm of logic
+and macros, runs along the north edge, with a 91 um wiring channel
+between it and the die edge that keeps the placer from spreading top
+cells over the partitions (run 007).
+
+Utilization is standard-cell area over the placeable rows, which leave
+out macros, partitions, their halos and the port-buffer strips. The
+target is 63% on the final layout at both levels, so each level is
+sized from its final cell area, not its placed one. Clock trees, the
+``scan_en`` and ``test_mode`` trees, repair and hold buffers come after
+placement, and the growth from the scan-swapped netlist to the final
+layout is measured: 9.6% in the partition (run 021) and 25% at the top
+(run 022).
+
+Partition
+~~~~~~~~~
 
 Inside a partition the four banks stand upright (191 um wide, 784 um
 tall) in two columns of two, one against the west edge and one against
-the east edge, with their pin edges facing a central column. Data flows
-from south to north in that column: camera fill at the south, walker
+the east edge, with their pin edges facing a central column of 788 um.
+The columns stand in the middle of the core height. Data flows from
+south to north in the central column: camera fill at the south, walker
 and lane in the middle, fetch issue and the filter between the banks'
-address pins, the output FIFO at the north. Camera pins are on the south
-edge and all other pins on the north edge, on Metal4 and Metal5.
+address pins, the output FIFO at the north. Camera pins are on the
+south edge and all other pins on the north edge, in a 100 um window at
+the middle of the column, on Metal4 and Metal5.
 
-The partition height is two banks, 2 x 784.48 um, plus halos. Its width
-follows from the cell area. The placed partition holds about
-1.03 mm2 of cells (about 20 um2 a cell, with a sixth of the cells scan
-flops of 64 um2), which at 63% needs 1.64 mm2 of placeable core, and
-with the banks and halos that gives 1.43 mm. The planned 0.90 mm came
-from a two-lane partition of 26,000 cells, and run 001 showed that one
-lane alone is that size. The block is therefore about 2.9:1 and about
-70% over the 6.8 mm2 estimate. A taller partition (about 1.17 mm by 1.99 mm with
-the same placeable area) would bring the block back to about 2:1 at
-4.71 mm by 2.34 mm; that floorplan is not built yet.
+The width is set for the block's shape. Four partitions, three channels
+and two 5 um margins side by side make the block 4.80 mm wide, and a
+partition 1.19 mm wide gives a block of about 2:1 once the band is on
+top. Die width plus the 10 um channel is a whole number of the 40 um
+TopMetal1 strap pitch, so that the top's straps meet every partition's.
+The height then follows from the cells. For example, in run 023:
 
-The group clock muxes of the test controller stand where their clocks
-are used, each partition's next to its clock pin, and a balanced trunk
-takes ``core_clk`` from its pin along the band to them (run 005). The
-trunk, the shift phase lines and the long ``scan_en`` and ``test_mode``
-nets are routed at twice the width and spacing, since the phase lines
-set the capture clocks' latency that ``scan_en`` races against. At the
-top, the trees behind the clock gates are built before the root trees,
-so that gated and ungated registers see the clock together (run 010).
+.. list-table::
+   :header-rows: 1
 
-In the top band the three line-delay macros stand over the three
-channels between the partitions, which leaves each partition's north
-pin window clear, and the FIFO macro stands at the east end next to the
-corner outputs. Their pin edges face the logic strip along the north
-edge. The register port and the test controller sit at the west end
+   * - Step
+     - Value
+   * - Scan-swapped netlist
+     - 991,161 um2 of cells
+   * - Final cell area, at 1.096 times that
+     - 1,086,300 um2
+   * - Rows at 63%
+     - 1,724,300 um2
+   * - Banks with their halos, 4 x 201 x 804.48 um
+     - 646,800 um2
+   * - Core height over 1,186.08 um of core width, in whole rows
+     - 2,003.40 um
+   * - Die, with 3.78 um and 1.92 um margins
+     - 1,190.00 x 2,010.96 um, 2.393 mm2
+   * - Measured on the final layout
+     - 1,094,542 um2 of cells over 1,725,404 um2 of rows, 63.4%
+
+The locked limit on the partition die is 2.41 mm2.
+
+Top
+~~~
+
+The partitions and channels set the top's width. The north band holds
+the top's final cell area at 63% beside its four memories and their
+halos: 559,982 um2 of cells in the scan-swapped netlist, times 1.25,
+over 0.63, plus 528,000 um2 of memory keep-outs, spread over 4.80 mm,
+gives 335 um of band. With the 15 um strip, the 2,011 um partitions and
+the wiring channel, the die is 4,800 x 2,460.78 um (locked limit
+12.0 mm2). The final layout holds 705,363 um2 of cells over
+1,110,946 um2 of band rows, 63.5%.
+
+The three line-delay macros stand together at the middle of the band,
+so that the detector between their pins keeps its 192-bit word
+together. The middle macro stands between the north pin windows of
+partitions 1 and 2, and the outer two stand 10 um beyond those windows.
+Macros side by side, with those windows under them, left partitions 1
+and 2's wires to cross them on TopMetal1, and global routing overflowed
+there (345% of capacity at partition 1's window, run 023). Their pin
+edges face the logic strip along the north edge, where the arbiter,
+detector and output registers sit by their pins. The pixel outputs
+leave from a 400 um window just west of the core clock pin, so the
+output arbiter stands between the partitions' pins and those outputs,
+and their registers are moved next to the pins after global placement.
+The FIFO macro stands at the north-east corner with the corner outputs
+beside it, east of partition 3's clock mux, where the clock trunk does
+not run. The register port and the test controller sit at the west end
 beside their ports. Registers that capture memory read data are moved
 to the macro pins after global placement.
 
-Utilization is standard-cell area over the placeable core, which leaves
-out macros, partitions, their halos and the port-buffer strips. The
-target is 63% at both levels.
+Clocks
+~~~~~~
+
+The group clock muxes of the test controller stand where their clocks
+are used, each partition's north of the line-delay macros in line with
+its clock pin, and a balanced trunk takes ``core_clk`` from its pin
+along the band to them (run 005). The trunk, the shift phase lines and
+the long ``scan_en`` and ``test_mode`` nets are routed at twice the
+width and spacing, since the phase lines set the capture clocks'
+latency that ``scan_en`` races against. At the top, the trees behind
+the clock gates are built before the root trees, so that gated and
+ungated registers see the clock together (run 010), and with small
+buffers, since each of the 786 gates drives about six registers
+(run 022).
 
 Coding rules
 ------------

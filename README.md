@@ -17,11 +17,14 @@ and whole sign-off runs have been made at both levels (runs 020 and
 of the sign-off command itself (`signoff/pending`, row
 `ldc_partition:rtl:registers`), so its verdict is OPEN. The top passes
 timing in every mode and corner on its final layout, and its `levels`
-check waits on the partition. Several of the specification's targets
-are missed: the block is 11.5 mm2 against about 6.8 mm2, the corner
-detector takes 1.32 pixels per cycle against 2 (`fast9rate` run), and the top band is
-76% full at the end against 63%. `signoff/pending` lists every known
-miss with its figure.
+check waits on the partition. Run 023 then gave both levels the
+outline that the locked limits hold (a 1.19 x 2.01 mm partition and a
+4.80 x 2.46 mm block, both 63% full on the final layout); sign-off's
+slack, electrical and clocks checks pass on it, and the whole runs have
+not been repeated on it yet. Two of the specification's targets are
+missed: the block is 11.8 mm2 against the estimate of about 6.8 mm2,
+and the corner detector peaks at 1.33 pixels per cycle against 2.
+`signoff/pending` lists every known miss with its figure.
 
 RTL freeze: the RTL is frozen at commit 6fc452f ("Reset synchronizer
 without a test-mode bypass"). Later RTL changes need a reason from a
@@ -30,18 +33,18 @@ report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
-Run 021 is the layout of commit 5497c27 and later, which `make flow`
-rebuilds; run 020 is the layout of commit 6fc452f.
+Run 023 is the layout that `make flow` now rebuilds, run 021 the
+layout of commit 5497c27 and run 020 that of commit 6fc452f.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 020, bench `test=workload` |
 | Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | sign-off coverage check at 4a10012 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 19 | 020 |
-| Setup and hold, every mode, slow and fast, sign-off | no negative slack | partition +0.465 / +0.055 ns, top +0.007 / +0.050 ns | 011, 021 |
-| Flat timing across the hierarchy, every mode | no negative slack | pass; worst setup +0.008 ns (func slow), worst hold +0.009 ns (capture fast) | 021, `make checks` |
-| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.424 ns slow, 1.528 ns fast | 021, `make checks` |
-| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 1.12% | 021, `make checks` |
+| Setup and hold, every mode, slow and fast, sign-off | no negative slack; setup margin +0.05 ns at slow | partition +0.420 / +0.042 ns, top +0.102 / +0.073 ns | 023 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; worst setup +0.102 ns (func slow), worst hold +0.040 ns (func and capture fast) | 023, `make flat-timing` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.448 ns slow, 1.514 ns fast | 023, `make insertion-delay` |
+| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 1.18% | 023, `make hold-area` |
 | Chain balance, lockups | within 5%, lockup at every crossing | 0.2% and 0.3%, pass | chain check in CI |
 | Scan shift through every chain, 1 to 3 capture cycles | every bit | 209,280 bits at block level, pass | 021, `make checks` |
 | Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 021, `make checks` |
@@ -53,9 +56,10 @@ rebuilds; run 020 is the layout of commit 6fc452f.
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 021, `make check-tm2-spacing` |
 | Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 52,921 synthesized | 020 |
 | Top cells (locked limit) | 36,000; synthesis up to 54,000 | 25,149 synthesized | 020 |
-| Block area and shape | about 6.8 mm2, about 2:1 | 11.50 mm2, 5.76 x 2.00 mm | 021 |
-| Utilization, final | 63% | partition 65.7%, top band 76.3% | 021, floorplan check on the final layout |
-| FAST-9 rate | 2 pixels per cycle | 1.3177 (1.33 peak) | bench `test=fast9rate` at 169adb0 |
+| Block area and shape | about 6.8 mm2, about 2:1; locked at 12.0 mm2 | 11.81 mm2, 4.80 x 2.46 mm, 1.95:1 | 023 |
+| Partition area (locked limit) | 2.41 mm2 | 2.39 mm2, 1.19 x 2.01 mm | 023 |
+| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 63.5% | 023, `make check-floorplan` |
+| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification |
 
 ## Layout of the repository
 
@@ -95,8 +99,11 @@ floorplan and chain checks close the run. A sign-off check that fails
 only on misses listed in `signoff/pending` passes, and so does a router
 violation listed there under `LEVEL:routing`. Coverage is part of CI
 from RTL freeze on, and `CI_COVERAGE=0` leaves it out. The function
-checks and the flow run side by side with `CI_JOBS` threads each (7 by
-default). CI prints one line per step and closes with `N passed, N
+checks and the flow run side by side. The function checks and the other
+steps take `CI_JOBS` threads (7 by default), and every layout stage
+takes a fixed 8 threads, set by `FLOW_THREADS` in the Makefile, in CI
+and in every other build alike, because placement, repair and routing
+give a different layout on another thread count. CI prints one line per step and closes with `N passed, N
 failed`.
 
 `make equiv` proves each level's final netlist equal to its RTL in the
