@@ -119,6 +119,10 @@ Sign-off ``--only slack,electrical,clocks`` on the final layouts::
    mudstone_ldc   PASS  electrical 28 of 28, slack 72 of 72, clocks 18 of 18
                   figures: setup_slack_ns=0.10165 hold_slack_ns=0.073275
 
+Sign-off ``--only placement,macros,grid,routing,antenna`` passed at both
+levels on the same layouts (partition 24 items, top 32 items), and
+``make equiv`` proved both final netlists equal to the RTL.
+
 ``make insertion-delay flat-timing hold-area``::
 
    insertion delay slow: 41876 sinks, max 3.448 ns (u_fast9.history_a[60]$_DFFE_PP_/CLK), ... limit 5.1 ns: PASS
@@ -163,7 +167,7 @@ Sign-off ``--only slack,electrical,clocks`` on the final layouts::
      - 3.424 ns
      - 3.448 ns
 
-Not run on these layouts: the whole sign-off runs, DRC, LVS, power and
-IR with the new taps, the equivalence proofs, the scan shift and reset
+Not run on these layouts: the whole sign-off runs, the early checks,
+DRC, LVS, power and IR with the new taps, the scan shift and reset
 simulations, the merged-grid IR, the TopMetal2 spacing script and CI. The
 partition's hold slack fell from +0.055 to +0.042 ns at fast.
