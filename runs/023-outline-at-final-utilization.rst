@@ -121,7 +121,9 @@ Sign-off ``--only slack,electrical,clocks`` on the final layouts::
 
 Sign-off ``--only placement,macros,grid,routing,antenna`` passed at both
 levels on the same layouts (partition 24 items, top 32 items), and
-``make equiv`` proved both final netlists equal to the RTL.
+``make equiv`` proved both final netlists equal to the RTL. The
+TopMetal2 spacing script found no wide line closer than 5 um on the
+top's new GDS (66 shapes).
 
 ``make insertion-delay flat-timing hold-area``::
 
@@ -169,5 +171,5 @@ levels on the same layouts (partition 24 items, top 32 items), and
 
 Not run on these layouts: the whole sign-off runs, the early checks,
 DRC, LVS, power and IR with the new taps, the scan shift and reset
-simulations, the merged-grid IR, the TopMetal2 spacing script and CI. The
+simulations, the merged-grid IR and CI. The
 partition's hold slack fell from +0.055 to +0.042 ns at fast.

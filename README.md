@@ -53,7 +53,7 @@ layout of commit 5497c27 and run 020 that of commit 6fc452f.
 | DRC and LVS | clean | partition pass (021); top LVS pass (021), DRC pass on the layout of 6fc452f (020) and not yet run on 021's | 020, 021 |
 | Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.034%, top 0.170% | 020 |
 | Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.007%, top 0.058% (partitions at their own shift power) | 020 |
-| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 021, `make check-tm2-spacing` |
+| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 023, `make check-tm2-spacing` |
 | Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 52,921 synthesized | 020 |
 | Top cells (locked limit) | 36,000; synthesis up to 54,000 | 25,149 synthesized | 020 |
 | Block area and shape | about 6.8 mm2, about 2:1; locked at 12.0 mm2 | 11.81 mm2, 4.80 x 2.46 mm, 1.95:1 | 023 |
