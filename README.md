@@ -19,9 +19,9 @@ of the sign-off command itself (`signoff/pending`, row
 timing in every mode and corner on its final layout, and its `levels`
 check waits on the partition. Run 023 then gave both levels the
 outline that the locked limits hold (a 1.19 x 2.01 mm partition and a
-4.80 x 2.46 mm block, both 63% full on the final layout); sign-off's
-slack, electrical and clocks checks pass on it, and the whole runs have
-not been repeated on it yet. Two of the specification's targets are
+4.80 x 2.46 mm block, both 63% full on the final layout). Sign-off's
+slack, electrical, clocks, placement, macros, grid, routing and antenna
+checks pass on it, and the whole runs have not been repeated on it yet. Two of the specification's targets are
 missed: the block is 11.8 mm2 against the estimate of about 6.8 mm2,
 and the corner detector peaks at 1.33 pixels per cycle against 2.
 `signoff/pending` lists every known miss with its figure.
@@ -100,11 +100,12 @@ only on misses listed in `signoff/pending` passes, and so does a router
 violation listed there under `LEVEL:routing`. Coverage is part of CI
 from RTL freeze on, and `CI_COVERAGE=0` leaves it out. The function
 checks and the flow run side by side. The function checks and the other
-steps take `CI_JOBS` threads (7 by default), and every layout stage
-takes a fixed 8 threads, set by `FLOW_THREADS` in the Makefile, in CI
-and in every other build alike, because placement, repair and routing
-give a different layout on another thread count. CI prints one line per step and closes with `N passed, N
-failed`.
+steps take `CI_JOBS` threads (7 by default). Every layout stage takes a
+fixed 8 threads, set by `FLOW_THREADS` in the Makefile, in CI and in
+every other build alike, because placement, repair and routing give a
+different layout on another thread count; at 8 threads a rebuild gives
+the same layout (run 023). CI prints one line per step and closes with
+`N passed, N failed`.
 
 `make equiv` proves each level's final netlist equal to its RTL in the
 functional mode, through the synthesized netlist, with the partition as
