@@ -103,7 +103,7 @@ checks and the flow run side by side. The function checks and the other
 steps take `CI_JOBS` threads (7 by default). Every layout stage takes a
 fixed 8 threads, set by `FLOW_THREADS` in the Makefile, in CI and in
 every other build alike, because placement, repair and routing give a
-different layout on another thread count; at 8 threads a rebuild gives
+different layout on another thread count. At 8 threads a rebuild gives
 the same layout (run 023). CI prints one line per step and closes with
 `N passed, N failed`.
 
