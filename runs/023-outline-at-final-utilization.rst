@@ -123,7 +123,12 @@ Sign-off ``--only placement,macros,grid,routing,antenna`` passed at both
 levels on the same layouts (partition 24 items, top 32 items), and
 ``make equiv`` proved both final netlists equal to the RTL. The
 TopMetal2 spacing script found no wide line closer than 5 um on the
-top's new GDS (66 shapes).
+top's new GDS (66 shapes). Sign-off ``--only power,ir`` on the top
+passed with the new taps (VDD 0.050%, VSS 0.058% against 0.6%), but
+that subset counted the partitions only as far as their Liberty views
+state (36.5 mW in all, against 324.4 mW with the partitions' own runs in
+run 020), so the drop figure is an underestimate until a whole run reads
+the partition's power.
 
 ``make insertion-delay flat-timing hold-area``::
 
@@ -170,6 +175,6 @@ top's new GDS (66 shapes).
      - 3.448 ns
 
 Not run on these layouts: the whole sign-off runs, the early checks,
-DRC, LVS, power and IR with the new taps, the scan shift and reset
+DRC, LVS, IR with the partitions' own power, the scan shift and reset
 simulations, the merged-grid IR and CI. The
 partition's hold slack fell from +0.055 to +0.042 ns at fast.
