@@ -154,7 +154,7 @@ plan by a reviewer who had only the requirements and the plan.
        taps per rail and held to 1.6% at workload and shift power.
      - ``make ir-merged`` and ``make ir-merged-shift``: 0.397% at
        workload and 0.100% at shift power (0.497% and 0.125% at 1.25
-       times) in run 022, on the layout before the partition outline
+       times) in run 025, on the layout before the partition outline
        change. Passes.
    * - R3-1
      - One bit-exact ray lane synthesizes to about 26,000 cells, so two

@@ -9,7 +9,7 @@ north edge. The chip places it as one macro, from the files that
 *Mudstone-LDC interface*, and these notes add what the chip team needs
 beyond it.
 
-Figures name the run that measured them. Run 022 is the hand-off made
+Figures name the run that measured them. Run 024 is the hand-off made
 by ``make handoff`` and ``make integration-figures`` on the layouts of
 run 021, which ``make flow`` builds from commit 5497c27 and later.
 
@@ -71,7 +71,7 @@ The hand-off checks each level's slow and fast models against the
 level's own flat timing on its final layout, through the final netlists
 and the corner parasitics (at the top, with the four partitions), under
 the same constraints, with a bound of 20 ps (``make check-views``). In
-the functional mode every checked arc agreed within 6 ps (run 022):
+the functional mode every checked arc agreed within 6 ps (run 024):
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ through the group clock muxes, and the models, written in the
 functional mode, carry only its arcs to the shift phase gates. At the
 fast corner the flat block needs ``scan_en`` 0.891 ns ahead of the
 ``test_clk`` edge, 0.25 ns of uncertainty included, where the model says
-0.489 ns (run 022). Test-mode
+0.489 ns (run 024). Test-mode
 timing at the chip must therefore use the block's capture constraints,
 not its models. This is listed among the misses below.
 
@@ -118,13 +118,13 @@ delay, which the section on clocks gives.
 Outline and pins
 ----------------
 
-The block is 5760.00 um by 1995.84 um (run 022). The camera ports are
+The block is 5760.00 um by 1995.84 um (run 024). The camera ports are
 on the south edge, each under its partition. The pixel and corner
 outputs are on the north edge with ``core_clk`` and ``core_rst_n``, and
 the register port and the test pins are together on the west edge. The
 east edge has no pins.
 
-.. list-table:: Signal pins by edge (run 022)
+.. list-table:: Signal pins by edge (run 024)
    :header-rows: 1
 
    * - Edge
@@ -158,7 +158,7 @@ partition's to ``ldc_partition_pins.tsv``.
 The abstract obstructs every layer from Metal1 to TopMetal2 over the
 whole outline, so chip wiring does not cross the block and reaches only
 the pin shapes. Note that the block's TopMetal1 supply stripes start
-0.63 um below the south edge (run 022), so the obstruction does too, and
+0.63 um below the south edge (run 024), so the obstruction does too, and
 anything placed below the block must keep that distance plus the
 layer's spacing.
 
@@ -171,13 +171,13 @@ block's only supply pins. Inside the block, TopMetal2 straps 20 um wide
 run east-west over the full width, TopMetal1 carries the current
 north-south, and the partitions are joined on TopMetal1.
 
-The workload draws 326.1 mW at the typical corner (run 022), with each
+The workload draws 326.1 mW at the typical corner (run 024), with each
 partition counted at the 72.25 mW of its own run, which is 272 mA a rail
 at 1.2 V. In scan shift the groups shift one at a time, and the block draws
 75.8 mW, 63 mA a rail, with each partition counted at 13.45 mW. The
 south taps carry more, because the partitions stand along that edge.
 
-.. list-table:: Supply taps, centres in um, and their currents (run 022)
+.. list-table:: Supply taps, centres in um, and their currents (run 024)
    :header-rows: 1
 
    * - Rail
@@ -225,10 +225,10 @@ taps, the drop inside the block is:
      - Shift, VDD / VSS
    * - partition (limit 1.0%)
      - 0.033% / 0.026% (run 021)
-     - 0.0064% / 0.0068% (run 022)
+     - 0.0064% / 0.0068% (run 024)
    * - top (limit 0.6%)
-     - 0.172% / 0.128% (run 022)
-     - 0.053% / 0.046% (run 022)
+     - 0.172% / 0.128% (run 024)
+     - 0.053% / 0.046% (run 024)
 
 The drop of the chip grid up to the taps comes on top of these.
 
@@ -259,7 +259,7 @@ Clocks
 The insertion delay of ``core_clk``, from the pin to every register and
 SRAM clock pin across the hierarchy, must stay at or below 5.1 ns at the
 slow corner. It is measured on the flat design with the final
-parasitics of both levels (run 022, ``make integration-figures``):
+parasitics of both levels (run 024, ``make integration-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ segments of the top (the register-clock domain, then the core domain),
 then partitions 3, 2, 1 and 0, and leaves at ``scan_out[k]``. Every
 segment ends in a lockup latch on its own group's clock.
 
-.. list-table:: Chains (run 022)
+.. list-table:: Chains (run 024)
    :header-rows: 1
 
    * - Item

@@ -22,9 +22,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 011,2026-12-24,mudstone_ldc,final,0.007,0.000,0.050,23,0,736773,sign-off slack clocks electrical placement routing antenna pass; flat timing all modes pass (capture slow setup 0.413); hold buffers 1.5% (check 1.12%); wide trunk and scan_en wires
 021,2026-12-24,ldc_partition,signoff,0.465,0.000,0.055,,0,1089246,whole sign-off run on 5497c27: 26 checks pass; rtl open (command's fault); gatesim final netlist timed out at 20 min under load; IR 0.033% at 72.3 mW
 021,2026-12-24,mudstone_ldc,signoff,0.007,0.000,0.050,,0,731591,slack clocks electrical crossings equiv power IR pass on the final layout; flat timing all modes pass; hold buffers 1.12%; utilization 76.3% of the band
-022,2026-12-24,ldc_partition,handoff,,,,,,,hand-off of run 021's layout: slow and fast models within 1.6 ps of flat timing on 24 arcs (bound 20 ps); 16 chains of 562 to 563 flops; shift 13.52 mW and IR 0.0064%
-022,2026-12-24,mudstone_ldc,handoff,,,,,,,hand-off of run 021's layout: models within 5.9 ps of the flat top in func; capture scan_en setup 0.40 to 0.48 ns optimistic at fast (listed); 16 chains of 2612 to 2616 flops; workload 326.09 mW (partitions stated at 72.25 mW) and IR 0.172%; shift 75.81 mW and IR 0.053%; insertion 3.424 ns slow
-022,2026-12-25,mudstone_ldc,final,,,0.046,,,,shift hold flat fast: every chain crossing met (0.046 ns at scan_in; 15.3 ns or more between groups); shift current peak 82.2 mA in the top's window against 315.8 mA on one phase; merged IR 0.397% workload and 0.100% shift against 1.6%; layouts before the outline change
+024,2026-12-24,ldc_partition,handoff,,,,,,,hand-off of run 021's layout: slow and fast models within 1.6 ps of flat timing on 24 arcs (bound 20 ps); 16 chains of 562 to 563 flops; shift 13.52 mW and IR 0.0064%
+024,2026-12-24,mudstone_ldc,handoff,,,,,,,hand-off of run 021's layout: models within 5.9 ps of the flat top in func; capture scan_en setup 0.40 to 0.48 ns optimistic at fast (listed); 16 chains of 2612 to 2616 flops; workload 326.09 mW (partitions stated at 72.25 mW) and IR 0.172%; shift 75.81 mW and IR 0.053%; insertion 3.424 ns slow
+025,2026-12-25,mudstone_ldc,final,,,0.046,,,,shift hold flat fast: every chain crossing met (0.046 ns at scan_in; 15.3 ns or more between groups); shift current peak 82.2 mA in the top's window against 315.8 mA on one phase; merged IR 0.397% workload and 0.100% shift against 1.6%; layouts before the outline change
 022,2026-12-24,mudstone_ldc,groute,,,,1042,,,line-delay macros side by side over the north pins of partitions 1 and 2: global route fails (GRT-0116) at 345% of capacity at partition 1's pins on TopMetal1
 022,2026-12-24,mudstone_ldc,final,0.110,0.000,0.072,38,0,725169,new outline with gated trees on the root trees' buffers: clock trees 80875 um2 of the band's 104246 um2 growth (78%); band 65.0% on the final layout
 023,2026-12-24,ldc_partition,final,0.420,0.000,0.042,48,0,1094542,die 1190.00 x 2010.96 um (2.393 mm2); 63.4% of the rows on the final layout; sign-off slack electrical clocks pass: setup func 0.649 shift 2.913 capture 0.420 at slow; 8 threads

@@ -1,4 +1,4 @@
-Run 022: hand-off files and the partition's timing models
+Run 024: hand-off files and the partition's timing models
 =========================================================
 
 ``make handoff HANDOFF_RUN=022`` was run on the layouts of run 021, as

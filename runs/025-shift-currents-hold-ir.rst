@@ -1,4 +1,4 @@
-Run 022: shift currents by window, shift hold across the phase crossings, and the IR drop table
+Run 025: shift currents by window, shift hold across the phase crossings, and the IR drop table
 =================================================================================================
 
 The five shift phases are 10 ns apart so that each group's flops switch

@@ -1,4 +1,4 @@
-Run 023: why the final partition netlist simulates slowly
+Run 026: why the final partition netlist simulates slowly
 =========================================================
 
 In run 021 the gate-level check of the partition gave no verdict within
