@@ -301,7 +301,7 @@ $(TOP_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: $(TOP_DIR)/views.sha | $(TOP_
 # come from sign-off runs, which make does not start: a missing report, or
 # one of another layout, fails the target.
 #
-#   make handoff HANDOFF_RUN=022
+#   make handoff HANDOFF_RUN=024
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_RUN ?=
@@ -313,7 +313,7 @@ SPEF_CORNERS := slow typ fast
 # A run of the power and IR checks alone serves as well, but at the top it
 # counts the partitions at nothing unless its configuration states their
 # power, as the shift configuration does. For example
-#   make handoff HANDOFF_RUN=022 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power72
+#   make handoff HANDOFF_RUN=024 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power72
 HANDOFF_IR_FUNC_ldc_partition ?= $(SIGNOFF_DIR)/ldc_partition
 HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
 HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift
