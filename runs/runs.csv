@@ -29,3 +29,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 022,2026-12-24,mudstone_ldc,final,0.110,0.000,0.072,38,0,725169,new outline with gated trees on the root trees' buffers: clock trees 80875 um2 of the band's 104246 um2 growth (78%); band 65.0% on the final layout
 023,2026-12-24,ldc_partition,final,0.420,0.000,0.042,48,0,1094542,die 1190.00 x 2010.96 um (2.393 mm2); 63.4% of the rows on the final layout; sign-off slack electrical clocks pass: setup func 0.649 shift 2.913 capture 0.420 at slow; 8 threads
 023,2026-12-24,mudstone_ldc,final,0.102,0.000,0.073,33,0,709057,die 4800.00 x 2460.78 um (11.81 mm2 1.95:1); band 63.5% on the final layout; pixel output registers at their pins; sign-off slack electrical clocks pass: setup func 0.102 shift 1.606 capture 0.350 at slow; flat timing pass; hold buffers 1.18%
+027,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole sign-off run on 5b9c8db: SIGNOFF PASS (29 checks); first run at 4ae7b58 failed only on the two stale pending rows; 72.6 mW IR 0.025%; die 2.393 mm2

@@ -1,19 +1,19 @@
 name,figure,value
-ldc_partition,bench_cycles,814807
+ldc_partition,bench_cycles,812810
 ldc_partition,bench_face_px_per_cycle,0.412
-ldc_partition,cell_area_um2,1.08925e+06
-ldc_partition,core_area_um2,1.65872e+06
-ldc_partition,die_area_um2,2.32973e+06
+ldc_partition,cell_area_um2,1.09454e+06
+ldc_partition,core_area_um2,2.37619e+06
+ldc_partition,die_area_um2,2.39304e+06
 ldc_partition,excepted_endpoints,12
 ldc_partition,exceptions,11
-ldc_partition,hold_slack_ns,0.055086
+ldc_partition,hold_slack_ns,0.042013
 ldc_partition,max_delays_ns,7.8125
 ldc_partition,period_ns,7.8125
-ldc_partition,power_mw,72.2538
-ldc_partition,setup_slack_ns,0.464694
-ldc_partition,synth_cells,52921
+ldc_partition,power_mw,72.6349
+ldc_partition,setup_slack_ns,0.420051
+ldc_partition,synth_cells,52773
 ldc_partition,timed_endpoints,72633
-ldc_partition,wire_length_um,2.86046e+06
+ldc_partition,wire_length_um,2.93919e+06
 mudstone_ldc,bench_cycles,814807
 mudstone_ldc,bench_face_px_per_cycle,0.412
 mudstone_ldc,cell_area_um2,734112
