@@ -74,7 +74,7 @@ reason = "lockup latches at every scan segment end and where a top segment passe
 # Each rail is fed only at its six TopMetal2 taps, three at each edge, as the
 # power grid step prints them ("Supply tap ..." in its log).
 [power]
-sources.VDD = [["TopMetal2", 800.0, 2430.78], ["TopMetal2", 2400.0, 2430.78], ["TopMetal2", 4000.0, 2430.78],
+sources.VDD = [["TopMetal2", 800.0, 2464.80], ["TopMetal2", 2400.0, 2464.80], ["TopMetal2", 4000.0, 2464.80],
                ["TopMetal2", 800.0, 66.00], ["TopMetal2", 2400.0, 66.00], ["TopMetal2", 4000.0, 66.00]]
-sources.VSS = [["TopMetal2", 800.0, 2394.78], ["TopMetal2", 2400.0, 2394.78], ["TopMetal2", 4000.0, 2394.78],
+sources.VSS = [["TopMetal2", 800.0, 2428.80], ["TopMetal2", 2400.0, 2428.80], ["TopMetal2", 4000.0, 2428.80],
                ["TopMetal2", 800.0, 30.00], ["TopMetal2", 2400.0, 30.00], ["TopMetal2", 4000.0, 30.00]]

@@ -5,7 +5,7 @@
 # scan-swapped netlist to the final layout by the clock trees, the scan_en
 # and test_mode trees, port buffers, repair and hold buffers.
 set CORE_UTILIZATION 63
-set final_growth 1.25
+set final_growth 1.27
 set PLACE_SITE CoreSite
 # A 5 um halo on each side closes the 10 um channels between partitions.
 # One row above and below a block keeps the rails' vias clear of it, and
@@ -16,7 +16,7 @@ set partition_channel 10.0
 set window_clearance 10.0
 set camera_strip_rows 4
 set band_logic_rows 8
-set wiring_channel_rows 24
+set wiring_channel_rows 15
 set row_min_width 40.0
 set IO_PLACER_H Metal5
 set IO_PLACER_V Metal4
