@@ -3,9 +3,9 @@ include = "signoff/mudstone_ldc.toml"
 name = "mudstone_ldc-shift"
 
 # The testbench's shift run. Each partition counts with the power of its own
-# shift run (ldc_partition-shift, 13.45 mW in run 020), which the partition's whole sign-off run
+# shift run (ldc_partition-shift, 13.53 mW on the layout of run 027), which the partition's whole sign-off run
 # does not give.
 [power]
 workload = "+test=shift"
 mode = "shift"
-macro_mw.ldc_partition = 13.45
+macro_mw.ldc_partition = 13.53
