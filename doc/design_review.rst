@@ -8,6 +8,9 @@ to R2-4 come from a second reading of the plan and the requirements.
 Findings R3-1 to R3-3 were found while the units were built, and they
 change the plan. Findings R4-1 to R4-7 come from a review of the changed
 plan by a reviewer who had only the requirements and the plan.
+Findings R5-1 to R5-12 come from a review of the plan after its outline
+and the corner detector's schedule changed, by one reviewer who had only
+the requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,134 @@ plan by a reviewer who had only the requirements and the plan.
        buffer.
      - Capture setup at both levels (run 011) and flat capture timing
        (``make checks``).
+   * - R5-1
+     - The top's grouped line-delay macros had no routed run behind them;
+       the only run cited (023) is the one whose abutted macros
+       overflowed at partition 1's pins, and the plan still put each
+       group clock mux north of a macro.
+     - High
+     - The arrangement was routed with the two-pixel detector (run 028):
+       no overflow left after detailed routing, no router violation. The
+       outer macros stand about 1 mm from the middle one, and their read
+       data is captured at their own pins. Each mux stands in the logic
+       strip north of the macros' row in line with its partition's
+       clock pin, whether or not a macro is below it, and the plan
+       says so.
+     - Run 028 (flow) and the top's whole sign-off run (run 029):
+       routing, slack at slow and fast in every mode.
+   * - R5-2
+     - The band height did not follow from its own inputs (341.5 um, not
+       335) and came from a netlist without the two-pixel detector, which
+       is larger.
+     - High
+     - The band is sized by the floorplan script from the synthesized
+       netlist that it reads, so it follows the detector; the plan's
+       figures are those of run 028.
+     - ``make check-floorplan``: 63% +/- 1 point on the final layout at
+       both levels (run 028).
+   * - R5-3
+     - The 91 um wiring channel on the north edge costs about 0.44 mm2,
+       its stated reason does not follow, and the utilization it leaves
+       is ambiguous.
+     - Medium
+     - The channel has no rows (the core ends below it, run 007), so
+       utilization counts only the band's rows. It carries the band's
+       east-west wires over the line-delay macros, where only Metal5
+       runs. It was cut from 24 to 15 rows (56.7 um) in run 028, which
+       keeps the die under the locked 12.0 mm2 with the larger detector.
+     - Global and detailed routing of run 028; ``make check-floorplan``;
+       the die area goal in sign-off.
+   * - R5-4
+     - The detector needs each front face's rows in order, and the walker
+       emits a row's middle before its corners, so six line slots could
+       not hold the rows.
+     - High
+     - No fault. The front face is one strip, and a strip is emitted a
+       whole row at a time, as six segments in column order, with rows
+       in ascending order while ORDER bit 0 is clear (specification,
+       faces and output order, and corner detector).
+     - Every bench run checks each record against the model's FAST-9 on
+       whole faces, the ``geometry`` run at roll and zoom and the
+       ``fast9rate`` run over four whole faces.
+   * - R5-5
+     - The requirement asks for two pixels per cycle across the four
+       streams without saying front faces; over all faces the need is
+       about 1.6 pixels per cycle, and the front-face arrival is bursty.
+     - Medium
+     - The architecture puts the detector on the front faces, and the
+       specification says so. The detector takes two pixels per cycle
+       whenever beats wait, and a collection buffer per camera lets the
+       partitions' beats move while a group waits.
+     - The ``fast9rate`` run (1.9993 pixels per cycle over four whole
+       front faces, listed against the goal of 2.0) and the workload run
+       with all four cameras at 160 frames per second.
+   * - R5-6
+     - The suppression word's fields are not shown, a streaming 3x3
+       suppression seems to need more than 8 bits a column, and the read-
+       to-write turnaround is not stated.
+     - Low
+     - The specification gives the word: 13 bits a column (12-bit M and
+       the candidate bit) in two 52-bit halves, read two cycles before
+       each half is written, with read data registered at the macro pins.
+     - The schedule model's tests
+       (``tests/model/test_fast9_schedule.py``), bit-exact records in
+       every bench run including dense corners, and sign-off setup at
+       slow on the macro paths (run 029).
+   * - R5-7
+     - With the FIFO draining one record every three cycles and the
+       detector making up to 0.5 a cycle, the hold policy and how far it
+       stalls upstream are not defined.
+     - Medium
+     - The specification defines it: a full corner FIFO holds the
+       detector, the detector holds the front-face beats, and the
+       partitions hold their cameras. No record is dropped.
+     - The ``geometry`` run: ``corner_ready`` held low until the FIFO
+       fills, then drained; every record and segment checked in order.
+   * - R5-8
+     - The plan's probe count does not follow from its own figures: three
+       probes for each of 43,800 strip rows a frame is about 274 a line,
+       not 92, and the line time assumes no vertical blanking.
+     - Medium
+     - Open. The plan's per-line token budget is to be recounted from the
+       model's schedule. The measured rate does not rest on it.
+     - The workload run: 0.412 face pixels per cycle at 160 frames per
+       second, and the walker's backlog of at most 6.5 lines (R4-4).
+   * - R5-9
+     - The taps are on the north and south edges and TopMetal2 runs east-
+       west, so north-south current rides TopMetal1 through the
+       partitions, which neither level's IR run may count.
+     - High
+     - The merged-grid IR run places both levels' grids and cells and
+       feeds them only at the six taps per rail.
+     - ``make ir-merged`` and ``ir-merged-shift`` (review case R2-4):
+       0.397% and 0.100% against 1.6% (run 025, layouts before the
+       outline change); the sign-off grid check connects every SRAM
+       supply pin at both levels.
+   * - R5-10
+     - In the taller partition fetch issue cannot be near all four banks,
+       and the early SRAM clock takes 0.5 ns from every path into the
+       macros.
+     - Medium
+     - No change; the paths meet timing.
+     - The partition's whole sign-off run (run 027): setup +0.649 ns func
+       and +0.420 ns capture at slow, every path into the banks included.
+   * - R5-11
+     - The plan gives no clock latency and spread, minimum input delays,
+       pin map, chain figures, or a capture-mode scan_en budget redone
+       for the wider block.
+     - Low
+     - These are in the integration notes (insertion delay and spread per
+       corner, pins by edge, chains, port budgets by mode). Hold at the
+       ports is timed with the interfaces' minimum delays.
+     - ``make integration-figures``, sign-off hold at fast in every mode,
+       and flat capture timing (``make checks``).
+   * - R5-12
+     - Small inconsistencies: a 1.96 um margin written as 1.92 um, 781
+       and 786 clock gates, and the planned cell figure against the
+       measured one.
+     - Low
+     - The plan's margin and gate counts are corrected; the planned size
+       is stated as the measured one with the specification's figure
+       beside it.
+     - Reading of the plan against the floorplan log and the synthesis
+       log.

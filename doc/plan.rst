@@ -21,12 +21,12 @@ Levels
    * - ``ldc_partition`` (x4)
      - camera fill, line cache, face walker, one ray lane, fetch issue,
        bilinear filter, output FIFO, configuration
-     - 53,000 (52,921 synthesized, run 020)
+     - 53,000 (52,773 synthesized, run 027)
      - 4 x RM_IHPSG13_1P_512x64
    * - ``mudstone_ldc``
      - output arbiter, FAST-9 detector, corner FIFO, register port,
        test controller
-     - 25,000 (25,149 synthesized, run 020)
+     - 30,000 (30,390 synthesized, run 028)
      - 3 x RM_IHPSG13_1P_512x64, 1 x RM_IHPSG13_1P_256x32
 
 The partition is hardened once and placed four times. The number of
@@ -43,11 +43,13 @@ alone is about 26,000 cells (run 001), and the fill, walker, fetch issue,
 filter, FIFO, configuration, scan flops and clock gates bring about as
 much again: 52,921 synthesized cells (run 020). With ``LANES`` = 1 the
 planned size is therefore the measured one, about 53,000 cells a
-partition and 25,000 at the top (25,149, run 020), about 237,000 in all.
-The specification's cell figures are twice the first estimate, 52,000 a
-partition and 36,000 at the top. The sign-off size check counts 52,903
-and 25,147 cells without buffers and ties, within its ceilings of 78,000
-and 54,000 (run 021).
+partition. The top was 25,149 cells (run 020) until the corner detector
+went to two pixels per cycle, which takes it to 30,390 (run 028): an
+eight-column step needs a wider window register, each camera keeps the
+scores of its last two steps, and each camera has a collection buffer. That is about 241,000
+cells in all. The specification's cell figures are twice the first
+estimate, 52,000 a partition and 36,000 at the top, and the sign-off
+size check holds synthesis to 78,000 and 54,000.
 
 Throughput
 ----------
@@ -142,7 +144,7 @@ next group's clock is high.
 
 Register enables become clock gates (sg13g2_slgcp_1) wherever synthesis
 finds a set of bits that pays for its gate: 189 gates over 999 bits in
-the partition and 781 over 4,345 bits at the top, beside the lane
+the partition and 1,087 over 6,145 bits at the top (run 028), beside the lane
 pipeline's own gate in the RTL. Every functional gate's test enable is
 on ``scan_en``, so all of them are open in shift. Synthesis infers a
 gate only where the registers' clear is a timed reset, so the reset
@@ -229,7 +231,7 @@ The height then follows from the cells. For example, in run 023:
      - 646,800 um2
    * - Core height over 1,186.08 um of core width, in whole rows
      - 2,003.40 um
-   * - Die, with 3.78 um and 1.92 um margins
+   * - Die, with 3.78 um and 1.96 um margins
      - 1,190.00 x 2,010.96 um, 2.393 mm2
    * - Measured on the final layout
      - 1,094,542 um2 of cells over 1,725,404 um2 of rows, 63.4%
@@ -241,12 +243,16 @@ Top
 
 The partitions and channels set the top's width. The north band holds
 the top's final cell area at 63% beside its four memories and their
-halos: 559,982 um2 of cells in the scan-swapped netlist, times 1.25,
-over 0.63, plus 528,000 um2 of memory keep-outs, spread over 4.80 mm,
-gives 335 um of band. With the 15 um strip, the 2,011 um partitions and
-the wiring channel, the die is 4,800 x 2,460.78 um (locked limit
-12.0 mm2). The final layout holds 705,363 um2 of cells over
-1,110,946 um2 of band rows, 63.5%.
+halos. With the two-pixel detector the scan-swapped netlist has
+713,547 um2 of cells, which grew by 1.27 to the final layout (909,092
+um2 in a trial with the earlier band, run 028). Times 1.27, over 0.63,
+plus 528,000 um2 of memory keep-outs, spread over 4.80 mm, that gives
+about 410 um of band. With the 15 um strip, the 2,011 um partitions and
+a wiring channel of 15 rows (56.7 um), the die is 4,800 x 2,494.80 um,
+11.975 mm2 against the locked 12.0 mm2. The final layout holds
+899,932 um2 of cells over 1,437,538 um2 of band rows, 62.6% (run 028).
+The channel was 24 rows until then; at 24 rows the larger detector
+would have made the die 12.12 mm2.
 
 The three line-delay macros stand together at the middle of the band,
 so that the detector between their pins keeps its 192-bit word
@@ -270,16 +276,16 @@ Clocks
 ~~~~~~
 
 The group clock muxes of the test controller stand where their clocks
-are used, each partition's north of the line-delay macros in line with
-its clock pin, and a balanced trunk takes ``core_clk`` from its pin
+are used, each partition's in the logic strip north of the line-delay
+macros' row, in line with its clock pin whether or not a macro stands
+below it, and a balanced trunk takes ``core_clk`` from its pin
 along the band to them (run 005). The trunk, the shift phase lines and
 the long ``scan_en`` and ``test_mode`` nets are routed at twice the
 width and spacing, since the phase lines set the capture clocks'
 latency that ``scan_en`` races against. At the top, the trees behind
 the clock gates are built before the root trees, so that gated and
 ungated registers see the clock together (run 010), and with small
-buffers, since each of the 786 gates drives about six registers
-(run 022).
+buffers, since each gate drives about six registers (run 022).
 
 Coding rules
 ------------
@@ -332,7 +338,7 @@ Budgets
    * - Chain balance
      - within 5% in each group
    * - Cells
-     - partition 53,000, top 25,000 (measured with ``LANES`` = 1)
+     - partition 53,000, top 30,000 (measured, ``LANES`` = 1, two-pixel detector)
    * - IR drop at workload power
      - partition 1.0%, top 0.6%
    * - Port delays
