@@ -9,9 +9,13 @@ north edge. The chip places it as one macro, from the files that
 *Mudstone-LDC interface*, and these notes add what the chip team needs
 beyond it.
 
-Figures name the run that measured them. Run 024 is the hand-off made
-by ``make handoff`` and ``make integration-figures`` on the layouts of
-run 021, which ``make flow`` builds from commit 5497c27 and later.
+Figures name the run that measured them. The final layouts are the
+partition of run 027, which passed its whole sign-off run, and the top of
+run 028, which ``make flow`` builds from commit c8c3f52 and later. Run
+030 is the project's own checks and ``make integration-figures`` on
+those two layouts. Run 024 is the hand-off made by ``make handoff`` on
+the earlier layouts of run 021, and its figures stand where these notes
+still name it.
 
 Hand-off files
 --------------
@@ -118,13 +122,13 @@ delay, which the section on clocks gives.
 Outline and pins
 ----------------
 
-The block is 5760.00 um by 1995.84 um (run 024). The camera ports are
-on the south edge, each under its partition. The pixel and corner
-outputs are on the north edge with ``core_clk`` and ``core_rst_n``, and
-the register port and the test pins are together on the west edge. The
-east edge has no pins.
+The block is 4800.00 um by 2494.80 um (11.975 mm2, run 028). The
+camera ports are on the south edge, each under its partition. The pixel
+and corner outputs are on the north edge with ``core_clk`` and
+``core_rst_n``, and the register port and the test pins are together on
+the west edge. The east edge has no pins.
 
-.. list-table:: Signal pins by edge (run 024)
+.. list-table:: Signal pins by edge (run 028 layout, read in run 030)
    :header-rows: 1
 
    * - Edge
@@ -134,18 +138,18 @@ east edge has no pins.
    * - north
      - 104
      - Metal4
-     - ``core_clk`` 2880.0, ``core_rst_n`` 2897.3, ``pix_`` 3865 to
-       4854, ``corner_`` 5233 to 5333
+     - ``pix_`` 1970 to 2003, ``core_rst_n`` 2380.3, ``core_clk``
+       2400.0, ``corner_`` 4273 to 4373
    * - south
      - 80
      - Metal4
-     - ``cam0_`` 505 to 589, ``cam1_`` 1945 to 2029, ``cam2_`` 3385 to
-       3469, ``cam3_`` 4815 to 4909
+     - ``cam0_`` 459 to 612, ``cam1_`` 1659 to 1812, ``cam2_`` 2859 to
+       3012, ``cam3_`` 4059 to 4212
    * - west
      - 117
      - Metal5
-     - ``scan_in``, ``scan_out``, ``test_``, ``scan_en`` and ``reg_``,
-       all between 1648 and 1791
+     - ``scan_in``, ``scan_out``, ``test_`` and ``reg_`` between 2030
+       and 2138, ``scan_en`` at 2261.7
    * - east
      - 0
      -
@@ -158,7 +162,7 @@ partition's to ``ldc_partition_pins.tsv``.
 The abstract obstructs every layer from Metal1 to TopMetal2 over the
 whole outline, so chip wiring does not cross the block and reaches only
 the pin shapes. Note that the block's TopMetal1 supply stripes start
-0.63 um below the south edge (run 024), so the obstruction does too, and
+0.63 um below the south edge (run 028), so the obstruction does too, and
 anything placed below the block must keep that distance plus the
 layer's spacing.
 
@@ -177,7 +181,7 @@ at 1.2 V. In scan shift the groups shift one at a time, and the block draws
 75.8 mW, 63 mA a rail, with each partition counted at 13.45 mW. The
 south taps carry more, because the partitions stand along that edge.
 
-.. list-table:: Supply taps, centres in um, and their currents (run 024)
+.. list-table:: Supply taps, centres in um (run 028), and their currents (run 024, on the earlier outline)
    :header-rows: 1
 
    * - Rail
@@ -186,25 +190,30 @@ south taps carry more, because the partitions stand along that edge.
      - Workload
      - Shift
    * - VDD
-     - 960, 2880, 4800
-     - 1965.84 (north)
+     - 800, 2400, 4000
+     - 2464.80 (north)
      - 38.6, 41.0, 37.0 mA
      - 9.6, 10.1, 9.2 mA
    * - VDD
-     - 960, 2880, 4800
+     - 800, 2400, 4000
      - 66.00 (south)
      - 52.0, 52.3, 50.9 mA
      - 11.5, 11.6, 11.2 mA
    * - VSS
-     - 960, 2880, 4800
-     - 1929.84 (north)
+     - 800, 2400, 4000
+     - 2428.80 (north)
      - 27.1, 29.9, 25.1 mA
      - 7.5, 8.0, 7.1 mA
    * - VSS
-     - 960, 2880, 4800
+     - 800, 2400, 4000
      - 30.00 (south)
      - 60.3, 70.2, 59.2 mA
      - 12.9, 15.1, 12.6 mA
+
+The tap positions are those of the final layout. The currents were
+measured on the layout of run 024, whose taps stood at x 960, 2880 and
+4800 um, and are replaced by the top's whole sign-off run on the final
+layout.
 
 The tap currents come from sign-off's static solution of each rail, fed
 only at its taps, with the partitions' power taken from their own runs
@@ -224,13 +233,91 @@ taps, the drop inside the block is:
      - Workload, VDD / VSS
      - Shift, VDD / VSS
    * - partition (limit 1.0%)
-     - 0.033% / 0.026% (run 021)
-     - 0.0064% / 0.0068% (run 024)
+     - 0.025% / 0.023% at 72.6 mW (run 027)
+     - 0.0054% / 0.0060% at 13.53 mW (shift run on the layout of run
+       027)
    * - top (limit 0.6%)
      - 0.172% / 0.128% (run 024)
      - 0.053% / 0.046% (run 024)
 
 The drop of the chip grid up to the taps comes on top of these.
+
+In scan shift each group draws its current in its own 10 ns window of
+the 50 ns shift cycle. ``make shift-current`` runs the testbench's shift
+run on the final netlists of the whole block, from a random register
+state and without cell delays, and turns each window's toggles into
+current at the typical corner with the final parasitics of both levels.
+The currents are 10 ns means, so a window's peak is several times its
+figure, and glitches are not counted.
+
+.. list-table:: Supply current in each window of the shift cycle, mA (run 030)
+   :header-rows: 1
+
+   * - Window
+     - Partition 0
+     - Partition 1
+     - Partition 2
+     - Partition 3
+     - Top
+     - Block
+   * - 0 to 10 ns (phase 0)
+     - 55.76
+     - 0.01
+     - 0.01
+     - 0.01
+     - 1.35
+     - 57.16
+   * - 10 to 20 ns (phase 1)
+     - 0.03
+     - 55.36
+     - 0.01
+     - 0.01
+     - 1.61
+     - 57.03
+   * - 20 to 30 ns (phase 2)
+     - 0.01
+     - 0.04
+     - 56.43
+     - 0.01
+     - 1.98
+     - 58.47
+   * - 30 to 40 ns (phase 3)
+     - 0.01
+     - 0.01
+     - 0.03
+     - 69.52
+     - 2.14
+     - 71.73
+   * - 40 to 50 ns (phase 4)
+     - 0.12
+     - 0.13
+     - 0.12
+     - 0.16
+     - 91.47
+     - 91.99
+   * - Mean over the cycle
+     - 11.19
+     - 11.11
+     - 11.32
+     - 13.94
+     - 19.71
+     - 67.27
+   * - Registers flipping per shift
+     - 24.6%
+     - 24.0%
+     - 25.1%
+     - 39.3%
+     - 49.4%
+     -
+
+The block's peak is 92.0 mA, in the top's window. With every group on
+one phase the same activity would draw 330.5 mA. The partitions flip
+fewer registers than a tester's random pattern would (about 50%, as in
+the top), because the run starts from reset and the chains have not
+filled with random data by the dumped stretch. Taking a partition's
+current as linear in that share, between partition 0 (24.6%, 55.8 mA)
+and partition 3 (39.3%, 69.5 mA), gives about 80 mA at 50%. That is an
+estimate from two points, not a run.
 
 Clocks
 ------
@@ -259,7 +346,8 @@ Clocks
 The insertion delay of ``core_clk``, from the pin to every register and
 SRAM clock pin across the hierarchy, must stay at or below 5.1 ns at the
 slow corner. It is measured on the flat design with the final
-parasitics of both levels (run 024, ``make integration-figures``):
+parasitics of both levels, over 43,676 clock pins (run 030,
+``make integration-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -270,25 +358,27 @@ parasitics of both levels (run 024, ``make integration-figures``):
      - Spread
      - Margin to 5.1 ns
    * - slow
-     - 2.648 ns
-     - 3.424 ns
-     - 0.776 ns
-     - 1.676 ns
-   * - typical
+     - 2.578 ns
+     - 3.421 ns
+     - 0.843 ns
      - 1.679 ns
-     - 2.204 ns
-     - 0.525 ns
-     - 2.896 ns
+   * - typical
+     - 1.626 ns
+     - 2.182 ns
+     - 0.556 ns
+     - 2.918 ns
    * - fast
-     - 1.144 ns
-     - 1.528 ns
-     - 0.384 ns
-     - 3.572 ns
+     - 1.100 ns
+     - 1.487 ns
+     - 0.387 ns
+     - 3.613 ns
 
-The earliest arrivals are SRAM clock pins, which are tapped about 0.5 ns
-ahead of their registers on purpose to give the read data more time. The
-latest are registers of the corner detector at the top. Each
-partition's own spread is 0.688 ns at slow. The insertion delays of
+The earliest arrivals are SRAM clock pins of the corner detector
+(``u_fast9``), which are tapped ahead of their registers on purpose to
+give the read data more time. The latest are registers of the same
+detector. Each partition's own spread is 0.538 ns at slow, 0.357 ns at
+typical and 0.243 ns at fast, and partition 2 is about 0.1 ns later than
+the other three (run 030). The insertion delays of
 ``reg_clk`` and ``test_clk`` were not extracted. The register port's
 arcs on ``reg_clk`` are in the timing models.
 
@@ -365,7 +455,7 @@ segments of the top (the register-clock domain, then the core domain),
 then partitions 3, 2, 1 and 0, and leaves at ``scan_out[k]``. Every
 segment ends in a lockup latch on its own group's clock.
 
-.. list-table:: Chains (run 024)
+.. list-table:: Chains (layouts of runs 027 and 028, read in run 030)
    :header-rows: 1
 
    * - Item
@@ -373,9 +463,9 @@ segment ends in a lockup latch on its own group's clock.
    * - Chains
      - 16, ``scan_in[k]`` to ``scan_out[k]``
    * - Flops a chain
-     - 2612 to 2616
+     - 2724 to 2728
    * - Top segments
-     - 363 or 364 flops, two lockup latches
+     - 476 or 477 flops, two lockup latches
    * - Each partition's segment
      - 562 or 563 flops, one lockup latch
    * - Lockup latches a chain
@@ -392,8 +482,40 @@ never add. Partition ``k`` shifts on phase ``k`` and the top on phase 4. A
 chain runs from later phases to earlier ones, so in each shift cycle a
 group captures before the group that feeds it launches. ``scan_in`` is
 applied and ``scan_out`` strobed once a shift cycle. A full load takes
-2616 shift cycles, 130.8 us at 100 MHz. Each burst is a whole number of
+2728 shift cycles, 136.4 us at 100 MHz. Each burst is a whole number of
 shift cycles and starts again at phase 0.
+
+Every crossing between groups meets hold in shift at the fast corner,
+timed flat with the final parasitics of both levels (``make
+shift-hold``, run 030). The tightest paths are those into a segment's
+own lockup latch, which closes on the same edge that launches the data.
+The paths between groups have over 15 ns, because the capturing group's
+edge comes 10 ns before the launching group's.
+
+.. list-table:: Shift hold at the fast corner, worst of the 16 chains (run 030)
+   :header-rows: 1
+
+   * - Crossing
+     - Hold slack
+     - Hold buffers on the 16 paths
+   * - ``scan_in`` to the top (phase 4)
+     - 0.179 ns
+     - 15
+   * - Register tree to core tree at the top, through the lockup latch
+     - 0.177 ns into the latch, 4.924 ns out of it
+     - 0
+   * - Top to partition 3 (phase 4 to 3)
+     - 15.215 ns
+     - 7
+   * - Partition 3 to 2, 2 to 1, 1 to 0
+     - 15.356 ns or more
+     - 18 each
+   * - Partition 0 to ``scan_out`` (phase 0)
+     - 5.303 ns
+     - 29
+   * - Into each segment's end lockup latch
+     - 0.105 ns (top), 0.114 ns (partitions)
+     - 0
 
 For capture, ``scan_en`` falls and any number of ``test_clk`` cycles
 follow, in which every group is clocked together. ``scan_en`` has one
