@@ -75,7 +75,9 @@ The hand-off checks each level's slow and fast models against the
 level's own flat timing on its final layout, through the final netlists
 and the corner parasitics (at the top, with the four partitions), under
 the same constraints, with a bound of 20 ps (``make check-views``). In
-the functional mode every checked arc agreed within 6 ps (run 024):
+the functional mode every checked arc agreed within 6 ps (run 024). The
+partition's rows are from its final layout (run 030), where its 24 arcs
+agreed within 1.2 ps:
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +98,11 @@ the functional mode every checked arc agreed within 6 ps (run 024):
      - 2.269 / 2.269 ns
      - 1.028 / 1.028 ns
    * - partition, ``clk`` to ``rect_valid``, rise, latest
-     - 2.193 / 2.192 ns
-     - 0.954 / 0.953 ns
+     - 2.144 / 2.143 ns
+     - 0.907 / 0.906 ns
    * - partition, ``scan_en`` setup in capture, fall
-     - 0.967 / 0.967 ns
-     - 0.560 / 0.560 ns
+     - 1.021 / 1.021 ns
+     - 0.590 / 0.590 ns
 
 The block's models do not hold capture mode. In capture, ``scan_en``
 reaches the functional clock gates and registers on ``test_clk``
