@@ -30,3 +30,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 023,2026-12-24,ldc_partition,final,0.420,0.000,0.042,48,0,1094542,die 1190.00 x 2010.96 um (2.393 mm2); 63.4% of the rows on the final layout; sign-off slack electrical clocks pass: setup func 0.649 shift 2.913 capture 0.420 at slow; 8 threads
 023,2026-12-24,mudstone_ldc,final,0.102,0.000,0.073,33,0,709057,die 4800.00 x 2460.78 um (11.81 mm2 1.95:1); band 63.5% on the final layout; pixel output registers at their pins; sign-off slack electrical clocks pass: setup func 0.102 shift 1.606 capture 0.350 at slow; flat timing pass; hold buffers 1.18%
 027,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole sign-off run on 5b9c8db: SIGNOFF PASS (29 checks); first run at 4ae7b58 failed only on the two stale pending rows; 72.6 mW IR 0.025%; die 2.393 mm2
+030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
+030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
