@@ -566,7 +566,10 @@ Known misses
 ------------
 
 The block is not signed off. These misses are listed in
-``signoff/pending``, each with the run that measured it.
+``signoff/pending``, each with the run that measured it. The partition
+passed its whole sign-off run (run 027), and the top band's utilization
+is 62.6% of its rows on the final layout (run 030), inside the 63% +/- 1
+target, so their former rows are gone.
 
 .. list-table::
    :header-rows: 1
@@ -575,29 +578,19 @@ The block is not signed off. These misses are listed in
      - Figure
      - Run
    * - Block area
-     - 11.50 mm2 (5.76 x 2.00 mm, 2.9:1) against about 6.8 mm2 at 2:1
-     - 001, 021
-   * - Top band utilization
-     - 76.3% of the band's rows on the final layout against 63%
-     - 021
+     - 11.975 mm2 (4.80 x 2.49 mm, 1.92:1) against about 6.8 mm2 at 2:1
+     - 001, 028
    * - Corner detector rate
      - 1.33 pixels per cycle at peak against 2.0
      - specification
    * - Partition cells
-     - 52,921 synthesized against 26,000 planned, within the locked
+     - 52,773 synthesized against 26,000 planned, within the locked
        limit
-     - 020
+     - 027
    * - Top cells
      - 25,149 synthesized against 18,000 planned, within the locked
        limit
      - 020
-   * - Partition sign-off, register check
-     - open on a fault of the sign-off command, with the equivalence
-       proof standing in
-     - 020
-   * - Partition sign-off, gate-level simulation
-     - no verdict within the time limit on the final netlist
-     - 021
    * - Top sign-off, levels
      - waits on the partition's verdict
      - 021
