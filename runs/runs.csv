@@ -32,7 +32,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 027,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole sign-off run on 5b9c8db: SIGNOFF PASS (29 checks); first run at 4ae7b58 failed only on the two stale pending rows; 72.6 mW IR 0.025%; die 2.393 mm2
 030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
 030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
-028,2026-12-25,mudstone_ldc,final,0.114,0.000,0.033,,0,,two-pixel detector, trial a: 24-row channel, growth 1.25; die 12.120 mm2 over the locked 12.0; band 63.5%
+028,2026-12-25,mudstone_ldc,final,0.114,0.000,0.033,,0,,two-pixel detector; trial a: 24-row channel; growth 1.25; die 12.120 mm2 over the locked 12.0; band 63.5%
 028,2026-12-25,mudstone_ldc,final,0.016,0.000,0.068,,0,909092,trial b: 16-row channel; die 11.975 mm2; band 64.0% (out of 63 +/- 1); worst path core reset recovery at the corner FIFO
-028,2026-12-25,mudstone_ldc,final,-0.456,-2.007,0.052,,0,,trial c: 16 rows, growth 1.27; die 11.993 mm2; func -0.155 (scan_in hold cell under a max delay), capture -0.456 (scan_en to phase gate 2)
-028,2026-12-25,mudstone_ldc,final,0.107,0.000,0.049,,0,899932,trial d kept: 15-row channel, growth 1.27; die 4800 x 2494.80 um 11.975 mm2; band 62.6%; capture 0.343; router 0 violations
+028,2026-12-25,mudstone_ldc,final,-0.456,-2.007,0.052,,0,,trial c: 16 rows; growth 1.27; die 11.993 mm2; func -0.155 (scan_in hold cell under a max delay); capture -0.456 (scan_en to phase gate 2)
+028,2026-12-25,mudstone_ldc,final,0.107,0.000,0.049,,0,899932,trial d kept: 15-row channel; growth 1.27; die 4800 x 2494.80 um 11.975 mm2; band 62.6%; capture 0.343; router 0 violations
