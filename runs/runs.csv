@@ -3,36 +3,36 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 001,2026-12-24,mudstone_ldc,synthesis,-2.36,-632,,,,,30161 logic cells against the partition's placed slow view (ideal wires)
 002,2026-12-24,ldc_partition,place,-0.135,-0.318,,,,,52455 cells; die 1430.00 x 1629.18 um; 61.2% over the placeable rows
 002,2026-12-24,mudstone_ldc,place,-1.293,-70.6,,,,,die 5760.00 x 1920.24 um; 63.4%; worst path about 40 levels in out_arbiter
-008,2026-12-24,ldc_partition,final,0.384,0.000,0.134,21,0,1070193,clean clone at 6a70c4d: make flow in 2.5 min for both levels; fast setup 1.399; 256 max-capacitance misses at SRAM read-data pins
-008,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,29,0,713478,die 5760.00 x 2010.96 um; flat func slow setup 0.093 hold 0.316; flat shift and capture fail; insertion delay 3.200 ns slow
-009,2026-12-24,ldc_partition,final,0.384,0.000,0.134,,0,,grid with 4.4 um TopMetal1 and mid-row Metal5: routing markers 1581 to 0; IR 0.027% at 77.8 mW (workload) and 0.005% at 12.7 mW (shift) against 1.0%
-009,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,,0,,30 um tap pairs at both edges and a pair over the partitions' edge: IR 0.190% at 366.1 mW and 0.046% at 67.4 mW against 0.6%; merged grid 0.421% and 0.086% against 1.6%
 003,2026-12-24,ldc_partition,cts,0.557,0.000,0.100,,,,bank clocks on own chains 0.45 to 0.55 ns ahead of the registers (was 0.26 to 0.42); scan_en tree rebuilt: 1290 buffers; fanout 8
 004,2026-12-24,ldc_partition,final,0.426,0.000,0.135,19,1581,1075937,router's own check: 1581 Metal5 markers on VDD/VSS at every TopMetal1 crossing and none on signals; sign-off routing counts 0
 005,2026-12-24,mudstone_ldc,cts,-0.319,-4.467,0.105,,,,designed H-tree trunk; partition clock pins 1.444 to 1.456 ns; partition registers 2.89 to 2.91 ns against top 2.94 ns (stock tree: 6.9 to 8.2 ns)
 006,2026-12-24,mudstone_ldc,groute,,,,18802,,,no channel: 1377 nets across 1071 tracks over macro 0; with a 90.7 um wiring channel 33 edges over the adjusted capacity on free tracks
 007,2026-12-24,mudstone_ldc,place,-1.070,,,,,,core ends under the wiring channel: largest legalization move 240 um (was 1059 um with cells left over partition 1)
+008,2026-12-24,ldc_partition,final,0.384,0.000,0.134,21,0,1070193,clean clone at 6a70c4d: make flow in 2.5 min for both levels; fast setup 1.399; 256 max-capacitance misses at SRAM read-data pins
+008,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,29,0,713478,die 5760.00 x 2010.96 um; flat func slow setup 0.093 hold 0.316; flat shift and capture fail; insertion delay 3.200 ns slow
+009,2026-12-24,ldc_partition,final,0.384,0.000,0.134,,0,,grid with 4.4 um TopMetal1 and mid-row Metal5: routing markers 1581 to 0; IR 0.027% at 77.8 mW (workload) and 0.005% at 12.7 mW (shift) against 1.0%
+009,2026-12-24,mudstone_ldc,final,0.093,0.000,0.112,,0,,30 um tap pairs at both edges and a pair over the partitions' edge: IR 0.190% at 366.1 mW and 0.046% at 67.4 mW against 0.6%; merged grid 0.421% and 0.086% against 1.6%
 009,2026-12-24,ldc_partition,final,0.445,0.000,0.116,0,0,1076404,nominal RC; sign-off timing all modes setup 0.198 hold 0.048; routing placement antenna macros clocks electrical pass
 009,2026-12-24,mudstone_ldc,final,0.312,0.000,0.122,34,0,713872,nominal RC; sign-off func slow setup -0.462 (read data to detector); capture scan_en to phase gate -2.317; test-mode hold -0.354; flat insertion 3.2 ns core_clk
-020,2026-12-24,ldc_partition,signoff,0.272,0.000,0.112,,0,1075580,whole sign-off run on 6fc452f: 27 checks pass; rtl fails on 32 lane valid registers (also on run 009's layout); IR 0.034% at 72.0 mW
-020,2026-12-24,mudstone_ldc,signoff,-3.671,,-0.294,,0,734110,whole sign-off run on 6fc452f: 22 checks pass; slack clocks electrical fail; equiv rtl crossings ir pass after configuration fixes; IR 0.170% at 324.4 mW
 010,2026-12-24,ldc_partition,final,0.676,0.000,0.058,,0,,sign-off parasitics in the flow (OpenROAD extraction; C x1.12 slow x0.88 fast) and repair in all modes; flow and sign-off setup and hold equal
 010,2026-12-24,mudstone_ldc,final,0.051,0.000,0.114,,0,748043,sign-off all modes: slack and clocks pass; 8 slew misses on constant nets; scan_en tree over SCE pins only; gated trees built first; hold buffers 2.9%
 011,2026-12-24,ldc_partition,final,0.465,0.000,0.055,51,0,1089246,views carry scan_en; capture budget 7.0 ns for scan_en; sign-off slack clocks electrical sdc constrained exceptions pass
 011,2026-12-24,mudstone_ldc,final,0.007,0.000,0.050,23,0,736773,sign-off slack clocks electrical placement routing antenna pass; flat timing all modes pass (capture slow setup 0.413); hold buffers 1.5% (check 1.12%); wide trunk and scan_en wires
+020,2026-12-24,ldc_partition,signoff,0.272,0.000,0.112,,0,1075580,whole sign-off run on 6fc452f: 27 checks pass; rtl fails on 32 lane valid registers (also on run 009's layout); IR 0.034% at 72.0 mW
+020,2026-12-24,mudstone_ldc,signoff,-3.671,,-0.294,,0,734110,whole sign-off run on 6fc452f: 22 checks pass; slack clocks electrical fail; equiv rtl crossings ir pass after configuration fixes; IR 0.170% at 324.4 mW
 021,2026-12-24,ldc_partition,signoff,0.465,0.000,0.055,,0,1089246,whole sign-off run on 5497c27: 26 checks pass; rtl open (command's fault); gatesim final netlist timed out at 20 min under load; IR 0.033% at 72.3 mW
 021,2026-12-24,mudstone_ldc,signoff,0.007,0.000,0.050,,0,731591,slack clocks electrical crossings equiv power IR pass on the final layout; flat timing all modes pass; hold buffers 1.12%; utilization 76.3% of the band
-024,2026-12-24,ldc_partition,handoff,,,,,,,hand-off of run 021's layout: slow and fast models within 1.6 ps of flat timing on 24 arcs (bound 20 ps); 16 chains of 562 to 563 flops; shift 13.52 mW and IR 0.0064%
-024,2026-12-24,mudstone_ldc,handoff,,,,,,,hand-off of run 021's layout: models within 5.9 ps of the flat top in func; capture scan_en setup 0.40 to 0.48 ns optimistic at fast (listed); 16 chains of 2612 to 2616 flops; workload 326.09 mW (partitions stated at 72.25 mW) and IR 0.172%; shift 75.81 mW and IR 0.053%; insertion 3.424 ns slow
-025,2026-12-25,mudstone_ldc,final,,,0.046,,,,shift hold flat fast: every chain crossing met (0.046 ns at scan_in; 15.3 ns or more between groups); shift current peak 82.2 mA in the top's window against 315.8 mA on one phase; merged IR 0.397% workload and 0.100% shift against 1.6%; layouts before the outline change
 022,2026-12-24,mudstone_ldc,groute,,,,1042,,,line-delay macros side by side over the north pins of partitions 1 and 2: global route fails (GRT-0116) at 345% of capacity at partition 1's pins on TopMetal1
 022,2026-12-24,mudstone_ldc,final,0.110,0.000,0.072,38,0,725169,new outline with gated trees on the root trees' buffers: clock trees 80875 um2 of the band's 104246 um2 growth (78%); band 65.0% on the final layout
 023,2026-12-24,ldc_partition,final,0.420,0.000,0.042,48,0,1094542,die 1190.00 x 2010.96 um (2.393 mm2); 63.4% of the rows on the final layout; sign-off slack electrical clocks pass: setup func 0.649 shift 2.913 capture 0.420 at slow; 8 threads
 023,2026-12-24,mudstone_ldc,final,0.102,0.000,0.073,33,0,709057,die 4800.00 x 2460.78 um (11.81 mm2 1.95:1); band 63.5% on the final layout; pixel output registers at their pins; sign-off slack electrical clocks pass: setup func 0.102 shift 1.606 capture 0.350 at slow; flat timing pass; hold buffers 1.18%
+024,2026-12-24,ldc_partition,handoff,,,,,,,hand-off of run 021's layout: slow and fast models within 1.6 ps of flat timing on 24 arcs (bound 20 ps); 16 chains of 562 to 563 flops; shift 13.52 mW and IR 0.0064%
+024,2026-12-24,mudstone_ldc,handoff,,,,,,,hand-off of run 021's layout: models within 5.9 ps of the flat top in func; capture scan_en setup 0.40 to 0.48 ns optimistic at fast (listed); 16 chains of 2612 to 2616 flops; workload 326.09 mW (partitions stated at 72.25 mW) and IR 0.172%; shift 75.81 mW and IR 0.053%; insertion 3.424 ns slow
+025,2026-12-25,mudstone_ldc,final,,,0.046,,,,shift hold flat fast: every chain crossing met (0.046 ns at scan_in; 15.3 ns or more between groups); shift current peak 82.2 mA in the top's window against 315.8 mA on one phase; merged IR 0.397% workload and 0.100% shift against 1.6%; layouts before the outline change
 027,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole sign-off run on 5b9c8db: SIGNOFF PASS (29 checks); first run at 4ae7b58 failed only on the two stale pending rows; 72.6 mW IR 0.025%; die 2.393 mm2
-030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
-030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
 028,2026-12-25,mudstone_ldc,final,0.114,0.000,0.033,,0,,two-pixel detector; trial a: 24-row channel; growth 1.25; die 12.120 mm2 over the locked 12.0; band 63.5%
 028,2026-12-25,mudstone_ldc,final,0.016,0.000,0.068,,0,909092,trial b: 16-row channel; die 11.975 mm2; band 64.0% (out of 63 +/- 1); worst path core reset recovery at the corner FIFO
 028,2026-12-25,mudstone_ldc,final,-0.456,-2.007,0.052,,0,,trial c: 16 rows; growth 1.27; die 11.993 mm2; func -0.155 (scan_in hold cell under a max delay); capture -0.456 (scan_en to phase gate 2)
 028,2026-12-25,mudstone_ldc,final,0.107,0.000,0.049,,0,899932,trial d kept: 15-row channel; growth 1.27; die 4800 x 2494.80 um 11.975 mm2; band 62.6%; capture 0.343; router 0 violations
+030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
+030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
