@@ -310,10 +310,10 @@ SPEF_CORNERS := slow typ fast
 
 # Run folders of the IR reports, one for each level and mode: the whole
 # sign-off runs (make signoff) for the workload, make power-shift for shift.
-# A run of the power and IR checks alone serves as well, but at the top it
-# counts the partitions at nothing unless its configuration states their
-# power, as the shift configuration does. For example
-#   make handoff HANDOFF_RUN=024 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power72
+# A run of the power and IR checks alone serves as well. Both top
+# configurations state the partitions' power, which their Liberty models
+# lack. For example
+#   make handoff HANDOFF_RUN=031 HANDOFF_IR_FUNC_mudstone_ldc=build/signoff/mudstone_ldc-power
 HANDOFF_IR_FUNC_ldc_partition ?= $(SIGNOFF_DIR)/ldc_partition
 HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
 HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift

@@ -32,10 +32,7 @@ IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # the power of the partition run just made.
 power-func:
 	signoff run signoff/ldc_partition.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/ldc_partition-power
-	printf 'include = "signoff/mudstone_ldc.toml"\nname = "mudstone_ldc-power"\n\n[power]\nmacro_mw.ldc_partition = %s\n' \
-	  "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	  $(POWER_DIR)/ldc_partition-power/report.json)" > $(POWER_DIR)/mudstone_ldc-power.toml
-	signoff run $(POWER_DIR)/mudstone_ldc-power.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/mudstone_ldc-power
+	signoff run signoff/mudstone_ldc.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/mudstone_ldc-power
 
 power-shift:
 	signoff run signoff/ldc_partition.shift.toml --only power,ir -j $(THREADS) --out $(POWER_DIR)/ldc_partition-shift
@@ -66,7 +63,7 @@ ir-table:
 	  $(foreach level,ldc_partition mudstone_ldc,--level $(level):func=$(POWER_DIR)/$(level)-power \
 	    --level $(level):shift=$(POWER_DIR)/$(level)-shift) \
 	  --merged func=$(IR_MERGED_DIR)/func --merged shift=$(IR_MERGED_DIR)/shift \
-	  --pdn-log $(TOP_DIR)/pdn.log --top-config signoff/mudstone_ldc.toml --top-def $(TOP_DIR)/$(IR_STAGE).def
+	  --pdn-log $(TOP_DIR)/pdn.log --top-config signoff/mudstone_ldc.common.toml --top-def $(TOP_DIR)/$(IR_STAGE).def
 
 ir-map:
 	python3 scripts/ir_map.py --run $(IR_MERGED_DIR)/func --run $(IR_MERGED_DIR)/shift \

@@ -1,5 +1,5 @@
 # Power and IR drop of the top in scan shift
-include = "signoff/mudstone_ldc.toml"
+include = "signoff/mudstone_ldc.common.toml"
 name = "mudstone_ldc-shift"
 
 # The testbench's shift run. Each partition counts with the power of its own
