@@ -36,3 +36,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 028,2026-12-25,mudstone_ldc,final,0.107,0.000,0.049,,0,899932,trial d kept: 15-row channel; growth 1.27; die 4800 x 2494.80 um 11.975 mm2; band 62.6%; capture 0.343; router 0 violations
 030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
 030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
+031,2026-12-25,both,ir,,,,,,,power and IR on the final layouts: top 326.4 mW 0.181% with partitions stated; shift top 77.6 mW 0.052%; partition shift 13.53 mW 0.006%; merged grid 0.456% workload and 0.104% shift against 1.6%
