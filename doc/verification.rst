@@ -438,6 +438,17 @@ the partition level 27 of 30 and 16 of 20, and the same mutants
 survive. The top's survivors were the same on commit ee0af25 before
 the change.
 
+With the two-pixel corner detector (commit 99e894f and later), the
+mutation check of the top's whole sign-off run (run 029) and a run of
+``--only design,mutants`` before it both caught 26 of 30 and 19 of 20.
+The four survivors drawn over all modules are four of those below
+(``cam_fill.sv:209``, ``ldc_error_counter.sv:15``,
+``ldc_sram_512x64.sv:21``, ``ldc_sync.sv:13``). The control survivor is
+new: bit 0 of the detector's blank-row counter inverted
+(``fast9.sv:148``, ``blank_third``). It has not been analysed or
+planted by hand, and no run yet targets the blank rows between two
+frames of one camera; it stays a listed weakness.
+
 No check of specified behaviour can catch the survivors. We planted
 each of them except the LONG_FRAMES counter by hand in a copy of the
 RTL of commit 4a10012 and ran the eight runs from an all-ones start, as
