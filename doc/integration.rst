@@ -177,13 +177,14 @@ block's only supply pins. Inside the block, TopMetal2 straps 20 um wide
 run east-west over the full width, TopMetal1 carries the current
 north-south, and the partitions are joined on TopMetal1.
 
-The workload draws 326.1 mW at the typical corner (run 024), with each
-partition counted at the 72.25 mW of its own run, which is 272 mA a rail
-at 1.2 V. In scan shift the groups shift one at a time, and the block draws
-75.8 mW, 63 mA a rail, with each partition counted at 13.45 mW. The
-south taps carry more, because the partitions stand along that edge.
+The workload draws 326.4 mW at the typical corner (run 031), with each
+partition counted at the 72.63 mW of its own whole run (run 027), which
+is 272 mA a rail at 1.2 V. In scan shift the groups shift one at a time,
+and the block draws 77.6 mW, 65 mA a rail, with each partition counted
+at the 13.53 mW of its own shift run. The south taps carry more, because
+the partitions stand along that edge.
 
-.. list-table:: Supply taps, centres in um (run 028), and their currents (run 024, on the earlier outline)
+.. list-table:: Supply taps, centres in um (run 028), and their currents (run 031)
    :header-rows: 1
 
    * - Rail
@@ -194,33 +195,27 @@ south taps carry more, because the partitions stand along that edge.
    * - VDD
      - 800, 2400, 4000
      - 2464.80 (north)
-     - 38.6, 41.0, 37.0 mA
-     - 9.6, 10.1, 9.2 mA
+     - 35.6, 37.9, 36.0 mA
+     - 9.8, 9.9, 8.8 mA
    * - VDD
      - 800, 2400, 4000
      - 66.00 (south)
-     - 52.0, 52.3, 50.9 mA
-     - 11.5, 11.6, 11.2 mA
+     - 54.3, 54.1, 54.2 mA
+     - 12.4, 12.0, 11.8 mA
    * - VSS
      - 800, 2400, 4000
      - 2428.80 (north)
-     - 27.1, 29.9, 25.1 mA
-     - 7.5, 8.0, 7.1 mA
+     - 24.3, 26.4, 24.5 mA
+     - 8.0, 7.6, 6.6 mA
    * - VSS
      - 800, 2400, 4000
      - 30.00 (south)
-     - 60.3, 70.2, 59.2 mA
-     - 12.9, 15.1, 12.6 mA
-
-The tap positions are those of the final layout. The currents were
-measured on the layout of run 024, whose taps stood at x 960, 2880 and
-4800 um, and are replaced by the top's whole sign-off run on the final
-layout.
+     - 62.4, 72.1, 62.4 mA
+     - 13.5, 15.7, 13.1 mA
 
 The tap currents come from sign-off's static solution of each rail, fed
-only at its taps, with the partitions' power taken from their own runs
-(72.25 mW from run 021 at the workload, 13.45 mW from run 020 in shift).
-``make integration-figures`` writes them to
+only at its taps, with the partitions' power stated in the top's
+configurations. ``make integration-figures`` writes them to
 ``build/integration/mudstone_ldc_taps.tsv``.
 
 The static drop budget is 2% of the supply at 1.25 times the workload
@@ -239,8 +234,11 @@ taps, the drop inside the block is:
      - 0.0054% / 0.0060% at 13.53 mW (shift run on the layout of run
        027)
    * - top (limit 0.6%)
-     - 0.172% / 0.128% (run 024)
-     - 0.053% / 0.046% (run 024)
+     - 0.181% / 0.136% at 326.4 mW (run 031)
+     - 0.052% at 77.6 mW (run 031)
+   * - merged grid of both levels (limit 1.6%)
+     - 0.456% / 0.444% (run 031)
+     - 0.104% / 0.096% (run 031)
 
 The drop of the chip grid up to the taps comes on top of these.
 
@@ -565,11 +563,11 @@ effect of each reset under "Resets".
 Known misses
 ------------
 
-The block is not signed off. These misses are listed in
-``signoff/pending``, each with the run that measured it. The partition
+The block is not signed off. These items are listed in
+``signoff/pending`` with the run that measured each. The partition
 passed its whole sign-off run (run 027), and the top band's utilization
 is 62.6% of its rows on the final layout (run 030), inside the 63% +/- 1
-target, so their former rows are gone.
+target.
 
 .. list-table::
    :header-rows: 1
@@ -578,29 +576,18 @@ target, so their former rows are gone.
      - Figure
      - Run
    * - Block area
-     - 11.975 mm2 (4.80 x 2.49 mm, 1.92:1) against about 6.8 mm2 at 2:1
+     - 11.975 mm2 (4.80 x 2.49 mm, 1.92:1) against the estimate of
+       about 6.8 mm2, within the locked 12.0 mm2
      - 001, 028
-   * - Corner detector rate
-     - 1.33 pixels per cycle at peak against 2.0
-     - specification
-   * - Partition cells
-     - 52,773 synthesized against 26,000 planned, within the locked
-       limit
-     - 027
-   * - Top cells
-     - 25,149 synthesized against 18,000 planned, within the locked
-       limit
-     - 020
-   * - Top sign-off, levels
-     - waits on the partition's verdict
-     - 021
-   * - Top DRC
-     - not finished on the layout of run 021, passed on run 020's
-     - 020, 021
+   * - Corner detector rate (locked goal)
+     - 1.9993 front-face pixels per cycle in the bench against at least
+       2.0; the detector's schedule peaks at exactly 2.0
+     - 029
+   * - Top DRC and LVS on the final layout
+     - not finished in run 029 when this work landed; the top's DRC last
+       passed on run 020's layout and its LVS on run 021's
+     - 029
    * - Block timing models in capture
      - ``scan_en`` setup 0.40 to 0.48 ns optimistic at the fast corner
-     - 022
-   * - Merged-grid IR drop
-     - 0.421% at workload and 0.086% at shift power in a separate
-       build, not yet run on the main build
-     - 009
+       (earlier layout)
+     - 024

@@ -37,7 +37,12 @@ Every check that finished passed::
    PASS  gatesim      18 of 18 items passed,
    PASS  mutants      2 of 2 items passed,
 
-@DRCTEXT@
+The DRC and LVS checks had not finished when this work landed: the
+kit's DRC decks ran in six parts, and one of them (``extra3``) was still
+running after 62 minutes, 103 minutes into the run. So the run has no
+verdict, and ``levels``, ``goals`` and the record were not reached.
+The partition's DRC and LVS pass in run 027; the top's DRC last passed
+on the layout of run 020 and its LVS on run 021's.
 
 Two figures of this run need a word. The bench's detector figure is
 ``bench_fast9_px_per_cycle`` = 1.9993 against the locked goal of at

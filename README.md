@@ -11,55 +11,67 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: not signed off.** Both levels go from RTL to GDS at full size,
-and whole sign-off runs have been made at both levels (runs 020 and
-021). The partition passes every check but one, which fails on a fault
-of the sign-off command itself (`signoff/pending`, row
-`ldc_partition:rtl:registers`), so its verdict is OPEN. The top passes
-timing in every mode and corner on its final layout, and its `levels`
-check waits on the partition. Run 023 then gave both levels the
-outline that the locked limits hold (a 1.19 x 2.01 mm partition and a
-4.80 x 2.46 mm block, both 63% full on the final layout). Sign-off's
-slack, electrical, clocks, placement, macros, grid, routing and antenna
-checks pass on it, and the whole runs have not been repeated on it yet. Two of the specification's targets are
-missed: the block is 11.8 mm2 against the estimate of about 6.8 mm2,
-and the corner detector peaks at 1.33 pixels per cycle against 2.
-`signoff/pending` lists every known miss with its figure.
+**Status: not signed off.** Both levels go from RTL to GDS at full size
+on their final outline. The partition is signed off: its whole sign-off
+run gives SIGNOFF PASS (run 027, commit 5b9c8db; the layout is unchanged
+since). The top's whole sign-off run on the layout of run 028 (commit
+c8c3f52) had no verdict when this work landed: 26 checks passed and none
+failed, and its DRC and LVS were still running after 100 minutes (run
+029). It misses one locked goal: the corner
+detector reads 1.9993 pixels per cycle in the bench against at least
+2.0 (`signoff/pending`). The detector takes two pixels per cycle in
+every step, and the figure counts cycles at the end of the run and at a
+camera's frame turn in which no beat is waiting; the goal as locked
+cannot be met by a detector whose peak is exactly the stated rate. Every
+project check passes on the final layouts (run 030). `make signoff` has
+not been run as one command from a clean checkout, and no release run
+(`--release`) has been made. `signoff/pending` lists every open item
+with its figure.
 
-RTL freeze: the RTL is frozen at commit 6fc452f ("Reset synchronizer
-without a test-mode bypass"). Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
+after it, each for a reason from a report or a missed requirement: the
+lane's stage-valid bits became packed vectors (ee0af25), because the
+sign-off command's register check reads one-bit unpacked arrays in
+reverse, and the corner detector went to two pixels per cycle (99e894f),
+because it peaked at 1.33 against the specification's two.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
-Run 023 is the layout that `make flow` now rebuilds, run 021 the
-layout of commit 5497c27 and run 020 that of commit 6fc452f.
+The final layouts are those of runs 027 (partition) and 028 (top),
+which `make flow` rebuilds from the committed files. Run 027 is the
+partition's whole sign-off run, run 029 the top's, run 030 the
+project's own checks on both layouts and run 031 their power and IR
+drop.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 020, bench `test=workload` |
-| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | sign-off coverage check at 4a10012 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 19 | 020 |
-| Setup and hold, every mode, slow and fast, sign-off | no negative slack; setup margin +0.05 ns at slow | partition +0.420 / +0.042 ns, top +0.102 / +0.073 ns | 023 |
-| Flat timing across the hierarchy, every mode | no negative slack | pass; worst setup +0.102 ns (func slow), worst hold +0.040 ns (func and capture fast) | 023, `make flat-timing` |
-| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.448 ns slow, 1.514 ns fast | 023, `make insertion-delay` |
-| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 1.18% | 023, `make hold-area` |
-| Chain balance, lockups | within 5%, lockup at every crossing | 0.2% and 0.3%, pass | chain check in CI |
-| Scan shift through every chain, 1 to 3 capture cycles | every bit | 209,280 bits at block level, pass | 021, `make checks` |
-| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 021, `make checks` |
-| Equivalence, final netlist to RTL | proved | both levels | `make equiv`, CI |
-| Router violations | none | 0 at both levels | 021 |
-| DRC and LVS | clean | partition pass (021); top LVS pass (021), DRC pass on the layout of 6fc452f (020) and not yet run on 021's | 020, 021 |
-| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.034%, top 0.170% | 020 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.007%, top 0.058% (partitions at their own shift power) | 020 |
-| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 023, `make check-tm2-spacing` |
-| Partition cells (locked limit) | 52,000; synthesis up to 78,000 | 52,921 synthesized | 020 |
-| Top cells (locked limit) | 36,000; synthesis up to 54,000 | 25,149 synthesized | 020 |
-| Block area and shape | about 6.8 mm2, about 2:1; locked at 12.0 mm2 | 11.81 mm2, 4.80 x 2.46 mm, 1.95:1 | 023 |
-| Partition area (locked limit) | 2.41 mm2 | 2.39 mm2, 1.19 x 2.01 mm | 023 |
-| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 63.5% | 023, `make check-floorplan` |
-| FAST-9 rate | 2 pixels per cycle | 1.33 peak | specification |
+| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 027, 029, bench `test=workload` |
+| Corner detector, front-face pixels per cycle (locked goal) | at least 2.0 | 1.9993; the schedule's peak is 2.0 | 029, bench `test=fast9rate`; listed |
+| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | 027, 029 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 19 | 027, 029 |
+| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.649 / +2.913 / +0.420 ns (sign-off); top +0.107 / +2.026 / +0.343 ns (the flow's final report); sign-off's slack check passes all 72 items of the top | 027, 028, 029 |
+| Hold, every mode and corner | no negative slack | partition +0.042 ns (sign-off), top +0.049 ns (the flow's final report) | 027, 028, 029 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.107, shift +2.026, capture +0.359 ns; worst hold +0.040 ns | 030, `make checks` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.421 ns slow, 1.487 ns fast | 030, `make checks` |
+| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 0.93% | 030, `make checks` |
+| Chain balance, lockups | within 5%, lockup at every crossing | 562 to 563 flops a chain in the partition, 476 to 477 at the top, pass | 030, `make check-chains` |
+| Scan shift through every chain, 1 to 3 capture cycles | every bit | 218,240 bits through the block, pass | 030, `make checks` |
+| Shift hold at every phase crossing, fast corner | no negative slack | worst +0.105 ns | 030, `make shift-hold` |
+| Shift current by 10 ns window | one group in each window | peak 92.0 mA, in the top's window | 030, `make shift-current` |
+| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 030, `make checks` |
+| Equivalence, final netlist to RTL | proved | both levels | 030, `make equiv`, CI |
+| Router violations | none | 0 at both levels | 027, 028 |
+| DRC and LVS | clean | partition pass (027); top not finished in 029, last passed on the layouts of runs 020 (DRC) and 021 (LVS) | 027, 029 |
+| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW | 027, 031 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 031 |
+| Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 031, `make ir-merged ir-merged-shift` |
+| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 030, `make check-tm2-spacing` |
+| Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 52,773 synthesized | 027 |
+| Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,390 synthesized | 028 |
+| Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 027 |
+| Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 028, 029 |
+| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 62.6% | 030, `make check-floorplan` |
 
 ## Layout of the repository
 
