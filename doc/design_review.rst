@@ -354,8 +354,12 @@ the requirements and the changed plan.
        probes for each of 43,800 strip rows a frame is about 274 a line,
        not 92, and the line time assumes no vertical blanking.
      - Medium
-     - Open. The plan's per-line token budget is to be recounted from the
-       model's schedule. The measured rate does not rest on it.
+     - Closed. The 43,800 are the probes themselves, three for each of
+       the 14,600 strip rows of a frame, which is 91 a source line as the
+       plan had it; the plan now gives that count. It also says that the
+       line time of 1,667 cycles holds for lines sent evenly over the
+       frame, and that one lane keeps up on average while the lines take
+       more than 47% of the frame. The measured rate does not rest on it.
      - The workload run: 0.412 face pixels per cycle at 160 frames per
        second, and the walker's backlog of at most 6.5 lines (R4-4).
    * - R5-9

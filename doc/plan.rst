@@ -59,9 +59,17 @@ At 150 frames per second that is 49.2 Mpixel/s, or 0.384 pixels per
 core cycle. The walker follows the camera, so a partition needs only to
 emit the pixels that each new source line completes before the next
 line arrives. On average that is 683 face pixels and about 92 probe
-tokens per line (three probes for each of the 43,800 strip rows of a
-frame), about 775 lane tokens, against 1,667 that one lane can issue in
-a line time at 160 frames per second. Rows bunch in some bands: near
+tokens per line, about 775 lane tokens. The 65 strips have 14,600 rows
+in all (328 for the front face, 42 strips of 168 rows in the up and
+down faces and 22 strips of 328 rows in the left and right faces), and
+three probes for each make 43,800 probe tokens a frame, or 91 for each
+of the 480 source lines. One lane can issue 1,667 tokens in a line time
+at 160 frames per second when the camera sends its lines evenly over
+the frame. The cameras' vertical blanking is not given, and a camera
+that sends its 480 lines in less of the frame shortens the line time by
+the same fraction. With 45 blank lines in 525, as in the usual VGA
+timing, the line time is 1,524 cycles, and the lane keeps up on
+average as long as the lines take more than 47% of the frame. Rows bunch in some bands: near
 the top and bottom edges of the front face a single epoch can need about
 2,300 tokens, and the walker then falls up to about one line behind,
 which the camera sees as a short stall. The measured figure is
