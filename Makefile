@@ -382,6 +382,26 @@ $(eval $(call handoff_level,ldc_partition,,))
 $(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
   --lef $(VIEWS_DIR)/ldc_partition.lef))
 
+# Capture-mode models of the top, for the chip's test-mode timing
+# The functional models see scan_en only at the shift phase gates, while
+# in capture test_clk also reaches the functional clock gates and registers
+# through the group clock muxes. Each corner runs in a session of its own.
+TOP_CAPTURE_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc_capture_$(corner).lib)
+
+$(TOP_CAPTURE_VIEWS): export FLOW_LEVEL = mudstone_ldc
+$(TOP_CAPTURE_VIEWS): export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_CAPTURE_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/capture.sdc
+$(TOP_CAPTURE_VIEWS): export FLOW_VIEWS = $(HANDOFF_DIR)/mudstone_ldc
+$(TOP_CAPTURE_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(TOP_CAPTURE_VIEWS): export FLOW_VIEW_MODE = capture
+$(TOP_CAPTURE_VIEWS): export FLOW_CORNER = $(firstword $(subst _, ,$*))
+$(TOP_CAPTURE_VIEWS): $(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc_capture_%.lib: flow/views.tcl \
+  constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $(TOP_DIR)/final.sha | $(TOP_DIR)/final.odb
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(call pnr,flow/views.tcl,$(HANDOFF_LOGS)/mudstone_ldc_capture_views_$*.log)
+
+HANDOFF_FILES += $(TOP_CAPTURE_VIEWS)
+
 # Timing models against each level's own flat timing
 # A few arcs at the slow and fast corners, each timed through the model and
 # through the final netlists with their parasitics (at the top, the
@@ -400,9 +420,9 @@ $(HANDOFF_DIR)/ldc_partition/ldc_partition_liberty_check.tsv: $(call VIEW_CHECK_
 	  --pending signoff/pending --out $@
 
 $(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc_liberty_check.tsv: $(call VIEW_CHECK_INPUTS,mudstone_ldc) \
-  $(addprefix $(HANDOFF_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef)
+  $(addprefix $(HANDOFF_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef) $(TOP_CAPTURE_VIEWS)
 	python3 scripts/liberty_check.py --level mudstone_ldc --netlist $(HANDOFF_DIR)/mudstone_ldc/mudstone_ldc.v \
-	  --views $(HANDOFF_DIR)/mudstone_ldc --partition-views $(HANDOFF_DIR)/ldc_partition \
+	  --views $(HANDOFF_DIR)/mudstone_ldc --partition-views $(HANDOFF_DIR)/ldc_partition --capture-models \
 	  --work $(HANDOFF_LOGS)/liberty_check --bound-ps $(VIEW_BOUND_PS) --pending signoff/pending --out $@
 
 .PHONY: check-views

@@ -30,9 +30,19 @@ rename kept_set_driving_cell set_driving_cell
 # clock cycle. In the top's other modes scan_en is constant.
 unset_case_analysis [get_ports scan_en]
 
-set library ${level}_$cell_corner($corner)
+# A capture-mode model, for the chip's test-mode timing, is written from the
+# capture constraints under a library name of its own, and without the LEF.
+set view_mode func
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+  set view_mode $::env(FLOW_VIEW_MODE)
+}
+if {$view_mode eq "func"} {
+  set library ${level}_$cell_corner($corner)
+} else {
+  set library ${level}_${view_mode}_$cell_corner($corner)
+}
 write_timing_model -corner $corner -library_name $library -cell_name $level $views/$library.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

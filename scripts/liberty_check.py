@@ -62,6 +62,7 @@ def run_session(arguments, view, mode, corner):
     level = arguments.level
     arcs = ARCS[level][mode]
     netlists = [arguments.netlist]
+    model_mode = "capture_" if mode == "capture" and arguments.capture_models else ""
     environment = dict(os.environ)
     if arguments.partition_views:
         netlists.insert(0, os.path.join(arguments.partition_views, "ldc_partition.v"))
@@ -71,7 +72,7 @@ def run_session(arguments, view, mode, corner):
         "CHECK_ARCS": " ".join(arcs), "CHECK_LIBERTY": " ".join(kit_libraries(corner)),
         "CHECK_NETLIST": " ".join(netlists),
         "CHECK_SPEF": os.path.join(arguments.views, f"{level}_{corner}.spef"),
-        "CHECK_MODEL": os.path.join(arguments.views, f"{level}_{CORNERS[corner]}.lib"),
+        "CHECK_MODEL": os.path.join(arguments.views, f"{level}_{model_mode}{CORNERS[corner]}.lib"),
         "CHECK_WRAPPER": os.path.join(arguments.work, f"{level}_model.v"),
     })
     log = os.path.join(arguments.work, f"{level}_{view}_{mode}_{corner}.log")
@@ -97,6 +98,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder with the level's Liberty and corner SPEF")
     parser.add_argument("--partition-views", help="the partition's hand-off folder, at the top")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--capture-models", action="store_true",
+                        help="time capture on the level's capture-mode models, LEVEL_capture_CORNER.lib")
     parser.add_argument("--bound-ps", type=float, default=20.0)
     parser.add_argument("--pending", help="the pending list; rows LEVEL-views-MODE list a mode's misses")
     parser.add_argument("--out", required=True)
