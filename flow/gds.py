@@ -43,8 +43,12 @@ if empty:
     print("no layout for: " + " ".join(sorted(empty)))
     sys.exit(1)
 
+# Without the writer's clock in the library and cell headers, a stream of
+# the same layout gives the same file, which the sign-off reports name by
+# its checksum.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"wrote {out}: top cell {top.name}, {len(list(top.called_cells()))} cells below it")
