@@ -490,7 +490,7 @@ ci:
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift
-SIGNOFF_STEPS := check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing \
+SIGNOFF_STEPS := check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing check-antenna \
   $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift
 
 .PHONY: signoff

@@ -130,3 +130,27 @@ clock-slew:
 check-chains:
 	python3 scripts/check_chains.py $(PARTITION_DIR)/place.def --lef $(VIEWS_DIR)/ldc_partition.lef
 	python3 scripts/check_chains.py $(TOP_DIR)/place.def --lef $(VIEWS_DIR)/ldc_partition.lef
+
+# Antennas on the top's GDS with the diode judged layer by layer
+# The partitions' abstracts carry no antenna figures and the kit's deck
+# counts a diode that only a higher metal joins, so neither the router nor
+# the kit's deck sees a gate in the top whose wire reaches a partition's
+# driver only from above. About 35 minutes.
+ANTENNA_DIR := $(CHECK_DIR)/antenna
+
+.PHONY: check-antenna check-antenna-bad
+check-antenna:
+	python3 scripts/antenna_strict.py --gds $(TOP_DIR)/final.gds --top mudstone_ldc --work $(ANTENNA_DIR)/top \
+	  --threads $(THREADS) --out $(ANTENNA_DIR)/top/report.txt
+
+# The check on a layout with two long input wires, one of them joined to a
+# diode only through Metal3, which must fail on both
+check-antenna-bad:
+	mkdir -p $(ANTENNA_DIR)/bad
+	$(KLAYOUT) -b -r tests/antenna/layer_diode.py -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd out=$(ANTENNA_DIR)/bad/layer_diode.gds
+	if python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/bad/layer_diode.gds --top antenna_test \
+	  --work $(ANTENNA_DIR)/bad --threads 1 --out $(ANTENNA_DIR)/bad/report.txt; then \
+	  echo "antenna: the test layout passed"; exit 1; fi
+	grep -q '^Ant.b_Metal2  *4 ' $(ANTENNA_DIR)/bad/report.txt
+	@echo "antenna: both long wires were refused"

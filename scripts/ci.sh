@@ -98,6 +98,9 @@ function_checks() {
 
   # the reference model's own tests
   step model python3 tests/model/run_tests.py
+
+  # the antenna check on its test layout, which it must refuse
+  step antenna-bad make check-antenna-bad
 }
 
 layout_checks() {
