@@ -13,9 +13,8 @@ Figures name the run that measured them. The final layouts are the
 partition of run 027, which passed its whole sign-off run, and the top of
 run 028, which ``make flow`` builds from commit c8c3f52 and later. Run
 030 is the project's own checks and ``make integration-figures`` on
-those two layouts. Run 024 is the hand-off made by ``make handoff`` on
-the earlier layouts of run 021, and its figures stand where these notes
-still name it.
+those two layouts, and run 035 the hand-off that ``make handoff`` made
+from them.
 
 Hand-off files
 --------------
@@ -40,6 +39,9 @@ every file with its size, SHA-256 checksum, the run and the commit
    * - ``LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
      - timing model at each corner
+   * - ``mudstone_ldc_capture_slow_1p08V_125C.lib``, ``_typ_``,
+       ``_fast_``
+     - the block's timing model in capture mode at each corner
    * - ``LEVEL.v``
      - final netlist, without fill cells
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -67,17 +69,17 @@ loaded, from the functional constraints without their
 counted into every arc, and with several corners loaded every model
 would take the slow corner's clock-to-output. The models describe the
 functional mode, with ``scan_en`` left free so that its arcs are kept.
-They carry no shift or capture arcs on ``test_clk``, and ``test_mode``
-has no arcs. Test-mode timing of the block was signed off with its own
-constraints (run 021) and is not in the models.
+The block also has a capture-mode model at each corner, written in the
+same way from its capture constraints, for the chip's test-mode timing.
+No model carries shift arcs, and ``test_mode`` has no arcs.
 
 The hand-off checks each level's slow and fast models against the
 level's own flat timing on its final layout, through the final netlists
 and the corner parasitics (at the top, with the four partitions), under
-the same constraints, with a bound of 20 ps (``make check-views``). In
-the functional mode every checked arc agreed within 6 ps (run 024). The
-partition's rows are from its final layout (run 030), where its 24 arcs
-agreed within 1.2 ps:
+the same constraints, with a bound of 20 ps (``make check-views``). The
+block's capture arcs are checked on its capture-mode models. On the
+final layouts the partition's 24 arcs agreed within 1.2 ps and the
+block's 28 within 2.2 ps (run 035):
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +88,20 @@ agreed within 1.2 ps:
      - Slow, model / flat
      - Fast, model / flat
    * - ``core_clk`` to ``pix_valid``, rise, latest
-     - 5.157 / 5.151 ns
-     - 2.108 / 2.108 ns
+     - 4.563 / 4.563 ns
+     - 1.841 / 1.841 ns
    * - ``cam0_valid`` setup, rise, with 0.25 ns uncertainty
-     - -1.241 / -1.240 ns
-     - -0.474 / -0.471 ns
+     - -1.246 / -1.244 ns
+     - -0.446 / -0.444 ns
    * - ``cam0_data[0]`` hold, rise, with 0.05 ns uncertainty
-     - 2.425 / 2.423 ns
-     - 1.128 / 1.126 ns
+     - 2.216 / 2.214 ns
+     - 1.014 / 1.013 ns
    * - ``reg_req`` setup, rise, with 0.25 ns uncertainty
-     - 2.269 / 2.269 ns
-     - 1.028 / 1.028 ns
+     - 2.523 / 2.523 ns
+     - 1.133 / 1.133 ns
+   * - ``scan_en`` setup in capture, fall, capture-mode model
+     - 0.973 / 0.974 ns
+     - 0.843 / 0.845 ns
    * - partition, ``clk`` to ``rect_valid``, rise, latest
      - 2.144 / 2.143 ns
      - 0.907 / 0.906 ns
@@ -104,19 +109,18 @@ agreed within 1.2 ps:
      - 1.021 / 1.021 ns
      - 0.590 / 0.590 ns
 
-The block's models do not hold capture mode. In capture, ``scan_en``
-reaches the functional clock gates and registers on ``test_clk``
-through the group clock muxes, and the models, written in the
-functional mode, carry only its arcs to the shift phase gates. At the
-fast corner the flat block needs ``scan_en`` 0.891 ns ahead of the
-``test_clk`` edge, 0.25 ns of uncertainty included, where the model says
-0.489 ns (run 024). Test-mode
-timing at the chip must therefore use the block's capture constraints,
-not its models. This is listed among the misses below.
+The functional models must not be used for capture. In capture,
+``scan_en`` reaches the functional clock gates and registers on
+``test_clk`` through the group clock muxes, and a model written in the
+functional mode carries only its arcs to the shift phase gates. At the
+fast corner the flat block needs ``scan_en`` 0.845 ns ahead of the
+``test_clk`` edge (fall, 0.25 ns of uncertainty included), where the
+functional model says 0.484 ns and the capture-mode model 0.843 ns
+(run 035).
 
 The arcs show that the block's clock insertion delay is inside them.
-At the slow corner ``pix_valid`` leaves 5.15 ns after the ``core_clk``
-edge at the pin, and the camera inputs must be held 2.42 ns after it.
+At the slow corner ``pix_valid`` leaves 4.56 ns after the ``core_clk``
+edge at the pin, and the camera inputs must be held 2.21 ns after it.
 The chip's clock tree should therefore reach the block's ``core_clk``
 pin ahead of the chip's own registers by about the block's insertion
 delay, which the section on clocks gives.
@@ -587,7 +591,3 @@ target.
      - not finished in run 029 when this work landed; the top's DRC last
        passed on run 020's layout and its LVS on run 021's
      - 029
-   * - Block timing models in capture
-     - ``scan_en`` setup 0.40 to 0.48 ns optimistic at the fast corner
-       (earlier layout)
-     - 024
