@@ -67,6 +67,8 @@ drop.
 | Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 031 |
 | Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 031, `make ir-merged ir-merged-shift` |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 030, `make check-tm2-spacing` |
+| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 035, `make check-antenna` |
+| Timing models against flat timing, 20 ps | every checked arc | partition 24 arcs within 1.2 ps; top 28 within 2.2 ps, capture on its capture-mode models | 035, `make check-views` |
 | Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 52,773 synthesized | 027 |
 | Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,390 synthesized | 028 |
 | Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 027 |
@@ -86,7 +88,7 @@ drop.
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration for each level, the locked limits and the pending list |
 | `designs/` | design descriptions that the sign-off command reads |
-| `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, scan shift, reset, hold area, insertion delay, flat timing, timing models), the hand-off and integration figure scripts, and the CI driver |
+| `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, antennas, scan shift, reset, hold area, insertion delay, flat timing, timing models), the hand-off and integration figure scripts, and the CI driver |
 | `doc/` | specification, interface, plan, integration notes, design review, verification plan |
 | `runs/` | the run table and the records of deciding runs |
 
@@ -126,8 +128,8 @@ a black box at the top. `tools/README.rst` gives the terms of the proof.
 `make signoff` is the sign-off build, and it runs outside CI. It rebuilds
 both levels from the committed files, partition and views first, and
 runs the project's own checks on them (floorplan, chains, `make checks`,
-`make equiv`, the merged IR drop at workload and at shift power, and the
-TopMetal2 spacing). Then it runs every sign-off configuration whole, one
+`make equiv`, the merged IR drop at workload and at shift power, the
+TopMetal2 spacing and the antennas of the top's GDS). Then it runs every sign-off configuration whole, one
 at a time: the partition, the top and the shift-power configuration of
 each. It prints each configuration's verdict and fails unless every one
 says SIGNOFF PASS, so a SIGNOFF OPEN fails it too.
@@ -137,7 +139,10 @@ project's own checks on the final layouts), `make handoff
 HANDOFF_RUN=NNN` (each level's DEF, GDS, LEF, Liberty and SPEF at every
 corner, netlist, SDC by mode, scan chain table and IR reports, with a
 manifest; see `doc/integration.rst`), `make check-views` (each
-level's timing models against its own flat timing), `make
+level's timing models against its own flat timing), `make check-antenna`
+(antennas of the top's GDS with the diode judged layer by layer, about
+35 minutes, which the kit's deck and the sign-off command do not judge
+so), `make
 integration-figures` (pins by edge and insertion delay by corner for the
 integration notes), `make partition` and `make top`
 (flow through placement),
