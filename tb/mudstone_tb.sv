@@ -708,6 +708,7 @@ module mudstone_tb;
   int first_pixel_cycle [CAMERAS];
   int last_pixel_cycle [CAMERAS];
   bit front_start_seen [CAMERAS];
+  int front_row [CAMERAS];
 
   // detector rate: a camera's front-face segment is open at the detector
   // from the cycle after its camera's previous segment left pix_ until its
@@ -728,6 +729,7 @@ module mudstone_tb;
     face_pixels[k] += segment_length;
     if (segment_header[31:29] == 3'd0) begin
       last_front_cycle = int'(cycle);
+      front_row[k] = int'(segment_header[28:20]);
       if (segment_header[19:11] == 9'd0)
         front_start_seen[k] = 1'b1;
     end
@@ -975,6 +977,40 @@ module mudstone_tb;
     random_corner_ready = 1'b1;
   endtask
 
+  // Holds corner_ready low from a late front-face row of one camera until no
+  // front-face segment has left for 1,000 cycles, so that the corner FIFO is full
+  // before the camera's last row reaches the detector. corner_ready is then high
+  // one cycle in sixteen until the camera's last record, which keeps the FIFO
+  // full: every step of the last rows and of the blank rows waits for a record
+  // to leave, and the steps start at irregular cycles rather than four apart.
+  int slow_drain_cycles;
+
+  task automatic slow_corner_drain(int k, int row);
+    int held;
+    int released;
+    while (front_row[k] < row)
+      wait_cycles(64);
+    @(negedge core_clk);
+    random_corner_ready = 1'b0;
+    corner_ready = 1'b0;
+    held = 0;
+    while (held < 200000 && int'(cycle) - last_front_cycle < 1000) begin
+      wait_cycles(100);
+      held += 100;
+    end
+    if (front_row[k] >= 327)
+      fail($sformatf("camera %0d: the last front-face row left before the corner FIFO held the detector", k));
+    released = int'(cycle);
+    while (corner_index[k] < expect_corner[k].size() && int'(cycle) - released < 200000) begin
+      @(negedge core_clk);
+      corner_ready = random_word() % 16 == 0;
+    end
+    slow_drain_cycles = int'(cycle) - released;
+    $display("camera %0d: corner_ready low for %0d cycles from front-face row %0d, then high one cycle in sixteen for %0d cycles",
+             k, held, row, slow_drain_cycles);
+    random_corner_ready = 1'b1;
+  endtask
+
   // ---------------------------------------------------------------
   // Register setup and updates
 
@@ -1151,7 +1187,10 @@ module mudstone_tb;
             core_reset_in_traffic(60);
             port_resets_in_traffic();
           end
-          "geometry": corner_stall();
+          "geometry": begin
+            corner_stall();
+            slow_corner_drain(0, 318);
+          end
           "frames": begin
             soft_reset_partition(2, 120);
             hold_frame_end(2, 3, 2000);
@@ -1736,6 +1775,7 @@ module mudstone_tb;
     corner_held = 1'b0;
     corners_since_reset = 0;
     corner_drain = 0;
+    slow_drain_cycles = 0;
     last_front_cycle = 0;
     paced = 1'b0;
     random_ready = 1'b0;
@@ -1787,6 +1827,7 @@ module mudstone_tb;
       last_pixel_cycle[k] = -1;
       buffer_free_cycle[k] = 0;
       front_start_seen[k] = 1'b0;
+      front_row[k] = -1;
       corner_index[k] = 0;
       corner_ignore[k] = 1'b0;
       corners_ignored[k] = 0;
