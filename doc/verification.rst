@@ -132,12 +132,19 @@ operation.
        widened by 1.9 with the largest k1, which reach past both sides
        of the image. ``corner_ready`` is held low from the first
        record until no front-face segment has left for 4,000 cycles,
-       then made random.
+       then made random. Once camera 0's front-face row 318 has left
+       ``pix_``, ``corner_ready`` is held low again until no front-face
+       segment has left for 1,000 cycles, and then it is high one cycle
+       in sixteen until camera 0's last record.
      - Segments and 21,663 corner records, none lost and in order;
-       after the stall at least 200 records must drain, which shows
-       that the FIFO was full and held the detector. The run prints how
-       many cycles the first 256 records of the drain took.
-     - DR-4, R4-6, ORDER bit 1
+       after the first stall at least 200 records must drain, which
+       shows that the FIFO was full and held the detector. The run
+       prints how many cycles the first 256 records of the drain took.
+       Camera 0's row 327 must still be held at the second stall, so
+       the FIFO is full through the camera's last rows and its blank
+       rows.
+     - DR-4, R4-6, ORDER bit 1, steps held by the corner FIFO in the
+       blank rows
    * - ``+test=frames``
      - Case ``frames``. Camera 0 sends a frame with 642 pixels on lines
        0 to 259 (long lines, except line 240 of 400 pixels and line 250
@@ -423,6 +430,11 @@ six runs let through:
    * - LONG_LINES on camera 0 and SHORT_LINES on camera 3 at 0xFF
      - ``frames``
      - saturation of the error counters
+   * - The corner FIFO kept full through camera 0's last rows and
+       blank rows
+     - ``geometry``
+     - the blank-row counter, whose errors show only in a step that
+       starts an odd number of cycles after the camera's step before
 
 With these checks the top level caught 26 of 30 and 19 of 20, and the
 partition level 27 of 30 and 16 of 20. The eight runs on the RTL of
@@ -443,11 +455,53 @@ mutation check of the top's whole sign-off run (run 029) and a run of
 ``--only design,mutants`` before it both caught 26 of 30 and 19 of 20.
 The four survivors drawn over all modules are four of those below
 (``cam_fill.sv:209``, ``ldc_error_counter.sv:15``,
-``ldc_sram_512x64.sv:21``, ``ldc_sync.sv:13``). The control survivor is
-new: bit 0 of the detector's blank-row counter inverted
-(``fast9.sv:148``, ``blank_third``). It has not been analysed or
-planted by hand, and no run yet targets the blank rows between two
-frames of one camera; it stays a listed weakness.
+``ldc_sram_512x64.sv:21``, ``ldc_sync.sv:13``). The control survivor
+was new: bit 0 of camera 0's blank-row counter inverted at the
+register's output (``fast9.sv:148``, ``blank_third``).
+
+The counter gives a blank step its macro roles, as ``gathered_third``
+does for a step with pixels: ``k mod 3`` for group ``k`` names the
+macro that holds the suppression word, and the other two hold the line
+slots. With a wrong value a blank step of row 328 reads the old word
+from a line macro, or from none, and writes the new word there. The
+records of centre row 324, and those of row 323 in columns 308 to 323
+that the steps of groups 0 and 1 send, are then lost, or made up from
+the pixel bits of a slot word. The waiting record of column 324 comes
+from registers and does not depend on the counter. The next frame
+cannot see a wrong value. Its row 0 rewrites every suppression word
+with zeros before the first report (row 7), and its rows 0 to 5
+rewrite every line slot before the first scored row.
+
+The mutant also inverts the value that the register holds, so the
+value seen flips in every cycle in which camera 0 starts no step, and
+a step of the camera sees the right value exactly when it starts an
+even number of cycles after the camera's step before. Steps start four
+cycles apart as long as some camera wants one, and in the blank rows a
+camera always does. The spacing becomes irregular only while the
+corner FIFO holds the detector, which no run did in a blank row. A run
+in which one camera sends two frames back to back does not show the
+mutant either (cameras 0 and 1 of ``frames`` run their blank rows
+before a second frame).
+
+We planted the mutant by hand in a copy of the RTL (every read of the
+register inverted, its hold included), and every run passed from an
+all-ones start. The ``geometry`` run now keeps the corner FIFO full
+through camera 0's last rows and blank rows, so that each of their
+steps waits for a record to leave. With the mutant that run fails on
+the records of row 324 (camera 0's record 11,510 has x 104 where the
+model has x 98, and the run stops at its limit of 20 errors) with
+seeds 1 to 4, and the clean RTL passes with the same seeds. The check
+rests on the FIFO's hold moving the steps by an odd number of cycles,
+which the seeds tried gave, rather than on a direct check of the
+counter.
+
+On the testbench of commit 1509b8f (``signoff run signoff/NAME.toml
+--only design,bench,coverage,mutants -j 4``, run 036) the top level
+caught 26 of 30 and 20 of 20, with the blank-row counter caught by
+``geometry``, and the partition level 27 of 30 and 16 of 20. Coverage
+is unchanged at both levels (top 99.87% of lines and 99.23% of
+branches, partition 100% and 99.04%). The survivors at both levels are
+among those argued below.
 
 No check of specified behaviour can catch the survivors. We planted
 each of them except the LONG_FRAMES counter by hand in a copy of the
