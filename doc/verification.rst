@@ -702,7 +702,7 @@ cycles. The sign-off bench check read 27.3 s at the top level and
 21.5 s at the partition level, with a load of about 13 on the
 machine's 15 cores (run 036), and 33.4 s at the top on the testbench
 before the blank-row stall under a heavier load. The figure moves by
-about a third with the load, and under a full machine it still passes
+about a third with the load, and on a fully loaded machine it is still above
 30 s. Shorter runs that were tried gave up checks (a narrow front face
 in place of camera 2's whole frame after its soft reset, fewer checked
 lines of the lens with nonzero k2 to k4) and still read 34 s under
