@@ -495,7 +495,7 @@ rests on the FIFO's hold moving the steps by an odd number of cycles,
 which the seeds tried gave, rather than on a direct check of the
 counter.
 
-On the testbench of commit 1509b8f (``signoff run signoff/NAME.toml
+On the testbench of commit b5e5468 (``signoff run signoff/NAME.toml
 --only design,bench,coverage,mutants -j 4``, run 036) the top level
 caught 26 of 30 and 20 of 20, with the blank-row counter caught by
 ``geometry``, and the partition level 27 of 30 and 16 of 20. Coverage
@@ -697,7 +697,7 @@ front faces at the detector's rate, and on a detector that takes two
 pixels per cycle it will need about 110,000 cycles fewer.
 
 With the two-pixel detector and the ``geometry`` run's blank-row stall
-(testbench of commit 1509b8f) the nine runs take 2.17 million core
+(testbench of commit b5e5468) the nine runs take 2.17 million core
 cycles. The sign-off bench check read 27.3 s at the top level and
 21.5 s at the partition level, with a load of about 13 on the
 machine's 15 cores (run 036), and 33.4 s at the top on the testbench
