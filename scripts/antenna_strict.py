@@ -126,13 +126,14 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         deck = os.path.join(args.work, "antenna_layer_by_layer.drc")
         derive(kit, deck)
-        lyrdb = os.path.join(args.work, "antenna.lyrdb")
+        # The deck reads a relative report path from the layout's folder.
+        lyrdb = os.path.abspath(os.path.join(args.work, "antenna.lyrdb"))
         if os.path.exists(lyrdb):
             os.remove(lyrdb)
         log = os.path.join(args.work, "antenna.log")
         with open(log, "w") as f:
             status = subprocess.call(
-                ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+                ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                  "-rd", f"report={lyrdb}", "-rd", f"threads={args.threads}"],
                 stdout=f, stderr=subprocess.STDOUT)
         if status != 0:
