@@ -14,18 +14,19 @@ ldc_partition,setup_slack_ns,0.420051
 ldc_partition,synth_cells,52773
 ldc_partition,timed_endpoints,72633
 ldc_partition,wire_length_um,2.93919e+06
-mudstone_ldc,bench_cycles,814807
+mudstone_ldc,bench_cycles,812810
 mudstone_ldc,bench_face_px_per_cycle,0.412
-mudstone_ldc,cell_area_um2,734112
-mudstone_ldc,core_area_um2,1.09735e+07
-mudstone_ldc,die_area_um2,1.1496e+07
+mudstone_ldc,bench_fast9_px_per_cycle,1.9993
+mudstone_ldc,cell_area_um2,903604
+mudstone_ldc,core_area_um2,1.17029e+07
+mudstone_ldc,die_area_um2,1.1975e+07
 mudstone_ldc,excepted_endpoints,438
 mudstone_ldc,exceptions,22
-mudstone_ldc,hold_slack_ns,-0.293913
+mudstone_ldc,hold_slack_ns,0.075429
 mudstone_ldc,max_delays_ns,7.8125
 mudstone_ldc,period_ns,7.8125
-mudstone_ldc,power_mw,324.418
-mudstone_ldc,setup_slack_ns,-3.67084
-mudstone_ldc,synth_cells,25149
-mudstone_ldc,timed_endpoints,47735
-mudstone_ldc,wire_length_um,4.27241e+06
+mudstone_ldc,power_mw,326.444
+mudstone_ldc,setup_slack_ns,0.107704
+mudstone_ldc,synth_cells,30382
+mudstone_ldc,timed_endpoints,61191
+mudstone_ldc,wire_length_um,4.53984e+06
