@@ -37,3 +37,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 030,2026-12-25,ldc_partition,checks,,,,,,1094542,project's own checks on the layout of run 027: scan shift 45040 bits; reset RTL and netlist; hold buffers 0.09%; chains 562 to 563 flops; floorplan 15 of 15 (63.4%); equivalence RTL to synthesized to final; all pass
 030,2026-12-25,mudstone_ldc,checks,0.107,0.000,0.040,,,903604,project's own checks on the layout of run 028 with the partition of run 027: flat timing setup func 0.107 shift 2.026 capture 0.359 at slow and hold 0.040 at fast; core_clk insertion 3.421 ns latest at slow (spread 0.843); scan shift 218240 bits through the block; chains 2724 to 2728 flops; shift hold 0.105 ns worst; shift current peak 92.0 mA; hold buffers 0.93%; floorplan 23 of 23 (62.6%); equivalence; all pass
 031,2026-12-25,both,ir,,,,,,,power and IR on the final layouts: top 326.4 mW 0.181% with partitions stated; shift top 77.6 mW 0.052%; partition shift 13.53 mW 0.006%; merged grid 0.456% workload and 0.104% shift against 1.6%
+032,2026-12-25,mudstone_ldc,signoff,,,,,,,whole run at 35d4387 stopped at 22 min: lvs error inside/ldc_partition because the partition's GDS had been streamed again with other header dates and no longer matched run 027's report; 20 checks passed before it
+033,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole run at 9c5346a on the GDS streamed without dates: SIGNOFF PASS 29 checks in 55 min; figures equal to run 027
+036,2026-12-25,both,function,,,,,,,testbench b5e5468 with the geometry run's blank-row stall: top mutants 26/30 and 20/20 (blank-row counter caught); partition 27/30 and 16/20; coverage unchanged; rtl_simulation_s 27.3 s top and 21.5 s partition under a load of about 13
+034,2026-12-25,mudstone_ldc,signoff,0.108,0.000,0.075,,0,903604,whole run at 8a3e03d: SIGNOFF OPEN in 61 min; 29 checks passed including drc (862 rules; 0 markers) lvs and levels; open only the locked goal bench_fast9_px_per_cycle 1.9993; 326.4 mW and 0.181% IR
