@@ -10,8 +10,10 @@ north edge. The chip places it as one macro, from the files that
 beyond it.
 
 Figures name the run that measured them. The final layouts are the
-partition of run 027, which passed its whole sign-off run, and the top of
-run 028, which ``make flow`` builds from commit c8c3f52 and later. Run
+partition of run 027, which passed its whole sign-off runs 027 and
+033, and the top of run 028, whose whole run 034 passed every check and
+left the detector goal open. ``make flow`` builds both from commit
+c8c3f52 and later. Run
 030 is the project's own checks and ``make integration-figures`` on
 those two layouts, and run 035 the hand-off that ``make handoff`` made
 from them.
@@ -569,7 +571,9 @@ Known misses
 
 The block is not signed off. These items are listed in
 ``signoff/pending`` with the run that measured each. The partition
-passed its whole sign-off run (run 027), and the top band's utilization
+passed its whole sign-off run (run 033). The top's whole run passed
+every check, DRC and LVS on its final layout among them, and left the
+detector goal open (run 034). The top band's utilization
 is 62.6% of its rows on the final layout (run 030), inside the 63% +/- 1
 target.
 
@@ -586,8 +590,4 @@ target.
    * - Corner detector rate (locked goal)
      - 1.9993 front-face pixels per cycle in the bench against at least
        2.0; the detector's schedule peaks at exactly 2.0
-     - 029
-   * - Top DRC and LVS on the final layout
-     - not finished in run 029 when this work landed; the top's DRC last
-       passed on run 020's layout and its LVS on run 021's
-     - 029
+     - 034
