@@ -39,7 +39,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 031,2026-12-25,both,ir,,,,,,,power and IR on the final layouts: top 326.4 mW 0.181% with partitions stated; shift top 77.6 mW 0.052%; partition shift 13.53 mW 0.006%; merged grid 0.456% workload and 0.104% shift against 1.6%
 032,2026-12-25,mudstone_ldc,signoff,,,,,,,whole run at 35d4387 stopped at 22 min: lvs error inside/ldc_partition because the partition's GDS had been streamed again with other header dates and no longer matched run 027's report; 20 checks passed before it
 033,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,whole run at 9c5346a on the GDS streamed without dates: SIGNOFF PASS 29 checks in 55 min; figures equal to run 027
-036,2026-12-25,both,function,,,,,,,testbench b5e5468 with the geometry run's blank-row stall: top mutants 26/30 and 20/20 (blank-row counter caught); partition 27/30 and 16/20; coverage unchanged; rtl_simulation_s 27.3 s top and 21.5 s partition under a load of about 13; gatesim on this testbench 18 of 18 top and 16 of 16 partition
 034,2026-12-25,mudstone_ldc,signoff,0.108,0.000,0.075,,0,903604,whole run at 8a3e03d: SIGNOFF OPEN in 61 min; 29 checks passed including drc (862 rules; 0 markers) lvs and levels; open only the locked goal bench_fast9_px_per_cycle 1.9993; 326.4 mW and 0.181% IR
 035,2026-12-25,both,handoff,,,,,,,make handoff on the final layouts with capture-mode models of the top: model check partition 24 arcs within 1.2 ps and top 28 within 2.2 ps (the functional models were up to 360 ps optimistic for scan_en in capture); make check-antenna with the diode judged layer by layer: 0 markers on the top's GDS in 35 min
+036,2026-12-25,both,function,,,,,,,testbench b5e5468 with the geometry run's blank-row stall: top mutants 26/30 and 20/20 (blank-row counter caught); partition 27/30 and 16/20; coverage unchanged; rtl_simulation_s 27.3 s top and 21.5 s partition under a load of about 13; gatesim on this testbench 18 of 18 top and 16 of 16 partition
 037,2026-12-25,ldc_partition,signoff-shift,0.420,0.000,0.042,,0,1094542,shift configuration run whole at a038fa1: SIGNOFF PASS 29 checks in 40 min; 13.53 mW in shift and 0.006% IR
+038,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,shift configuration run whole at ba00225: 29 checks passed (77.64 mW in shift; 0.052% IR; drc lvs levels); SIGNOFF FAIL on goals only because the detector goal's pending row named mudstone_ldc alone; row now keyed mudstone_ldc*
