@@ -1,5 +1,5 @@
-Runs 037 and 038: the shift configurations run whole
-====================================================
+Runs 037 to 039: the shift configurations run whole
+===================================================
 
 Each level has a second sign-off configuration whose power and IR
 checks take the testbench's shift run in shift mode (the partition's
@@ -42,3 +42,11 @@ pending row named ``mudstone_ldc``, and this configuration's name is
 ``mudstone_ldc-shift``. The row is now keyed ``mudstone_ldc*``, and a
 run of the goals check on the shift configuration shows the goal open
 under it.
+
+The top's shift configuration was then run whole again at commit
+34c80f1 with the row keyed so (run 039, 56 minutes)::
+
+   PASS  drc          3 of 3 items passed, 3354 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN mudstone_ldc-shift (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record

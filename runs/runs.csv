@@ -44,3 +44,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 036,2026-12-25,both,function,,,,,,,testbench b5e5468 with the geometry run's blank-row stall: top mutants 26/30 and 20/20 (blank-row counter caught); partition 27/30 and 16/20; coverage unchanged; rtl_simulation_s 27.3 s top and 21.5 s partition under a load of about 13; gatesim on this testbench 18 of 18 top and 16 of 16 partition
 037,2026-12-25,ldc_partition,signoff-shift,0.420,0.000,0.042,,0,1094542,shift configuration run whole at a038fa1: SIGNOFF PASS 29 checks in 40 min; 13.53 mW in shift and 0.006% IR
 038,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,shift configuration run whole at ba00225: 29 checks passed (77.64 mW in shift; 0.052% IR; drc lvs levels); SIGNOFF FAIL on goals only because the detector goal's pending row named mudstone_ldc alone; row now keyed mudstone_ldc*
+039,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,shift configuration run whole again at 34c80f1 with the pending row keyed mudstone_ldc*: SIGNOFF OPEN in 56 min; 29 checks passed; open only the detector goal

@@ -22,10 +22,18 @@ against at least 2.0 (`signoff/pending`). The detector takes two pixels
 per cycle in every step, and the figure counts cycles at the end of the
 run and at a camera's frame turn in which no beat is waiting, so the
 goal as locked cannot be met by a detector whose peak is exactly the
-stated rate. The shift configurations, whose power and IR checks take scan shift, ran whole on the same layouts. The partition's passes (run 037, 13.5 mW, 0.006% drop). The top's passed all 29 checks at 77.6 mW in shift with 0.052% drop, and failed on the detector goal, because its pending row named only the workload configuration (run 038). The row now covers both. Every project check passes on the final
-layouts (runs 030 and 035). `make signoff` has not been run as one
-command from a clean checkout, and no release run (`--release`) has
-been made. `signoff/pending` lists every open item with its figure.
+stated rate. The shift configurations, whose power and IR checks take
+scan shift, ran whole on the same layouts. The partition's passes (run
+037, 13.5 mW, 0.006% drop), and the top's gives SIGNOFF OPEN
+with all 29 checks passed and the detector goal open (run 039, 77.6 mW,
+0.052% drop). Every
+project check passes on the final layouts (runs 030 and 035). These
+whole runs used the testbench before the blank-row stall of run 036,
+whose bench, coverage, mutation and gate-level checks were then run at
+both levels on its own. `make signoff` has not been run as one command
+from a clean checkout (its steps take about five and a half hours in
+sequence), and no release run (`--release`) has been made.
+`signoff/pending` lists every open item with its figure.
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
 after it, each for a reason from a report or a missed requirement: the
@@ -65,7 +73,7 @@ antenna check, and run 036 the testbench's blank-row stall.
 | Router violations | none | 0 at both levels (sign-off routing check) | 033, 034 |
 | DRC and LVS | clean | pass at both levels on the final layouts | 033, 034 |
 | Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW with the partitions stated | 033, 034 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 037, 038 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 037, 039 |
 | Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 031, `make ir-merged ir-merged-shift` |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 030, `make check-tm2-spacing` |
 | Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 035, `make check-antenna` |
