@@ -708,6 +708,14 @@ in place of camera 2's whole frame after its soft reset, fewer checked
 lines of the lens with nonzero k2 to k4) and still read 34 s under
 load, so they were not kept.
 
+In ``make signoff`` from a clean checkout (run 040, testbench of commit
+b5e5468) all nine runs passed at the top and the partition's eight at
+its level, inside whole sign-off runs that used 8 jobs: the bench check
+read 39.2 s at the top, 33.5 s at the partition (while a second
+sign-off run shared the machine) and 27.9 s at the partition in its
+shift configuration. ``fast9_px_per_cycle`` read 1.9993 and
+``face_px_per_cycle`` 0.4120.
+
 Random start states
 -------------------
 

@@ -45,3 +45,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 037,2026-12-25,ldc_partition,signoff-shift,0.420,0.000,0.042,,0,1094542,shift configuration run whole at a038fa1: SIGNOFF PASS 29 checks in 40 min; 13.53 mW in shift and 0.006% IR
 038,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,shift configuration run whole at ba00225: 29 checks passed (77.64 mW in shift; 0.052% IR; drc lvs levels); SIGNOFF FAIL on goals only because the detector goal's pending row named mudstone_ldc alone; row now keyed mudstone_ldc*
 039,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,shift configuration run whole again at 34c80f1 with the pending row keyed mudstone_ldc*: SIGNOFF OPEN in 56 min; 29 checks passed; open only the detector goal
+040,2026-12-25,ldc_partition,signoff,0.420,0.000,0.042,,0,1094542,make signoff from a clean checkout of 4a62d3e: both levels rebuilt byte for byte in 9 min; every project check passed; SIGNOFF PASS 30 checks in 53 min
+040,2026-12-25,mudstone_ldc,signoff,0.108,0.000,0.075,,0,903604,make signoff: SIGNOFF OPEN 30 checks passed in 60 min; open only the locked detector goal (1.9993 against 2.0); mutants 26/30 and 20/20
+040,2026-12-25,ldc_partition,signoff-shift,0.420,0.000,0.042,,0,1094542,make signoff: shift configuration SIGNOFF PASS 30 checks in 50 min; 13.53 mW in shift and 0.006% IR
+040,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,make signoff: shift configuration SIGNOFF OPEN 30 checks passed in 67 min; 77.64 mW in shift and 0.052% IR; merged grid 0.104% at shift power; open only the detector goal; make signoff ends NOT SIGNED OFF in 5 h 35 min
+041,2026-12-25,ldc_partition,release,,,,,,,--release at 4a62d3e stopped by hand after 50 min in gatesim (its last check) when it overlapped run 040's partition run; 27 checks passed; no verdict

@@ -12,27 +12,30 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
 **Status: not signed off.** Both levels go from RTL to GDS at full size
-on their final outline. The partition is signed off: its whole sign-off
-run gives SIGNOFF PASS (run 033, commit 9c5346a, on the layout of run
-027). The top's whole sign-off run gives SIGNOFF OPEN (run 034, commit
-8a3e03d, on the layout of run 028): all 29 of its checks pass, DRC, LVS
-and the partition's level check among them, and one locked goal is
+on their final outline. `make signoff` was run as one command from a
+clean checkout of commit 4a62d3e (run 040, 5 hours 35 minutes). It rebuilt both
+levels byte for byte from the committed files, every project check
+passed on them, and the four sign-off configurations ran whole:
+
+| Configuration | Verdict (run 040) | Checks |
+|---|---|---|
+| `ldc_partition` | SIGNOFF PASS | 30 passed |
+| `mudstone_ldc` | SIGNOFF OPEN | 30 passed, goals open |
+| `ldc_partition.shift` | SIGNOFF PASS | 30 passed |
+| `mudstone_ldc.shift` | SIGNOFF OPEN | 30 passed, goals open |
+
+The partition is signed off. The top is not: every check passes, DRC,
+LVS and the partition's level check among them, and one locked goal is
 open. The corner detector reads 1.9993 pixels per cycle in the bench
 against at least 2.0 (`signoff/pending`). The detector takes two pixels
 per cycle in every step, and the figure counts cycles at the end of the
 run and at a camera's frame turn in which no beat is waiting, so the
 goal as locked cannot be met by a detector whose peak is exactly the
-stated rate. The shift configurations, whose power and IR checks take
-scan shift, ran whole on the same layouts. The partition's passes (run
-037, 13.5 mW, 0.006% drop), and the top's gives SIGNOFF OPEN
-with all 29 checks passed and the detector goal open (run 039, 77.6 mW,
-0.052% drop). Every
-project check passes on the final layouts (runs 030 and 035). These
-whole runs used the testbench before the blank-row stall of run 036,
-whose bench, coverage, mutation and gate-level checks were then run at
-both levels on its own. `make signoff` has not been run as one command
-from a clean checkout (its steps take about five and a half hours in
-sequence), and no release run (`--release`) has been made.
+stated rate. `make signoff` therefore ends with NOT SIGNED OFF. No
+release has been made: the top's release run cannot pass while the goal
+is open, and the partition's release run (run 041) passed 27 checks and
+was stopped in its gate-level simulations, its last check, when it came
+to share the machine with run 040; it gave no verdict.
 `signoff/pending` lists every open item with its figure.
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
@@ -47,42 +50,43 @@ because it peaked at 1.33 against the specification's two.
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
 The final layouts are those of runs 027 (partition) and 028 (top),
 which `make flow` rebuilds from the committed files byte for byte. Run
-033 is the partition's whole sign-off run and run 034 the top's, run 030
-the project's own checks on both layouts, run 031 their power and IR
-drop in both modes, run 035 the hand-off with its model check and the
-antenna check, and run 036 the testbench's blank-row stall.
+040 is `make signoff` from a clean checkout: the rebuild, the project's
+own checks and the four whole sign-off runs. Runs 030, 031 and 035
+hold the checks that `make signoff` does not run (the shift hold and
+shift current, the timing models), and run 036 the testbench's
+blank-row stall.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 033, 034, bench `test=workload` |
-| Corner detector, front-face pixels per cycle (locked goal) | at least 2.0 | 1.9993; the schedule's peak is 2.0 | 034, bench `test=fast9rate`; listed |
-| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | 033, 034, 036 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16; top 26 and 19 in the whole run, 26 and 20 with the blank-row stall | 033, 034, 036 |
-| Bench time, all runs on RTL | 40 s (sign-off), under 30 s under load (target) | 27.3 s under a load of about 13, 32.5 s beside a whole run; listed | 034, 036 |
-| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.649 / +2.913 / +0.420 ns, top +0.108 / +2.026 / +0.342 ns (sign-off) | 033, 034 |
-| Hold, every mode and corner | no negative slack | partition +0.042 ns, top +0.075 ns (sign-off) | 033, 034 |
-| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.107, shift +2.026, capture +0.359 ns; worst hold +0.040 ns | 030, `make checks` |
-| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.421 ns slow, 1.487 ns fast | 030, `make checks` |
-| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 0.93% | 030, `make checks` |
-| Chain balance, lockups | within 5%, lockup at every crossing | 562 to 563 flops a chain in the partition, 476 to 477 at the top, pass | 030, `make check-chains` |
-| Scan shift through every chain, 1 to 3 capture cycles | every bit | 218,240 bits through the block, pass | 030, `make checks` |
+| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 040, bench `test=workload` |
+| Corner detector, front-face pixels per cycle (locked goal) | at least 2.0 | 1.9993; the schedule's peak is 2.0 | 040, bench `test=fast9rate`; listed |
+| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | 040 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 20 | 040 |
+| Bench time, all runs on RTL | 40 s (sign-off), under 30 s under load (target) | partition 33.5 s and top 39.2 s inside the whole runs; 27.3 s at a load of about 13; listed | 036, 040 |
+| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.649 / +2.913 / +0.420 ns, top +0.108 / +2.026 / +0.342 ns (sign-off) | 040 |
+| Hold, every mode and corner | no negative slack | partition +0.042 ns, top +0.075 ns (sign-off) | 040 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.107, shift +2.026, capture +0.359 ns; worst hold +0.040 ns | 040, `make checks` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.421 ns slow, 1.487 ns fast | 040, `make checks` |
+| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 0.93% | 040, `make checks` |
+| Chain balance, lockups | within 5%, lockup at every crossing | 562 to 563 flops a chain in the partition, 476 to 477 at the top, pass | 040, `make check-chains` |
+| Scan shift through every chain, 1 to 3 capture cycles | every bit | 218,240 bits through the block, pass | 040, `make checks` |
 | Shift hold at every phase crossing, fast corner | no negative slack | worst +0.105 ns | 030, `make shift-hold` |
 | Shift current by 10 ns window | one group in each window | peak 92.0 mA, in the top's window | 030, `make shift-current` |
-| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 030, `make checks` |
-| Equivalence, final netlist to RTL | proved | both levels | 030, `make equiv`, CI |
-| Router violations | none | 0 at both levels (sign-off routing check) | 033, 034 |
-| DRC and LVS | clean | pass at both levels on the final layouts | 033, 034 |
-| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW with the partitions stated | 033, 034 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 037, 039 |
-| Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 031, `make ir-merged ir-merged-shift` |
-| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 030, `make check-tm2-spacing` |
-| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 035, `make check-antenna` |
+| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 040, `make checks` |
+| Equivalence, final netlist to RTL | proved | both levels | 040, `make equiv`, CI |
+| Router violations | none | 0 at both levels (sign-off routing check) | 040 |
+| DRC and LVS | clean | pass at both levels on the final layouts | 040 |
+| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW with the partitions stated | 040 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 040 |
+| Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 040, `make ir-merged ir-merged-shift` |
+| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 040, `make check-tm2-spacing` |
+| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 040, `make check-antenna` |
 | Timing models against flat timing, 20 ps | every checked arc | partition 24 arcs within 1.2 ps; top 28 within 2.2 ps, capture on its capture-mode models | 035, `make check-views` |
-| Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 52,773 synthesized | 033 |
-| Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,382 synthesized | 034 |
-| Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 033 |
-| Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 028, 034 |
-| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 62.6% | 030, `make check-floorplan` |
+| Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 52,773 synthesized | 040 |
+| Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,382 synthesized | 040 |
+| Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 040 |
+| Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 040 |
+| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 62.6% | 040, `make check-floorplan` |
 
 ## Layout of the repository
 
@@ -141,7 +145,8 @@ runs the project's own checks on them (floorplan, chains, `make checks`,
 TopMetal2 spacing and the antennas of the top's GDS). Then it runs every sign-off configuration whole, one
 at a time: the partition, the top and the shift-power configuration of
 each. It prints each configuration's verdict and fails unless every one
-says SIGNOFF PASS, so a SIGNOFF OPEN fails it too.
+says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout it took
+5 hours 35 minutes on this machine (run 040).
 
 Other targets: `make flow` (both levels to GDS), `make checks` (the
 project's own checks on the final layouts), `make handoff
