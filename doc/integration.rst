@@ -10,13 +10,14 @@ north edge. The chip places it as one macro, from the files that
 beyond it.
 
 Figures name the run that measured them. The final layouts are the
-partition of run 027, which passed its whole sign-off runs 027 and
-033, and the top of run 028, whose whole run 034 passed every check and
-left the detector goal open. ``make flow`` builds both from commit
-c8c3f52 and later. Run
-030 is the project's own checks and ``make integration-figures`` on
-those two layouts, and run 035 the hand-off that ``make handoff`` made
-from them.
+partition of run 027 and the top of run 028. ``make flow`` builds both
+from commit c8c3f52 and later, and ``make signoff`` rebuilt them byte
+for byte from a clean checkout (run 040). Release 1.0 is commit 3e6cc46
+(*Mudstone-LDC release 1.0*): at the release bars the partition passes
+(run 042), and the top passes every check and fails on the locked
+detector goal alone (run 044). Run 030 is the project's own checks and
+``make integration-figures`` on those two layouts, and run 035 the
+hand-off that ``make handoff`` made from them.
 
 Hand-off files
 --------------
@@ -571,10 +572,10 @@ Known misses
 
 The block is not signed off. These items are listed in
 ``signoff/pending`` with the run that measured each. The partition
-passed its whole sign-off run (run 033). The top's whole run passed
-every check, DRC and LVS on its final layout among them, and left the
-detector goal open (run 034). The top band's utilization
-is 62.6% of its rows on the final layout (run 030), inside the 63% +/- 1
+passes at the release bars (run 042). The top's release run passed
+every check, DRC and LVS on its final layout among them, and failed on
+the detector goal alone (run 044). The top band's utilization is 62.6%
+of its rows on the final layout (run 030), inside the 63% +/- 1
 target.
 
 .. list-table::
@@ -589,5 +590,10 @@ target.
      - 001, 028
    * - Corner detector rate (locked goal)
      - 1.9993 front-face pixels per cycle in the bench against at least
-       2.0; the detector's schedule peaks at exactly 2.0
-     - 034
+       2.0, and 1.9998 measured inside the detector; the detector's
+       schedule peaks at exactly 2.0
+     - 040, 043, 044
+   * - Bench time, all runs on RTL (target)
+     - 25.9 s at the partition's release run against 30 s under load;
+       32.5 to 39.2 s inside the whole runs of run 040
+     - 040, 042

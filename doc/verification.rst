@@ -264,6 +264,11 @@ the end) a partition's lane, at one pixel per cycle, cannot keep a
 detector of two pixels per cycle fed. On a candidate detector of that
 rate the run read 1.9993, where the slope of the pixels taken against
 time over the cycles in which all four cameras were busy was 1.9999.
+A scratch copy of the bench that reads the detector's own signals,
+which the sign-off bench may not, counted only the cycles in which a
+beat waits at the detector's input and read 1.9998 over the same
+window (run 043): no pixel step ran in 98 of those 215,072 cycles, 74
+of them in the blank-row steps that close the last frames.
 On the RTL of commit ee0af25 the run reads 1.3177, from 430,272
 pixels in 326,524 waiting cycles. The peak of four pixels in three
 cycles would give 1.3333, and the difference is the step without
@@ -715,6 +720,10 @@ read 39.2 s at the top, 33.5 s at the partition (while a second
 sign-off run shared the machine) and 27.9 s at the partition in its
 shift configuration. ``fast9_px_per_cycle`` read 1.9993 and
 ``face_px_per_cycle`` 0.4120.
+
+In the release runs on the same testbench (runs 042 and 044, each alone
+on the machine at 8 jobs) the bench check read 25.9 s at the partition
+and 30.9 s at the top, with every run passing and the same figures.
 
 Random start states
 -------------------

@@ -50,3 +50,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 040,2026-12-25,ldc_partition,signoff-shift,0.420,0.000,0.042,,0,1094542,make signoff: shift configuration SIGNOFF PASS 30 checks in 50 min; 13.53 mW in shift and 0.006% IR
 040,2026-12-25,mudstone_ldc,signoff-shift,0.108,0.000,0.075,,0,903604,make signoff: shift configuration SIGNOFF OPEN 30 checks passed in 67 min; 77.64 mW in shift and 0.052% IR; merged grid 0.104% at shift power; open only the detector goal; make signoff ends NOT SIGNED OFF in 5 h 35 min
 041,2026-12-25,ldc_partition,release,,,,,,,--release at 4a62d3e stopped by hand after 50 min in gatesim (its last check) when it overlapped run 040's partition run; 27 checks passed; no verdict
+042,2026-12-25,ldc_partition,release,0.420,0.000,0.042,,0,1094542,--release at 3e6cc46 on the final layout of run 027: SIGNOFF PASS 30 checks in 49 min; bench 25.9 s; mutants 27/30 and 16/20; record 17 of 17; the kit's extra DRC rules left out at a release of over 10000 cells
+043,2026-12-25,mudstone_ldc,probe,,,,,,,scratch bench reading the detector's own signals (not committed to the bench): 1.9998 front-face pixels per cycle counted only in cycles in which a beat waits at its input; no pixel step in 98 of 215072 such cycles (74 in the closing blank-row steps); the locked goal stays listed
+044,2026-12-25,mudstone_ldc,release,0.108,0.000,0.075,,0,903604,--release at 3e6cc46 on the final layout of run 028: SIGNOFF FAIL in 36 min; 30 checks passed; failed only goals (bench_fast9_px_per_cycle 1.9993 against 2.0); bench 30.9 s; mutants 26/30 and 20/20; record 18 of 18

@@ -1,0 +1,157 @@
+Mudstone-LDC release 1.0
+========================
+
+Release 1.0 is commit 3e6cc46 of this repository: the RTL, testbench,
+reference model, constraints, flow scripts, sign-off configurations and
+documents from which ``make flow`` builds both levels. The commit after
+it adds only records and documents (this file, ``runs/``, the README and
+the reasons of rows in ``signoff/pending``). Figures name the run that
+made them; the records are in ``runs/``.
+
+**The release is not signed off.** The partition ``ldc_partition``
+passes the release bars. The block ``mudstone_ldc`` passes every check
+of the sign-off command and fails the release bars on one locked goal,
+the corner detector's rate, which ``signoff/pending`` lists as a limit
+that misstates the requirement.
+
+Release runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Verdict
+   * - 040
+     - ``make signoff`` from a clean checkout of 4a62d3e, whose design,
+       bench, constraints, flow and configurations are those of the
+       release commit: both levels rebuilt byte for byte in 9 minutes,
+       every project check passed, and the four configurations run
+       whole, in 5 h 35 min
+     - ``ldc_partition`` PASS, ``mudstone_ldc`` OPEN,
+       ``ldc_partition.shift`` PASS, ``mudstone_ldc.shift`` OPEN; make
+       ends NOT SIGNED OFF
+   * - 042
+     - ``signoff run signoff/ldc_partition.toml --release`` at 3e6cc46,
+       49 minutes
+     - SIGNOFF PASS, 30 checks passed
+   * - 044
+     - ``signoff run signoff/mudstone_ldc.toml --release`` at 3e6cc46
+     - SIGNOFF FAIL, 30 checks passed, failed: goals (the detector goal
+       alone), 36 minutes
+
+At the release bars nothing may be open, the kit's extra DRC rules are
+left out for a design of over 10,000 cells (they ran and passed in the
+whole runs of run 040, on the same GDS), and the figures are compared
+with ``runs/signoff.csv`` without being written.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL of both levels, SRAM, clock-gate, clock-mux and synchronizer
+       wrappers
+     - ``rtl/``
+   * - Top-level testbench (nine runs) and unit benches
+     - ``tb/``, ``tests/unit/``
+   * - Bit-exact reference model and test-case generator
+     - ``model/``, ``tests/cases/``
+   * - Constraints for func, shift and capture at both levels
+     - ``constraints/``
+   * - Flow scripts, scan insertion and stitching, tool settings
+     - ``flow/``, ``tools/``
+   * - Sign-off configurations, locked limits, open items
+     - ``signoff/``
+   * - The project's own checks and the hand-off scripts
+     - ``scripts/``
+   * - Specification, interface, integration notes, plan, verification
+       plan, design review
+     - ``doc/``
+   * - Layout pictures
+     - ``doc/images/``
+
+The hand-off views (for each level: DEF, GDS, abstract LEF, Liberty at
+the slow, typical and fast corners, the netlist, SPEF at each corner,
+SDC for func, shift and capture, the scan chain definitions, the IR
+reports, and the top's capture-mode models) are built by ``make handoff
+HANDOFF_RUN=NNN`` and described in *Mudstone-LDC integration notes*,
+section Hand-off files. Run 035 built them from the release layouts: its
+manifest's DEF and GDS checksums are those of the layouts that runs 042
+and 044 judged. Generated files are not committed.
+
+Figures of the release runs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ldc_partition`` (run 042)
+     - ``mudstone_ldc`` (run 044)
+   * - Setup at slow, func / shift / capture
+     - +0.649 / +2.913 / +0.420 ns
+     - +0.108 / +2.026 / +0.342 ns
+   * - Hold, worst mode and corner
+     - +0.042 ns
+     - +0.075 ns
+   * - Power at the workload, static IR drop
+     - 72.63 mW, 0.025%
+     - 326.44 mW with the partitions stated, 0.181%
+   * - Synthesized cells, die
+     - 52,773, 2.393 mm2
+     - 30,382 at the top, 11.975 mm2
+   * - Bench: face pixels per cycle, detector pixels per cycle
+     - 0.412, not measured at this level
+     - 0.412, 1.9993 (goal at least 2.0: failed)
+   * - Mutants caught (all, control), coverage (lines, branches)
+     - 27 of 30, 16 of 20; 100%, 99.0%
+     - 26 of 30, 20 of 20; 99.9%, 99.2%
+   * - Bench time (``rtl_simulation_s``)
+     - 25.9 s
+     - 30.9 s
+   * - DRC, LVS, router violations
+     - 0, clean, 0
+     - 0, clean, 0
+
+Shift power and drop are those of the shift configurations' whole runs
+in run 040: 13.53 mW and 0.006% at the partition, 77.64 mW and 0.052%
+at the top; on the merged grid of both levels, fed only at the six taps
+a rail, 0.456% at the workload and 0.104% at shift power.
+
+Known misses
+------------
+
+Every open item is a row of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Runs
+   * - Corner detector rate, locked goal ``bench_fast9_px_per_cycle``
+       at least 2.0
+     - 1.9993 in the bench, a lower bound measured at the pins; 1.9998
+       measured inside the detector over the same window. The detector's
+       peak is exactly the required two pixels per cycle, and a minimum
+       of 2.0 over whole faces admits no lost cycle. Held to misstate
+       the requirement.
+     - 040, 043, 044
+   * - Bench time, target 30 s under load
+     - 25.9 s alone at the partition (run 042); 27.3 s at a load of
+       about 13, 32.5 to 39.2 s inside whole runs
+     - 036, 040, 042
+   * - Block area, estimate about 6.8 mm2
+     - 11.975 mm2, within the locked 12.0 mm2
+     - 001, 028
+
+Weaknesses that are not misses: the top's setup margin at slow func is
++0.108 ns and its worst paths (the core reset's recovery at the corner
+FIFO, scan-in hold cells under a functional maximum delay, scan_en to a
+phase gate in capture) moved by 0.26 ns with a one-row change of the
+band in run 028; the top's mutation check sits at exactly 26 of 30.
