@@ -574,7 +574,8 @@ The block is not signed off. These items are listed in
 ``signoff/pending`` with the run that measured each. The partition
 passes at the release bars (run 042). The top's release run passed
 every check, DRC and LVS on its final layout among them, and failed on
-the detector goal alone (run 044). The top band's utilization is 62.6%
+the detector goal alone (run 044, and run 046 in its shift
+configuration). The top band's utilization is 62.6%
 of its rows on the final layout (run 030), inside the 63% +/- 1
 target.
 
@@ -592,8 +593,8 @@ target.
      - 1.9993 front-face pixels per cycle in the bench against at least
        2.0, and 1.9998 measured inside the detector; the detector's
        schedule peaks at exactly 2.0
-     - 040, 043, 044
+     - 040, 043, 044, 046
    * - Bench time, all runs on RTL (target)
-     - 25.9 s at the partition's release run against 30 s under load;
-       32.5 to 39.2 s inside the whole runs of run 040
-     - 040, 042
+     - 20.5 to 30.9 s in the release runs (30.9 s at the top) against
+       30 s under load; 32.5 to 39.2 s inside the whole runs of run 040
+     - 040, 042, 044 to 046

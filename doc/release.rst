@@ -3,14 +3,16 @@ Mudstone-LDC release 1.0
 
 Release 1.0 is commit 3e6cc46 of this repository: the RTL, testbench,
 reference model, constraints, flow scripts, sign-off configurations and
-documents from which ``make flow`` builds both levels. The commit after
-it adds only records and documents (this file, ``runs/``, the README and
-the reasons of rows in ``signoff/pending``). Figures name the run that
+documents from which ``make flow`` builds both levels. The commits
+after it add only records and documents: this file, ``runs/``, the
+README, the integration and verification notes, and the reasons of rows
+in ``signoff/pending``. Figures name the run that
 made them; the records are in ``runs/``.
 
 **The release is not signed off.** The partition ``ldc_partition``
-passes the release bars. The block ``mudstone_ldc`` passes every check
-of the sign-off command and fails the release bars on one locked goal,
+passes the release bars, in its workload and its shift configuration.
+The block ``mudstone_ldc`` passes every check of the sign-off command in
+both and fails the release bars on one locked goal,
 the corner detector's rate, which ``signoff/pending`` lists as a limit
 that misstates the requirement.
 
@@ -40,6 +42,15 @@ Release runs
      - ``signoff run signoff/mudstone_ldc.toml --release`` at 3e6cc46
      - SIGNOFF FAIL, 30 checks passed, failed: goals (the detector goal
        alone), 36 minutes
+   * - 045
+     - ``signoff run signoff/ldc_partition.shift.toml --release`` at
+       3e6cc46, power and IR drop from the scan-shift activity
+     - SIGNOFF PASS, 30 checks passed, 34 minutes
+   * - 046
+     - ``signoff run signoff/mudstone_ldc.shift.toml --release`` at
+       3e6cc46, power and IR drop from the scan-shift activity
+     - SIGNOFF FAIL, 30 checks passed, failed: goals (the detector goal
+       alone), 31 minutes
 
 At the release bars nothing may be open, the kit's extra DRC rules are
 left out for a design of over 10,000 cells (they ran and passed in the
@@ -118,10 +129,12 @@ Figures of the release runs
      - 0, clean, 0
      - 0, clean, 0
 
-Shift power and drop are those of the shift configurations' whole runs
-in run 040: 13.53 mW and 0.006% at the partition, 77.64 mW and 0.052%
-at the top; on the merged grid of both levels, fed only at the six taps
-a rail, 0.456% at the workload and 0.104% at shift power.
+In shift the release runs of the shift configurations read 13.53 mW
+and 0.006% drop at the partition (run 045) and 77.64 mW and 0.052% at
+the top with the partitions stated (run 046), as the whole runs of run
+040 did. On the merged grid of both levels, fed only at the six taps a
+rail, the drop is 0.456% at the workload and 0.104% at shift power (run
+040, ``make ir-merged ir-merged-shift``).
 
 Known misses
 ------------
@@ -139,13 +152,14 @@ Every open item is a row of ``signoff/pending``:
      - 1.9993 in the bench, a lower bound measured at the pins; 1.9998
        measured inside the detector over the same window. The detector's
        peak is exactly the required two pixels per cycle, and a minimum
-       of 2.0 over whole faces admits no lost cycle. Held to misstate
-       the requirement.
-     - 040, 043, 044
+       of 2.0 over whole faces admits no lost cycle. Listed as
+       misstating the requirement.
+     - 040, 043, 044, 046
    * - Bench time, target 30 s under load
-     - 25.9 s alone at the partition (run 042); 27.3 s at a load of
-       about 13, 32.5 to 39.2 s inside whole runs
-     - 036, 040, 042
+     - 20.5 to 30.9 s in the release runs, each alone on the machine;
+       27.3 s at a load of about 13, 32.5 to 39.2 s inside the whole
+       runs of run 040
+     - 036, 040, 042, 044, 045, 046
    * - Block area, estimate about 6.8 mm2
      - 11.975 mm2, within the locked 12.0 mm2
      - 001, 028
@@ -155,3 +169,9 @@ Weaknesses that are not misses: the top's setup margin at slow func is
 FIFO, scan-in hold cells under a functional maximum delay, scan_en to a
 phase gate in capture) moved by 0.26 ns with a one-row change of the
 band in run 028; the top's mutation check sits at exactly 26 of 30.
+
+Not run again for the release: ``make handoff`` and ``make
+check-views`` (run 035 on the same layouts), ``make shift-hold`` and
+``make shift-current`` (run 030 on the same layouts). ``make signoff``
+ran on commit 4a62d3e (run 040), not on the release commit; the two
+differ only in records and documents.

@@ -721,9 +721,10 @@ sign-off run shared the machine) and 27.9 s at the partition in its
 shift configuration. ``fast9_px_per_cycle`` read 1.9993 and
 ``face_px_per_cycle`` 0.4120.
 
-In the release runs on the same testbench (runs 042 and 044, each alone
-on the machine at 8 jobs) the bench check read 25.9 s at the partition
-and 30.9 s at the top, with every run passing and the same figures.
+In the release runs on the same testbench (runs 042, 044, 045 and 046,
+each alone on the machine at 8 jobs) the bench check read 25.9 s at the
+partition and 30.9 s at the top, and 20.5 s and 24.2 s in their shift
+configurations, with every run passing and the same figures.
 
 Random start states
 -------------------

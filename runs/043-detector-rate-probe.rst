@@ -1,5 +1,5 @@
 Run 043: the detector's rate measured inside the design
-========================================================
+=======================================================
 
 A measurement in a scratch copy of the testbench, to settle whether the
 locked goal ``bench_fast9_px_per_cycle >= 2.0`` is out of reach only

@@ -53,3 +53,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 042,2026-12-25,ldc_partition,release,0.420,0.000,0.042,,0,1094542,--release at 3e6cc46 on the final layout of run 027: SIGNOFF PASS 30 checks in 49 min; bench 25.9 s; mutants 27/30 and 16/20; record 17 of 17; the kit's extra DRC rules left out at a release of over 10000 cells
 043,2026-12-25,mudstone_ldc,probe,,,,,,,scratch bench reading the detector's own signals (not committed to the bench): 1.9998 front-face pixels per cycle counted only in cycles in which a beat waits at its input; no pixel step in 98 of 215072 such cycles (74 in the closing blank-row steps); the locked goal stays listed
 044,2026-12-25,mudstone_ldc,release,0.108,0.000,0.075,,0,903604,--release at 3e6cc46 on the final layout of run 028: SIGNOFF FAIL in 36 min; 30 checks passed; failed only goals (bench_fast9_px_per_cycle 1.9993 against 2.0); bench 30.9 s; mutants 26/30 and 20/20; record 18 of 18
+045,2026-12-25,ldc_partition,release-shift,0.420,0.000,0.042,,0,1094542,shift configuration --release at 3e6cc46: SIGNOFF PASS 30 checks in 34 min; 13.53 mW in shift and 0.006% IR; bench 20.5 s; record 17 of 17
+046,2026-12-25,mudstone_ldc,release-shift,0.108,0.000,0.075,,0,903604,shift configuration --release at 3e6cc46: SIGNOFF FAIL in 31 min; 30 checks passed; failed only goals (bench_fast9_px_per_cycle 1.9993); 77.64 mW in shift and 0.052% IR; bench 24.2 s; record 18 of 18

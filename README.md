@@ -18,8 +18,8 @@ checkout of commit 4a62d3e, whose design, bench, constraints, flow and
 configurations are those of the release (run 040, 5 hours 35 minutes):
 it rebuilt both levels byte for byte from the committed files, every
 project check passed on them, and the four sign-off configurations ran
-whole. Each level then ran at the release bars, where nothing may be
-open (runs 042 and 044, at 3e6cc46):
+whole. Each configuration then ran at the release bars, where nothing
+may be open (runs 042, 044, 045 and 046, at 3e6cc46):
 
 | Configuration | Verdict | Run |
 |---|---|---|
@@ -29,6 +29,8 @@ open (runs 042 and 044, at 3e6cc46):
 | `mudstone_ldc.shift` | SIGNOFF OPEN, 30 checks passed, goals open | 040 |
 | `ldc_partition --release` | SIGNOFF PASS, 30 checks | 042 |
 | `mudstone_ldc --release` | SIGNOFF FAIL, 30 checks passed, goals failed | 044 |
+| `ldc_partition.shift --release` | SIGNOFF PASS, 30 checks | 045 |
+| `mudstone_ldc.shift --release` | SIGNOFF FAIL, 30 checks passed, goals failed | 046 |
 
 The partition is signed off. The block is not: every check passes,
 DRC, LVS and the partition's level check among them, and one locked
@@ -41,17 +43,17 @@ in cycles in which a beat waits, the figure is 1.9998 (run 043). A
 minimum of 2.0 over whole faces admits no lost cycle at a peak of
 exactly two, so the goal as locked is listed as misstating the
 requirement. `make signoff` therefore ends with NOT SIGNED OFF, and the
-top's release run fails on this goal alone.
+top's release runs fail on this goal alone.
 
 Open rows of `signoff/pending`, each with its figure and runs:
 
 - `mudstone_ldc*:goals:bench_fast9_px_per_cycle`: the detector goal
-  above (runs 040, 043, 044).
-- `bench-time`: the bench's runs on RTL read 25.9 s in the partition's
-  release run and 30.9 s in the top's, 27.3 s at a load of about 13,
-  and 32.5 to 39.2 s inside the whole sign-off runs of run 040, against the target of 30 s under
-  load (the sign-off command asks for under 40 s, which they meet; runs
-  036, 040, 042, 044).
+  above (runs 040, 043, 044, 046).
+- `bench-time`: the bench's runs on RTL read 20.5 to 30.9 s in the
+  release runs (30.9 s at the top), 27.3 s at a load of about 13, and
+  32.5 to 39.2 s inside the whole sign-off runs of run 040, against the
+  target of 30 s under load (the sign-off command asks for under 40 s,
+  which they meet; runs 036, 040, 042, 044 to 046).
 - `block-area`: 11.975 mm2 against the specification's estimate of
   about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028).
 
@@ -68,8 +70,8 @@ Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
 The final layouts are those of runs 027 (partition) and 028 (top),
 which `make flow` rebuilds from the committed files byte for byte. Run
 040 is `make signoff` from a clean checkout: the rebuild, the project's
-own checks and the four whole sign-off runs. Runs 042 and 044 are the
-release runs of the partition and the top on the same layouts; every
+own checks and the four whole sign-off runs. Runs 042, 044, 045 and
+046 are the release runs of the four configurations on the same layouts; every
 sign-off figure they share with run 040 is equal to it (their record
 check compares each with `runs/signoff.csv`), and the rows name them
 where they measured it too. Runs 030, 031 and 035
@@ -80,10 +82,10 @@ blank-row stall.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 040, bench `test=workload` |
-| Corner detector, front-face pixels per cycle (locked goal) | at least 2.0 | 1.9993 at the pins; 1.9998 inside the detector; the schedule's peak is 2.0 | 040, 044, bench `test=fast9rate`; 043; listed |
+| Corner detector, front-face pixels per cycle (locked goal) | at least 2.0 | 1.9993 at the pins; 1.9998 inside the detector; the schedule's peak is 2.0 | 040, 044, 046, bench `test=fast9rate`; 043; listed |
 | Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | 040 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 20 | 040, 042, 044 |
-| Bench time, all runs on RTL | 40 s (sign-off), under 30 s under load (target) | partition 25.9 s and top 30.9 s in the release runs, 33.5 s and 39.2 s inside the whole runs; 27.3 s at a load of about 13; listed | 036, 040, 042, 044 |
+| Bench time, all runs on RTL | 40 s (sign-off), under 30 s under load (target) | partition 25.9 s and top 30.9 s in the release runs 042 and 044, 33.5 s and 39.2 s inside the whole runs; 27.3 s at a load of about 13; listed | 036, 040, 042, 044 |
 | Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.649 / +2.913 / +0.420 ns, top +0.108 / +2.026 / +0.342 ns (sign-off) | 040, 042, 044 |
 | Hold, every mode and corner | no negative slack | partition +0.042 ns, top +0.075 ns (sign-off) | 040, 042, 044 |
 | Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.107, shift +2.026, capture +0.359 ns; worst hold +0.040 ns | 040, `make checks` |
@@ -98,7 +100,7 @@ blank-row stall.
 | Router violations | none | 0 at both levels (sign-off routing check) | 040, 042, 044 |
 | DRC and LVS | clean | pass at both levels on the final layouts (the kit's extra rules in run 040) | 040, 042, 044 |
 | Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW with the partitions stated | 040, 042, 044 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 040 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 040, 045, 046 |
 | Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 040, `make ir-merged ir-merged-shift` |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 040, `make check-tm2-spacing` |
 | Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 040, `make check-antenna` |
