@@ -76,8 +76,10 @@ the requirements and the changed plan.
      - High
      - The ring counter holds phase 0 while ``scan_en`` is low; bursts
        are whole five-phase cycles.
-     - The chain shift simulation with one, two and three capture
-       cycles between loads (not built yet).
+     - The chain shift simulation (``make checks``) with no capture and
+       one, two and three capture cycles between loads, through the
+       partition, the top and the whole block on the final netlists
+       (run 030: 218,240 bits through the block).
    * - DR-7
      - A configuration update of about 50 writes straddles a frame
        start about 2% of the time and renders a mixed frame.
@@ -109,10 +111,12 @@ the requirements and the changed plan.
    * - DR-11
      - The top's 18,000 cells do not fit a 0.28 mm band at 63%.
      - Medium
-     - A 0.30 mm band sized from cell area, 10 um channels, a 15 um
-       south strip, a 3.64 mm by 1.94 mm block; utilization defined
-       over the placeable core.
-     - The project's utilization script at both levels.
+     - A band sized from cell area, 10 um channels, a 15 um south
+       strip; utilization defined over the placeable core. The outline
+       changed with the measured size (R3-1, R4-2, R5-2): the released
+       band holds 62.6% of its rows.
+     - The project's utilization script at both levels
+       (``make check-floorplan``, run 030).
    * - DR-12
      - A separate register-domain shift group of about 85 flops cannot
        be balanced within 5% over 16 segments.
@@ -126,7 +130,9 @@ the requirements and the changed plan.
      - Medium
      - Early SRAM clocks, bit masks tied high on whole-word writes, and
        the register tree built to the core tree's delay in test mode.
-     - The hold-buffer area script in every mode (not built yet).
+     - The hold-buffer area script in every mode (``make checks``, run
+       030): 0.09% of cell area at the partition and 0.93% at the top,
+       against 2%.
    * - R2-1
      - A soft reset in mid-segment leaves the top waiting for the rest
        of a segment that never comes, and it then reads pixels as
@@ -155,10 +161,9 @@ the requirements and the changed plan.
      - Medium
      - An IR run on the merged grid of both levels, fed only at the six
        taps per rail and held to 1.6% at workload and shift power.
-     - ``make ir-merged`` and ``make ir-merged-shift``: 0.397% at
-       workload and 0.100% at shift power (0.497% and 0.125% at 1.25
-       times) in run 025, on the layout before the partition outline
-       change. Passes.
+     - ``make ir-merged`` and ``make ir-merged-shift`` on the released
+       layouts (run 031): 0.456% at workload and 0.104% at shift power,
+       0.570% and 0.130% at 1.25 times, against 2%. Passes.
    * - R3-1
      - One bit-exact ray lane synthesizes to about 26,000 cells, so two
        lanes put the partition at 81,000 cells, over its limit, and a
@@ -166,22 +171,27 @@ the requirements and the changed plan.
        1.4.
      - High
      - ``LANES`` is 1, which still peaks at one pixel per cycle against
-       0.41. The partition is 1.43 mm by 1.63 mm and the block 5.76 mm
-       by 1.92 mm, 11.1 mm2 against about 6.8. The area is an open item.
-     - Run 001; the workload run's ``face_px_per_cycle``; the
-       floorplan check.
+       0.41. The released partition is 1.19 mm by 2.01 mm (2.393 mm2) and
+       the block 4.80 mm by 2.49 mm, 11.975 mm2, within the locked
+       12.0 mm2. The area against the specification's estimate of about
+       6.8 mm2 stays open (``block-area`` in ``signoff/pending``).
+     - Run 001; the workload run's ``face_px_per_cycle`` (0.4120, run
+       044); the floorplan check and the die goals (runs 027, 028, 044).
    * - R3-2
      - Two score rows per camera need 656 free words where the line
        delays leave 552, and the two macros idle in a write cycle
        change from row to row, so DR-4's fix does not fit.
      - High
      - One suppression row per camera of three-column maxima with a
-       candidate bit, read and rewritten in a macro cycle of its own.
-       The detector then peaks at 1.33 pixels per cycle against the two
-       that the requirements state, with 2.5 times the front faces'
-       need. The rate is an open item.
+       candidate bit. It first took a macro cycle of its own, which
+       held the detector at 1.33 pixels per cycle. The released detector
+       takes groups of eight columns in four-cycle steps, with the line
+       slots in two macros and the suppression word in the third,
+       turning with the group, and peaks at two pixels per cycle
+       (specification, corner detector). Closed.
      - The ``geometry`` run and the detector unit bench against the
-       reference model.
+       reference model; the ``fast9rate`` run reads 1.9993 against the
+       specification's bound of 1.998 (runs 044 and 046).
    * - R3-3
      - A row's source curve bulges about one line beyond its three
        probes, so the reference geometry itself put 37 pixels outside
@@ -204,10 +214,12 @@ the requirements and the changed plan.
      - The block is 5.76 mm by 1.92 mm, 3:1 against about 2:1, and
        11.06 mm2 against about 6.8.
      - High
-     - A taller partition of about 1.17 mm by 1.99 mm keeps the
-       placeable area and gives a block of about 4.71 mm by 2.34 mm,
-       2:1. Not built; the area and shape are open items.
-     - The floorplan check, once the outline joins the limits.
+     - A taller partition keeps the placeable area. Built at 1.19 mm by
+       2.01 mm, it gives a block of 4.80 mm by 2.49 mm, 1.92:1, so the
+       shape is closed. The area, 11.975 mm2 within the locked 12.0,
+       stays open against the estimate of about 6.8 (R3-1).
+     - The floorplan check and the die goals of the outline, in the
+       locked limits since RTL freeze (runs 027, 028, 044).
    * - R4-3
      - The cell limit of 52,000 leaves 3.9% over the 50,070 synthesized
        cells, less than what hold, tree and repair buffers add.
@@ -221,12 +233,15 @@ the requirements and the changed plan.
        pixels per cycle against 33,340, so the cameras are held for
        about two lines twice a frame.
      - Medium
-     - Open, with the detector rate (R3-2). The workload run still
-       measures 0.412 face pixels per cycle with all cameras paced. The
-       backlog is larger than estimated: on the RTL of commit ee0af25
-       the cameras are held up to 4.3 lines behind their pace at line
-       181 and up to 6.5 lines at line 368. Every camera is back on
-       pace by its last line, and nothing is lost.
+     - Closed with the two-pixel detector (R3-2). On the RTL of commit
+       ee0af25 the cameras were held up to 4.3 lines behind their pace
+       at line 181 and up to 6.5 lines at line 368. On the released RTL
+       no camera falls behind in the upper half of the frame (1 cycle at
+       line 0), and in the lower half each falls at most 3.73 to 3.76
+       lines behind at line 368, in the band where rows bunch near the
+       face's lower edge (R4-5). Every camera is back on pace by its
+       last line, the workload reads 0.4120 face pixels per cycle, and
+       nothing is lost (run 044).
      - The workload run, which prints how far each camera's lines fall
        behind the 160 fps pace in each half of the frame and checks
        every segment and record.
@@ -325,8 +340,9 @@ the requirements and the changed plan.
        whenever beats wait, and a collection buffer per camera lets the
        partitions' beats move while a group waits.
      - The ``fast9rate`` run (1.9993 pixels per cycle over four whole
-       front faces, listed against the goal of 2.0) and the workload run
-       with all four cameras at 160 frames per second.
+       front faces, runs 044 and 046, against the bound of 1.998 that
+       the specification derives in its corner detector section) and the
+       workload run with all four cameras at 160 frames per second.
    * - R5-6
      - The suppression word's fields are not shown, a streaming 3x3
        suppression seems to need more than 8 bits a column, and the read-
@@ -370,9 +386,9 @@ the requirements and the changed plan.
      - The merged-grid IR run places both levels' grids and cells and
        feeds them only at the six taps per rail.
      - ``make ir-merged`` and ``ir-merged-shift`` (review case R2-4):
-       0.397% and 0.100% against 1.6% (run 025, layouts before the
-       outline change); the sign-off grid check connects every SRAM
-       supply pin at both levels.
+       0.456% and 0.104% against 1.6% on the released layouts (run
+       031); the sign-off grid check connects every SRAM supply pin at
+       both levels.
    * - R5-10
      - In the taller partition fetch issue cannot be near all four banks,
        and the early SRAM clock takes 0.5 ns from every path into the

@@ -91,7 +91,9 @@ row's write, and the third reads and rewrites one suppression word in
 the same four cycles (see the corner detector in the specification).
 The schedule model (``python3 model/fast9_schedule.py``) gives 2.0000
 pixels per cycle over whole frames of the four cameras, a margin of 3.7
-over the front faces. Where corners are dense the corner FIFO, which
+over the front faces. The bench measures the rate over whole faces
+against the bound of 1.998 pixels per cycle that the specification
+derives in its corner detector section. Where corners are dense the corner FIFO, which
 sends one record every three cycles, holds the detector instead.
 
 Clocks and modes

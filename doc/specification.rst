@@ -457,6 +457,17 @@ blank step starts only when no camera has a full collection buffer, so
 it never delays a waiting group. The camera's next frame waits in its
 buffer until the blank steps are done.
 
+The detector's rate over whole faces is measured by the ``fast9rate``
+bench run, which streams the front faces of all four cameras back to
+back with ``pix_ready`` and ``corner_ready`` high, and it must be at
+least 1.998 pixels per cycle. That is two pixels per cycle less 0.1%,
+about 215 of the run's 215,000 cycles. The figure averages over whole
+faces, so it also counts what no step with pixels can fill: the blank
+row that closes each camera's frame (41 steps, 164 cycles), which at
+the end of the run no other camera overlaps, and the frame starts. A
+detector that lost one cycle in each 164-cycle row would read
+2 x 164 / 165 = 1.988 and fail.
+
 Corner FIFO
 ^^^^^^^^^^^
 

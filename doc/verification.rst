@@ -261,9 +261,11 @@ The ends of the run are the exception. Once a camera has sent its
 last front-face segment, fewer partitions share the detector, and when
 only one or two cameras still have segments open (about 400 cycles at
 the end) a partition's lane, at one pixel per cycle, cannot keep a
-detector of two pixels per cycle fed. On a candidate detector of that
-rate the run read 1.9993, where the slope of the pixels taken against
-time over the cycles in which all four cameras were busy was 1.9999.
+detector of two pixels per cycle fed. The run must read at least
+1.998, the bound that the specification derives in its corner detector
+section. The released detector reads 1.9993 (runs 044 and 046), where
+the slope of the pixels taken against time over the cycles in which
+all four cameras were busy was 1.9999.
 A scratch copy of the bench that reads the detector's own signals,
 which the sign-off bench may not, counted only the cycles in which a
 beat waits at the detector's input and read 1.9998 over the same

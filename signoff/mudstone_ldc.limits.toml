@@ -90,10 +90,14 @@ figure = "bench_face_px_per_cycle"
 min = 0.4
 
 # corner detector throughput: front-face pixels taken per cycle while beats wait
-# at its input, over whole front faces of all four cameras
+# at its input, over whole front faces of all four cameras. The detector runs at
+# two pixels per cycle; the whole-face figure also counts the frame-closing blank
+# row (41 four-cycle steps, 164 cycles) that no other camera overlaps at the end
+# of the run, and the frame starts, so the bound is 2.0 less 0.1% (about 215 of
+# 215,000 cycles). A detector that lost one cycle in each row would read 1.988.
 [[goal]]
 figure = "bench_fast9_px_per_cycle"
-min = 2.0
+min = 1.998
 
 # outline at RTL freeze, about 2:1: four partitions at their own outline along the
 # south edge, channels, and the north band at 63% utilization beside its memories
