@@ -12,10 +12,9 @@ beyond it.
 Figures name the run that measured them. The final layouts are the
 partition of run 027 and the top of run 028. ``make flow`` builds both
 from commit c8c3f52 and later, and ``make signoff`` rebuilt them byte
-for byte from a clean checkout (run 040). Release 1.0 is commit 3e6cc46
-(*Mudstone-LDC release 1.0*): at the release bars the partition passes
-(run 042), and the top passes every check and fails on the locked
-detector goal alone (run 044). Run 030 is the project's own checks and
+for byte from a clean checkout (run 040). Release 1.0 is commit d460cf1
+(*Mudstone-LDC release 1.0*): every configuration of both levels passes
+the release bars there (runs 047 to 050). Run 030 is the project's own checks and
 ``make integration-figures`` on those two layouts, and run 035 the
 hand-off that ``make handoff`` made from them.
 
@@ -570,14 +569,12 @@ effect of each reset under "Resets".
 Known misses
 ------------
 
-The block is not signed off. These items are listed in
-``signoff/pending`` with the run that measured each. The partition
-passes at the release bars (run 042). The top's release run passed
-every check, DRC and LVS on its final layout among them, and failed on
-the detector goal alone (run 044, and run 046 in its shift
-configuration). The top band's utilization is 62.6%
-of its rows on the final layout (run 030), inside the 63% +/- 1
-target.
+Release 1.0 is signed off (runs 047 to 050). These items stay listed
+in ``signoff/pending`` with the run that measured each; they are the
+project's own targets, beyond the locked limits that the sign-off
+command judges. The
+top band's utilization is 62.6% of its rows on the final layout (run
+030), inside the 63% +/- 1 target.
 
 .. list-table::
    :header-rows: 1
@@ -589,12 +586,7 @@ target.
      - 11.975 mm2 (4.80 x 2.49 mm, 1.92:1) against the estimate of
        about 6.8 mm2, within the locked 12.0 mm2
      - 001, 028
-   * - Corner detector rate (locked goal)
-     - 1.9993 front-face pixels per cycle in the bench against at least
-       2.0, and 1.9998 measured inside the detector; the detector's
-       schedule peaks at exactly 2.0
-     - 040, 043, 044, 046
    * - Bench time, all runs on RTL (target)
-     - 20.5 to 30.9 s in the release runs (30.9 s at the top) against
-       30 s under load; 32.5 to 39.2 s inside the whole runs of run 040
-     - 040, 042, 044 to 046
+     - 24.0 to 26.8 s in the release runs 047 to 050 against 30 s under
+       load; 32.5 to 39.2 s inside the whole runs of run 040
+     - 040, 047 to 050

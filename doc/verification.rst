@@ -263,7 +263,7 @@ only one or two cameras still have segments open (about 400 cycles at
 the end) a partition's lane, at one pixel per cycle, cannot keep a
 detector of two pixels per cycle fed. The run must read at least
 1.998, the bound that the specification derives in its corner detector
-section. The released detector reads 1.9993 (runs 044 and 046), where
+section. The released detector reads 1.9993 (runs 048 and 050), where
 the slope of the pixels taken against time over the cycles in which
 all four cameras were busy was 1.9999.
 A scratch copy of the bench that reads the detector's own signals,
@@ -726,7 +726,10 @@ shift configuration. ``fast9_px_per_cycle`` read 1.9993 and
 In the release runs on the same testbench (runs 042, 044, 045 and 046,
 each alone on the machine at 8 jobs) the bench check read 25.9 s at the
 partition and 30.9 s at the top, and 20.5 s and 24.2 s in their shift
-configurations, with every run passing and the same figures.
+configurations, with every run passing and the same figures. In the
+release runs of the signed-off release 1.0 (runs 047 to 050, each at 8
+jobs with at most two single-threaded jobs beside it) it read 24.0 s
+and 24.7 s, and 25.7 s and 26.8 s in the shift configurations.
 
 Random start states
 -------------------

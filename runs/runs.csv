@@ -55,3 +55,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 044,2026-12-25,mudstone_ldc,release,0.108,0.000,0.075,,0,903604,--release at 3e6cc46 on the final layout of run 028: SIGNOFF FAIL in 36 min; 30 checks passed; failed only goals (bench_fast9_px_per_cycle 1.9993 against 2.0); bench 30.9 s; mutants 26/30 and 20/20; record 18 of 18
 045,2026-12-25,ldc_partition,release-shift,0.420,0.000,0.042,,0,1094542,shift configuration --release at 3e6cc46: SIGNOFF PASS 30 checks in 34 min; 13.53 mW in shift and 0.006% IR; bench 20.5 s; record 17 of 17
 046,2026-12-25,mudstone_ldc,release-shift,0.108,0.000,0.075,,0,903604,shift configuration --release at 3e6cc46: SIGNOFF FAIL in 31 min; 30 checks passed; failed only goals (bench_fast9_px_per_cycle 1.9993); 77.64 mW in shift and 0.052% IR; bench 24.2 s; record 18 of 18
+047,2026-12-26,ldc_partition,release,0.420,0.000,0.042,,0,1094542,--release at d460cf1 (detector goal at least 1.998) on the final layout of run 027: SIGNOFF PASS 30 checks in 45 min; bench 24.0 s; mutants 27/30 and 16/20; record 17 of 17
+048,2026-12-26,mudstone_ldc,release,0.108,0.000,0.075,,0,903604,--release at d460cf1 on the final layout of run 028: SIGNOFF PASS 31 checks in 36 min; goals 3 of 3 (detector 1.9993 against at least 1.998); bench 24.7 s; mutants 26/30 and 20/20; record 18 of 18
+049,2026-12-26,ldc_partition,release-shift,0.420,0.000,0.042,,0,1094542,shift configuration --release at d460cf1: SIGNOFF PASS 30 checks in 38 min; 13.53 mW in shift and 0.006% IR; bench 25.7 s; record 17 of 17
+050,2026-12-26,mudstone_ldc,release-shift,0.108,0.000,0.075,,0,903604,shift configuration --release at d460cf1: SIGNOFF PASS 31 checks in 35 min; goals pass (detector 1.9993 against at least 1.998); 77.64 mW in shift and 0.052% IR; bench 26.8 s; record 18 of 18
