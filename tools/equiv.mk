@@ -21,37 +21,37 @@ EQUIV_REF_mudstone_ldc := --blackbox ldc_partition
 EQUIV_FINAL_ldc_partition :=
 EQUIV_FINAL_mudstone_ldc := --connect u_part3.scan_in=scan_in
 
-# $(call equiv_job,LEVEL,JOB,GOLDEN,CANDIDATE,OPTIONS)
+# $(call equiv_job,NAME,JOB,GOLDEN,CANDIDATE,OPTIONS,LEVEL)
 define equiv_job
-python3 tools/equiv.py job $(EQUIV_DIR)/$(1)/$(2).yaml --design designs/$(1).json --top $(1) \
-  --golden in/$(3) --candidate in/$(4) --boxes in/ref.v.boxes $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) \
+python3 tools/equiv.py job $(EQUIV_DIR)/$(1)/$(2).yaml --design designs/$(1).json --top $(6) \
+  --golden in/$(3) --candidate in/$(4) --boxes in/ref.v.boxes $(foreach lib,$(EQUIV_LIBS_$(6)),--lib $(lib)) \
   $(foreach constant,$(EQUIV_CONSTANTS),--constant $(constant)) --threads $(EQUIV_THREADS) \
   --budget $(EQUIV_BUDGET_S) $(5)
 endef
 
 # A single job from the reference to the final netlist found no answer on the
 # partition, so each level's proof passes through its synthesized netlist.
-# $(call equiv_level,LEVEL,RTL_FILES)
-define equiv_level
+# $(call equiv_design,NAME,LEVEL,RTL_FILES,SYNTH_FOLDER,FINAL_NETLIST)
+define equiv_design
 .PHONY: equiv-$(1)
 equiv-$(1):
 	rm -rf $(EQUIV_DIR)/$(1)
 	mkdir -p $(EQUIV_DIR)/$(1)/in
-	$(SYNTH) ref --top $(1) $(EQUIV_REF_$(1)) $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/$(1)/findings.txt -o $(EQUIV_DIR)/$(1)/in/ref.v $(2) \
+	$(SYNTH) ref --top $(2) $(EQUIV_REF_$(2)) $(foreach lib,$(EQUIV_LIBS_$(2)),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/$(1)/findings.txt -o $(EQUIV_DIR)/$(1)/in/ref.v $(3) \
 	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -30 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/$(1)/stages $(EQUIV_DIR)/$(1)/in/stages
-	python3 tools/equiv.py netlist $(SYNTH_DIR)/$(1)/synth.v $(EQUIV_DIR)/$(1)/in/synth.v --remove-port scan_out
-	python3 tools/equiv.py netlist $(PNR_DIR)/$(1)/final.v $(EQUIV_DIR)/$(1)/in/final.v --remove-port scan_out \
-	  $(EQUIV_FINAL_$(1))
-	$(call equiv_job,$(1),synth,ref.v,synth.v,--reference --hints in/stages)
-	$(call equiv_job,$(1),final,synth.v,final.v,)
+	cp -r $(4)/stages $(EQUIV_DIR)/$(1)/in/stages
+	python3 tools/equiv.py netlist $(4)/synth.v $(EQUIV_DIR)/$(1)/in/synth.v --remove-port scan_out
+	python3 tools/equiv.py netlist $(5) $(EQUIV_DIR)/$(1)/in/final.v --remove-port scan_out \
+	  $(EQUIV_FINAL_$(2))
+	$(call equiv_job,$(1),synth,ref.v,synth.v,--reference --hints in/stages,$(2))
+	$(call equiv_job,$(1),final,synth.v,final.v,,$(2))
 	$$(call prove,$(EQUIV_DIR)/$(1),synth)
 	$$(call prove,$(EQUIV_DIR)/$(1),final)
 endef
 
-$(eval $(call equiv_level,ldc_partition,$(PARTITION_RTL)))
-$(eval $(call equiv_level,mudstone_ldc,$(TOP_RTL)))
+$(eval $(call equiv_design,ldc_partition,ldc_partition,$(PARTITION_RTL),$(SYNTH_DIR)/ldc_partition,$(PNR_DIR)/ldc_partition/final.v))
+$(eval $(call equiv_design,mudstone_ldc,mudstone_ldc,$(TOP_RTL),$(SYNTH_DIR)/mudstone_ldc,$(PNR_DIR)/mudstone_ldc/final.v))
 
 .PHONY: equiv
 equiv: equiv-ldc_partition equiv-mudstone_ldc
