@@ -33,6 +33,9 @@ SCAN_SWAP := flow/scan/swap.tcl flow/scan/clock_roots.tcl
 SCAN_STITCH := flow/scan/stitch.tcl flow/scan/clock_roots.tcl
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# Release 1.1, after the views it synthesizes against
+include flow/eco.mk
+
 # GDS merge
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -53,14 +56,15 @@ endef
   partition-floorplan partition-pdn partition-place partition-cts partition-route partition-final \
   top-floorplan top-pdn top-place top-cts top-route top-final
 
-all: flow pictures check-floorplan
+all: flow pictures check-floorplan eco
 
 # Every result again, from the committed files alone
 rebuild: clean
 	$(MAKE) all
 
 clean:
-	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR) $(EQUIV_DIR) \
+	  $(ECO_DIR)
 
 flow: partition-final top-final
 partition: partition-final views
@@ -482,22 +486,24 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off
-# Both levels are built again from the committed files, the project's own
-# checks run on them, and every sign-off configuration runs whole, one at a
-# time and the partition first, since the top's run reads the partition's
-# verdict. Each step runs even when an earlier one failed. The shift
+# Both levels are built again from the committed files, release 1.1's ECO
+# on the top's routed database, the project's own checks run on both
+# releases, and every sign-off configuration runs whole, one at a time and
+# the partition first, since the top's run reads the partition's verdict.
+# Each step runs even when an earlier one failed. The shift
 # configurations' own power feeds the merged shift grid.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift
+SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift mudstone_ldc.eco mudstone_ldc.eco-shift
 SIGNOFF_STEPS := check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing check-antenna \
-  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift
+  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift equiv-mudstone_ldc_eco eco-checks eco-power eco-ir-merged
 
 .PHONY: signoff
 signoff:
 	rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$(config).log)
 	$(MAKE) clean
 	$(MAKE) flow
+	$(MAKE) eco-source eco-synth eco
 	$(MAKE) -k $(SIGNOFF_STEPS); status=$$?; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config: $$(grep -s '^SIGNOFF ' $(SIGNOFF_DIR)/$$config.log | tail -1 | grep . || echo no verdict)"; \

@@ -179,8 +179,8 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
    * - 0x000
      - ID
      - RO
-     - 0x4C444301
-     - block identifier
+     - 0x4C444302
+     - block identifier; bits 7:0 are the release (0x01 in release 1.0)
    * - 0x001
      - CONTROL
      - RW
@@ -196,6 +196,12 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
      - RO
      - 0
      - corner records sent, wrapping
+   * - 0x004
+     - MIN_SCORE
+     - RW
+     - 0
+     - bits 11:0, the lowest score of a corner record that is sent
+       (release 1.1; in release 1.0 the address is unlisted)
 
 .. list-table:: Partition registers
    :header-rows: 1
@@ -249,6 +255,14 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
        26-bit in 25:0, 14 fraction bits), column step x, y, z and row
        step x, y, z (signed 16-bit in 15:0, 14 fraction bits)
 
+The detector judges each record against MIN_SCORE as it loads the
+record into its emitter. A record whose score is below MIN_SCORE is
+dropped there, so it is never written to the corner FIFO, never sent on
+``corner_`` and never counted in CORNER_COUNT. Records already loaded
+are sent and counted as before. With MIN_SCORE at 0 no record is
+dropped, and the block behaves exactly as release 1.0. The core reset
+clears MIN_SCORE, like FAST_THRESHOLD.
+
 Shadow registers reset to 0 and read back their shadow value, sign
 extended. The active set, which the datapath uses, is loaded from the
 shadow set at the start of the first frame after a COMMIT.
@@ -293,6 +307,14 @@ Where requests meet
      - the segment is still sent; a part of a segment is dropped
    * - a write and a read of the corner FIFO in one cycle
      - the write goes first and the read waits
+   * - a MIN_SCORE write while the detector runs
+     - takes effect at a record that this document does not name; every
+       record loaded after ``reg_ack`` rises for the write is judged
+       against the new value
+   * - a MIN_SCORE write while records wait in the emitter, the corner
+       FIFO or on ``corner_``
+     - those records were judged when they were loaded; they are sent
+       and counted
 
 Resets
 ------

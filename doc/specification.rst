@@ -9,9 +9,12 @@ SG13G2 for a 128 MHz core clock. The design has two levels. The partition
 ``mudstone_ldc`` holds the four partitions, the output arbiter, the corner
 detector, the corner FIFO, the register port and the test controller.
 
-This document is the functional specification. The reference model in
-``model/`` follows it bit for bit, and the testbench checks the RTL
-against that model. Ports, registers, resets and the test protocol as an
+This document is the functional specification. It describes release
+1.1, which differs from release 1.0 only in the corner detector's
+minimum score (MIN_SCORE) and the release byte of ID. The reference
+model in ``model/`` follows release 1.0 bit for bit, and its copy with
+the release 1.1 patch of ``eco/`` follows this document. The testbench
+checks the RTL of each release against its own model. Ports, registers, resets and the test protocol as an
 integrator sees them are in ``doc/interface.rst``. The floorplan, clocks
 and budgets are in ``doc/plan.rst``.
 
@@ -448,6 +451,15 @@ which keeps raster order. No two adjacent positions are both reported,
 so a step gives at most four records. A step reports only rows 3 to 324
 and columns 3 to 324, so words left from an earlier frame report
 nothing.
+
+The records that a step reports are loaded into the emitter in cycle
+``s + 3``, together with the waiting record of column 324, and leave it
+one a cycle. From release 1.1 each record is judged as it is loaded: a
+record whose score is below MIN_SCORE is not loaded, so it never reaches
+the corner FIFO and is never counted in CORNER_COUNT. Suppression is
+decided before this, so a dropped record still suppresses its
+neighbours. Release 1.0 has no MIN_SCORE and loads every reported
+record, which release 1.1 does with MIN_SCORE at 0.
 
 After group 40 of row 327 the camera runs a blank row 328 of 41 steps
 and a row 329 of three steps (groups 0 to 2), with no pixels and all

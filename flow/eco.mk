@@ -1,0 +1,125 @@
+# Release 1.1, included by the root Makefile
+#
+#   make eco-source    the patched copy of rtl/, tb/, model/ and tests/
+#   make eco-synth     its synthesis, in a folder of its own
+#   make eco           the ECO on release 1.0's routed top, to GDS
+#   make equiv-mudstone_ldc_eco   its netlist against the patched RTL
+#
+# Release 1.0's sources, synthesis and layout are never written here, so
+# make flow keeps giving release 1.0.
+
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth/mudstone_ldc
+ECO_TOP_DIR := $(ECO_DIR)/pnr/mudstone_ldc
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl tb model tests
+
+.PHONY: eco eco-source eco-synth eco-place eco-route eco-final
+
+eco-source: $(ECO_SOURCE)/source.sha
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+eco-place: $(ECO_TOP_DIR)/eco_place.odb
+eco-route: $(ECO_TOP_DIR)/eco_route.odb
+eco-final: $(ECO_TOP_DIR)/final.gds
+eco: eco-final
+
+# Patched copy
+# The copy is made again from the committed trees whenever a patch or a
+# source file changes.
+$(ECO_SOURCE)/source.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@find $(ECO_TREES) -type f | sort | xargs cat $(ECO_PATCHES) | sha256sum > $(ECO_DIR)/source.sha.new
+	@if [ -f $@ ] && cmp -s $(ECO_DIR)/source.sha.new $@; then rm $(ECO_DIR)/source.sha.new; else \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_TREES) $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	  mv $(ECO_DIR)/source.sha.new $@ && echo "eco: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; fi
+
+# Synthesis of the patched top, against the same partition model as release 1.0
+ECO_RTL = $(call design_files,mudstone_ldc_eco)
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SOURCE)/source.sha FORCE | $(PARTITION_VIEWS)
+	@$(call content_stamp,$@,designs/mudstone_ldc_eco.json $< $(SYNTH_COMMON) constraints/mudstone_ldc/func.sdc \
+	  $(PARTITION_LIB))
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs.sha
+	$(call synthesize,mudstone_ldc,$(@D),$(ECO_RTL),$(PARTITION_LIB))
+	@cat $(@D)/cell_counts.txt
+
+# ECO placement: new cells in place of fillers, every release 1.0 cell fixed
+ECO_INPUTS := $(FLOW_COMMON) flow/settings/mudstone_ldc.tcl constraints/mudstone_ldc/func.sdc \
+  constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc
+
+$(ECO_TOP_DIR)/eco_place.sha: $(TOP_DIR)/final.sha FORCE
+	@$(call content_stamp,$@,$(ECO_INPUTS) flow/eco_place.tcl $<)
+
+$(ECO_TOP_DIR)/eco_place.odb: export FLOW_LEVEL = mudstone_ldc
+$(ECO_TOP_DIR)/eco_place.odb: export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_TOP_DIR)/eco_place.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_TOP_DIR)/eco_place.odb: export ECO_START = $(TOP_DIR)/final.odb
+$(ECO_TOP_DIR)/eco_place.odb: export ECO_START_CHAINS = $(TOP_DIR)/scan_chains.def
+$(ECO_TOP_DIR)/eco_place.odb: $(ECO_TOP_DIR)/eco_place.sha | $(TOP_DIR)/final.odb
+	$(call pnr,flow/eco_place.tcl,$(ECO_TOP_DIR)/eco_place.log)
+
+# ECO routing of the changed nets, and repair of the new logic's paths
+$(ECO_TOP_DIR)/eco_route.sha: $(ECO_TOP_DIR)/eco_place.sha FORCE
+	@$(call content_stamp,$@,$(ECO_INPUTS) flow/eco_route.tcl $<)
+
+$(ECO_TOP_DIR)/eco_route.odb: export FLOW_LEVEL = mudstone_ldc
+$(ECO_TOP_DIR)/eco_route.odb: export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_TOP_DIR)/eco_route.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_TOP_DIR)/eco_route.odb: $(ECO_TOP_DIR)/eco_route.sha | $(ECO_TOP_DIR)/eco_place.odb
+	$(call pnr,flow/eco_route.tcl,$(ECO_TOP_DIR)/eco_route.log)
+
+# Final database, DEF, netlist, parasitics and GDS of release 1.1
+$(ECO_TOP_DIR)/final.sha: $(ECO_TOP_DIR)/eco_route.sha FORCE
+	@$(call content_stamp,$@,$(ECO_INPUTS) flow/eco_final.tcl $<)
+
+$(ECO_TOP_DIR)/final.odb: export FLOW_LEVEL = mudstone_ldc
+$(ECO_TOP_DIR)/final.odb: export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_TOP_DIR)/final.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_TOP_DIR)/final.odb: $(ECO_TOP_DIR)/final.sha | $(ECO_TOP_DIR)/eco_route.odb
+	$(call pnr,flow/eco_final.tcl,$(ECO_TOP_DIR)/final.log)
+
+$(ECO_TOP_DIR)/gds.sha: $(ECO_TOP_DIR)/final.sha $(PARTITION_DIR)/gds.sha FORCE
+	@$(call content_stamp,$@,flow/gds.py $(ECO_TOP_DIR)/final.sha $(PARTITION_DIR)/gds.sha)
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.sha | $(ECO_TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds
+	$(call stream,$(ECO_TOP_DIR)/final.def,$(KIT_LEFS) $(VIEWS_DIR)/ldc_partition.lef,$(KIT_GDS) $(PARTITION_DIR)/final.gds,$@)
+
+# Equivalence of the ECO's netlist with the patched RTL, through its synthesis
+$(eval $(call equiv_design,mudstone_ldc_eco,mudstone_ldc,$(ECO_RTL),$(ECO_SYNTH_DIR),$(ECO_TOP_DIR)/final.v))
+equiv-mudstone_ldc_eco: $(ECO_SOURCE)/source.sha
+
+# The project's own checks on release 1.1's layout: scan shift through every
+# chain, the reset check, hold buffers, insertion delay, flat timing and
+# shift hold, chains, floorplan, TopMetal2 spacing, and the merged grid's
+# drop with the 1.1 configurations' own power. The partition's power comes
+# from its own runs, which release 1.1 leaves as they are.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_POWER_DIR := $(ECO_DIR)/power
+
+.PHONY: eco-checks eco-power eco-ir-merged
+eco-checks:
+	$(MAKE) checks shift-hold TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
+	python3 scripts/check_chains.py $(ECO_TOP_DIR)/final.def --lef $(VIEWS_DIR)/ldc_partition.lef
+	FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(ECO_TOP_DIR) FLOW_DEF=$(ECO_TOP_DIR)/final.def FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
+	  FLOW_FINAL_DEF=$(ECO_TOP_DIR)/final.def \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+	$(MAKE) check-tm2-spacing TOP_DIR=$(ECO_TOP_DIR)
+
+eco-power:
+	signoff run signoff/mudstone_ldc.eco.toml --only power,ir -j $(THREADS) --out $(ECO_POWER_DIR)/mudstone_ldc-power
+	signoff run signoff/mudstone_ldc.eco-shift.toml --only power,ir -j $(THREADS) --out $(ECO_POWER_DIR)/mudstone_ldc-shift
+
+eco-ir-merged:
+	python3 scripts/ir_merged.py --top-def $(ECO_TOP_DIR)/final.def --partition-def $(PARTITION_DIR)/final.def \
+	  --top-power $(ECO_POWER_DIR)/mudstone_ldc-power/power/instances.tsv \
+	  --partition-power $(POWER_DIR)/ldc_partition/power/instances.tsv \
+	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --limit $(IR_LIMIT_PCT) --scale $(IR_SCALE) --out $(ECO_DIR)/ir_merged/func \
+	  --pnr "$(PNR_RUN)"
+	python3 scripts/ir_merged.py --top-def $(ECO_TOP_DIR)/final.def --partition-def $(PARTITION_DIR)/final.def \
+	  --top-power $(ECO_POWER_DIR)/mudstone_ldc-shift/power/instances.tsv \
+	  --partition-power $(POWER_DIR)/ldc_partition-shift/power/instances.tsv \
+	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --limit $(IR_LIMIT_PCT) --scale $(IR_SCALE) --out $(ECO_DIR)/ir_merged/shift \
+	  --pnr "$(PNR_RUN)"
