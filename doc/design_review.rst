@@ -10,7 +10,9 @@ change the plan. Findings R4-1 to R4-7 come from a review of the changed
 plan by a reviewer who had only the requirements and the plan.
 Findings R5-1 to R5-12 come from a review of the plan after its outline
 and the corner detector's schedule changed, by one reviewer who had only
-the requirements and the changed plan.
+the requirements and the changed plan. Findings ECO-1 to ECO-4 come from a review of
+the release 1.1 ECO plan by one reviewer who had the requirements, the
+plan and the released design.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +419,56 @@ the requirements and the changed plan.
        beside it.
      - Reading of the plan against the floorplan log and the synthesis
        log.
+   * - ECO-1
+     - MIN_SCORE's bits must cross about 1.1 to 2.4 mm from the register
+       port to the detector, no release cell can carry them, and a
+       compare on the corner FIFO's write path would sit in front of the
+       macro's pins with their early clock.
+     - High
+     - The compare masks a record as the emitter loads it, so the FIFO
+       push stays a register output. MIN_SCORE stands by the emitter and
+       its strobe and write data come on new nets with repeaters. The
+       new paths are timed at slow after placement and before routing.
+       The late scores of slots 5 to 8 take a carry-lookahead compare.
+     - The ECO placement stage's report of the new paths at slow (runs
+       051 and 052); the 1.1 configurations' slack and electrical
+       checks, which are open (``signoff/pending``).
+   * - ECO-2
+     - The common top configuration names release 1.0's RTL and
+       synthesis, and included files cannot be overridden; synthesizing
+       the patched copy into release 1.0's folder would rebuild its
+       layout.
+     - High
+     - The patched copy has its own design file
+       (``designs/mudstone_ldc_eco.json``), synthesis target and folder
+       (``build/eco``), and the 1.1 configurations a common file of their
+       own that names them.
+     - ``make flow`` stage keys and the release layouts' checksums,
+       unchanged after ``make eco`` (run 052); the equivalence of the
+       ECO netlist with the patched RTL (``make
+       equiv-mudstone_ldc_eco``, run 052); CI.
+   * - ECO-3
+     - Every row is filled, and the flow's repair rounds remove and
+       replace every filler, so the flow's own pattern would remove and
+       add tens of thousands of cells.
+     - High
+     - The ECO removes only the fillers under each new cell and fills
+       only the gaps beside it. Release 1.0's wires are held fixed while
+       the router runs, so only the nets that gained or lost a pin are
+       routed again, and new cells stay out of stretches whose fixed
+       wires leave no way into a pin.
+     - The frozen check and the cells and nets goals of the 1.1
+       configurations (run 052).
+   * - ECO-4
+     - A MIN_SCORE write meets records already in the emitter and the
+       FIFO, the model is not cycle-timed, and with MIN_SCORE always 0 a
+       mutant in the compare survives. A new bench run would push the
+       bench past its 40 s.
+     - Medium
+     - The specification judges a record as the emitter loads it;
+       records past that point are sent and counted. The workload case
+       sets MIN_SCORE to 1009, the score of 8 of its 769 records, so
+       ``>=`` and ``>`` give different records, and the registers run
+       reads MIN_SCORE and the new ID back. No new run.
+     - The patched bench on RTL (14 of 14 in the bench check), the
+       patched RTL's coverage and mutants (run 052).

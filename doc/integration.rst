@@ -566,6 +566,22 @@ The register map is in *Mudstone-LDC interface*, under "Registers", with
 the outcome of requests that meet under "Where requests meet" and the
 effect of each reset under "Resets".
 
+Release 1.1
+-----------
+
+Release 1.1 changes the register map and nothing else that the chip
+sees: MIN_SCORE at word 0x004 and the release byte of ID, 0x4C444302
+(*Mudstone-LDC interface*, Registers). The pins, their order and places,
+the outline, the supply taps, the clocks, the modes and the scan ports
+stay as in release 1.0; the frozen check of its configurations finds no
+change to ports, pin order, outline or the place of any release 1.0 cell
+(run 052). The ECO adds 677 cells, 13 of them scan registers, one in
+each of 13 chains, so those chains are one register longer.
+
+Release 1.1 is not released. Its layout misses the setup margin at the
+slow corner in func (run 052, ``signoff/pending``), so its hand-off
+views are not built and release 1.0 remains the release to integrate.
+
 Known misses
 ------------
 

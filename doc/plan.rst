@@ -355,3 +355,110 @@ Budgets
      - camera 2.8 ns, pixels 3.9 ns, corners 4.3 ns, register port
        10 ns, scan 20 ns of the 50 ns shift cycle, ``scan_en`` in
        capture 4.0 ns at the top's port and 7.0 ns at a partition's pin
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds MIN_SCORE to the top and changes the release byte of
+ID (specification, corner detector, and the interface's register
+table). It is made as a change to a released block: a scripted ECO on
+release 1.0's routed top, so that ``make flow`` keeps giving release
+1.0 byte for byte. The partition is untouched.
+
+The RTL and testbench change is a pair of patches in ``eco/``. ``make
+eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
+``build/eco/source`` and applies them there, and ``make eco-synth``
+synthesizes the patched top into ``build/eco/synth`` from the design
+file ``designs/mudstone_ldc_eco.json``. ``make eco`` runs three stages
+on release 1.0's final top database, each saved: ``eco_place``,
+``eco_route`` and ``eco_final``, into ``build/eco/pnr``.
+
+The new logic is not taken from the patched synthesis. Synthesis
+restructures ``fast9`` and ``reg_port`` as a whole, so its cells cannot
+be lifted one by one onto release 1.0's netlist. The placement stage
+instead states each edit on release 1.0's register outputs and data
+pins, and equivalence proves the result equal to the patched synthesis.
+The new registers take the names that synthesis gives the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Where
+     - Cells (run 052)
+   * - Decode of words 0x004 and 0x000 from the held address, write
+       enable and the register port's start, and the MIN_SCORE strobe
+       register
+     - register port, west
+     - 13
+   * - Read-back of MIN_SCORE and the new ID on the read data registers'
+       data pins
+     - by each register's old driver
+     - 14
+   * - MIN_SCORE, twelve scan registers with a hold multiplexer each
+     - by the emitter, each by a register whose clock leaf it shares
+     - 24
+   * - A compare for each of the nine emitter slots: generate and
+       propagate gates for each score bit, a carry-lookahead tree of
+       four levels, and a gate on each ``emit`` data pin that is open
+       except while the emitter loads
+     - by the emitter
+     - 388
+   * - Buffers that take a score bit or a register output off a release
+       net with no room for two more loads or with over 0.15 pF
+     - by each net's driver
+     - 137
+   * - Repeaters on the strobe, the write data and the read-back
+     - along the band, one every 700 um
+     - 43
+   * - A buffer on each new register's scan input
+     - by the register
+     - 13
+   * - Repair of the new logic
+     -
+     - 45
+   * - Total, as the frozen check counts it
+     -
+     - 677
+
+Each new register sits in a different scan chain, between two
+registers of that chain's core segment, so no chain grows by more than
+one register and every lockup stays where it is. Its clock comes from a
+leaf whose registers all keep 1 ns of slack and which has room for a
+load, and its reset and scan enable from the nearest leaves of their
+trees with room.
+
+Every new cell takes the place of the fillers under it, and the gaps
+beside it are filled again; the frozen check counts no filler. Release
+1.0's wires are held fixed while the router runs, so it routes only the
+nets that gained or lost a pin (890 in run 052) and cannot move a
+release wire to make way. A new cell therefore keeps out of stretches
+of a row that a fixed Metal1 or Metal2 wire crosses or that six or more
+Metal3 wires fill, and one site away from every release cell, or the
+router finds no way into its pins. Repair may change only the new nets
+and cells: every release net, the changed ones included, is marked so
+that repair leaves it alone, because a buffer on a release net moves
+the arrival at its other loads.
+
+The configurations of release 1.1 bound the cells added at 750 and the
+nets routed again at 1,000, about 10% over run 052's 677 and 890 for
+the repair's variation, and keep release 1.0's setup margin of 0.05 ns
+at the slow corner in every mode.
+
+The ECO does not meet that margin in func (run 052): setup at slow is
+-0.053 ns on two endpoints, the emitter's path to the corner FIFO's data
+pins, which had +0.176 ns in release 1.0. Its cells are release 1.0's and
+unchanged. New wires beside its wires and beside the clock net above
+``emit[6]`` add 8 to 12 fF to four of its nets and delay its launch by
+0.03 ns, 0.23 ns in all, and repair may not touch it. Shift (+2.020 ns)
+and capture (+0.300 ns) meet the margin. Meeting it in func needs either
+sizing of release cells on that path, which this ECO's rules exclude, or
+new wires kept further from it, which a spacing rule on the new nets
+could not give (the router left over 14,000 violations beside the fixed
+wires, run 051).
+
+Release 1.0 has no spare cells, so this ECO adds cells and needs a full
+set of masks. A metal-only change would need spare cells (flip-flops,
+multiplexers and a few gates of each kind, with their inputs tied) placed
+through the core in a release before it, and an ECO that connects them
+in the metal layers alone.

@@ -5,8 +5,8 @@ Release 1.0 is commit d460cf1 of this repository: the RTL, testbench,
 reference model, constraints, flow scripts, sign-off configurations and
 documents from which ``make flow`` builds both levels. The commits
 after it add records, documents and release 1.1's own files (the
-``eco/`` patch, its stage scripts and configurations), none of which
-``make flow`` reads. Figures name the run that made them; the records
+``eco/`` patches, the ECO stage scripts and their configurations), none
+of which ``make flow`` reads. Figures name the run that made them; the records
 are in ``runs/``.
 
 **Release 1.0 is signed off.** The four configurations of both levels
@@ -179,3 +179,42 @@ check-views`` (run 035 on the same layouts), ``make shift-hold`` and
 ran on commit 4a62d3e (run 040), not on the release commit; the two
 differ in records, documents and the top's locked detector goal, the
 only item that left run 040's top configurations OPEN.
+
+Release 1.1
+-----------
+
+Release 1.1 adds MIN_SCORE (word 0x004) and ID 0x4C444302 as a scripted
+ECO on release 1.0's routed top (*Mudstone-LDC implementation plan*,
+Release 1.1 ECO). **It is not released.** Its configurations
+``signoff/mudstone_ldc.eco.toml`` and ``mudstone_ldc.eco-shift.toml``
+have not run whole and miss the setup margin at the slow corner in
+func; the miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State (run 052)
+   * - Patched RTL and bench
+     - the nine runs pass (bench check 14 of 14); coverage 99.87% of
+       lines and 99.24% of branches; mutants 26 of 30 and 20 of 20
+   * - Equivalence of the ECO netlist with the patched RTL
+     - proved, through the patched synthesis (``make
+       equiv-mudstone_ldc_eco``)
+   * - Frozen check against release 1.0's routed top
+     - ports, pin order, outline and placement unchanged; 677 cells
+       added, none removed, resized or moved; 890 nets routed again
+   * - Router violations
+     - 0
+   * - Setup at slow, func / shift / capture, hold
+     - -0.053 / +2.020 / +0.300 ns against at least +0.05 (func missed,
+       ``signoff/pending``); hold +0.076 ns
+   * - Release 1.0 kept
+     - ``make flow``'s final DEF and GDS of both levels unchanged after
+       ``make eco`` (checksums in run 052)
+
+Not run for release 1.1: the whole and release runs of its two
+configurations (gatesim, DRC, LVS, power and IR among their checks),
+the project's checks on its layout (``make eco-checks``,
+``eco-power``, ``eco-ir-merged``) and ``make signoff`` with the ECO.
+``make handoff`` builds release 1.0's views only.

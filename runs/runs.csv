@@ -59,3 +59,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 048,2026-12-26,mudstone_ldc,release,0.108,0.000,0.075,,0,903604,--release at d460cf1 on the final layout of run 028: SIGNOFF PASS 31 checks in 36 min; goals 3 of 3 (detector 1.9993 against at least 1.998); bench 24.7 s; mutants 26/30 and 20/20; record 18 of 18
 049,2026-12-26,ldc_partition,release-shift,0.420,0.000,0.042,,0,1094542,shift configuration --release at d460cf1: SIGNOFF PASS 30 checks in 38 min; 13.53 mW in shift and 0.006% IR; bench 25.7 s; record 17 of 17
 050,2026-12-26,mudstone_ldc,release-shift,0.108,0.000,0.075,,0,903604,shift configuration --release at d460cf1: SIGNOFF PASS 31 checks in 35 min; goals pass (detector 1.9993 against at least 1.998); 77.64 mW in shift and 0.052% IR; bench 26.8 s; record 18 of 18
+051,2026-12-26,mudstone_ldc,eco-trials,,,,,,,release 1.1 ECO stage trials on copies of release 1.0's routed top: router free moved 1181 release nets; fixed wires needed placement clear of them; ripple compare too slow; shared clock leaf and score taps slowed release paths; a spacing rule left over 14000 violations; repair on release nets broke recovery
+052,2026-12-26,mudstone_ldc,eco,-0.053,-0.059,0.076,,0,911000,release 1.1 ECO on release 1.0's routed top: 677 cells added and none removed resized or moved; 890 nets routed again; 0 router violations; equivalence proved; setup at slow -0.053 func (emit[6] to the corner FIFO) +2.020 shift +0.300 capture; release 1.0 DEF and GDS unchanged

@@ -46,8 +46,9 @@ signoff_run() {
 
 # The router's own report, read with the pending list. Its last pass must
 # be the one that the report holds, or the report can't be judged.
+# router_drc LEVEL [REPORT LOG]
 router_drc() {
-  python3 - "$1" "build/pnr/$1/route_drc.rpt" "build/pnr/$1/route.log" signoff/pending <<'EOF'
+  python3 - "$1" "${2:-build/pnr/$1/route_drc.rpt}" "${3:-build/pnr/$1/route.log}" signoff/pending <<'EOF'
 import re
 import sys
 
@@ -96,6 +97,14 @@ function_checks() {
     step "function-$level" signoff_run "signoff/$level.toml" --only "$checks" --out "$out/function-$level"
   done
 
+  # release 1.1 on its patched copy
+  if [ -f build/eco/source/source.sha ]; then
+    step function-mudstone_ldc-eco signoff_run signoff/mudstone_ldc.eco.toml --only lock,design,bench \
+      --out "$out/function-mudstone_ldc-eco"
+  else
+    skipped function-mudstone_ldc-eco "no patched copy"
+  fi
+
   # the reference model's own tests
   step model python3 tests/model/run_tests.py
 
@@ -133,12 +142,27 @@ layout_checks() {
 
     # the final netlists against the RTL
     step equiv make equiv THREADS="$jobs"
+
+    # release 1.1: the ECO on the routed top, its routing and timing, and its
+    # netlist against the patched RTL
+    if step eco make eco THREADS="$jobs"; then
+      step routed-mudstone_ldc-eco signoff_run signoff/mudstone_ldc.eco.toml \
+        --only routing,macros,grid,slack,constrained,exceptions,sdc,placement,frozen --out "$out/routed-mudstone_ldc-eco"
+      step router-drc-mudstone_ldc-eco router_drc mudstone_ldc build/eco/pnr/mudstone_ldc/eco_route_drc.rpt \
+        build/eco/pnr/mudstone_ldc/eco_route.log
+      step equiv-mudstone_ldc-eco make eco-synth equiv-mudstone_ldc_eco THREADS="$jobs"
+    else
+      skipped routed-mudstone_ldc-eco "the ECO did not finish"
+      skipped router-drc-mudstone_ldc-eco "the ECO did not finish"
+      skipped equiv-mudstone_ldc-eco "the ECO did not finish"
+    fi
   else
     for level in "${levels[@]}"; do
       skipped "routed-$level" "the flow did not finish"
       skipped "router-drc-$level" "the flow did not finish"
     done
     skipped equiv "the flow did not finish"
+    skipped eco "the flow did not finish"
   fi
 
   # floorplan and scan targets on the placed designs
@@ -150,6 +174,7 @@ layout_checks() {
 }
 
 step lock signoff lock
+step eco-source make eco-source
 function_checks &
 layout_checks &
 wait

@@ -38,6 +38,14 @@ at least 1.998, derived in the specification's corner detector section,
 and d460cf1 differs from 3e6cc46 only in that limit, the pending list and
 documents.
 
+Release 1.1 (the corner detector's MIN_SCORE, ID 0x4C444302) is a
+scripted ECO on release 1.0's routed top, built by `make eco` from the
+patches in `eco/` (`doc/release.rst`, section Release 1.1). It is not
+released: its netlist is proved equal to the patched RTL, no release
+1.0 cell moves or changes, and the router leaves no violation, but setup
+at slow func is -0.053 ns on a release 1.0 path that the new wires slow
+(run 052). Release 1.0 stays the current release.
+
 Open rows of `signoff/pending`, each with its figure and runs:
 
 - `bench-time`: the bench's runs on RTL read 24.0 to 26.8 s in the
@@ -47,6 +55,9 @@ Open rows of `signoff/pending`, each with its figure and runs:
   they meet; runs 036, 040, 047 to 050).
 - `block-area`: 11.975 mm2 against the specification's estimate of
   about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028).
+- `mudstone_ldc-eco*:slack` and `mudstone_ldc-eco*:goals`: release
+  1.1's setup at slow func, -0.053 ns against at least +0.05 ns (run
+  052).
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
 after it, each for a reason from a report or a missed requirement: the
@@ -109,10 +120,11 @@ testbench's blank-row stall.
 | `model/` | the bit-exact reference model and the test-case generator |
 | `tests/` | generated test cases (`cases/`), unit benches (`unit/`), model tests (`model/`) |
 | `constraints/` | SDC for each level and mode (func, shift, capture) |
-| `flow/` | one Tcl script per flow stage, the scan scripts and the make includes |
+| `flow/` | one Tcl script per flow stage, release 1.1's ECO stages among them, the scan scripts and the make includes |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration for each level, the locked limits and the pending list |
-| `designs/` | design descriptions that the sign-off command reads |
+| `designs/` | design descriptions that the sign-off command reads, release 1.1's among them |
+| `eco/` | release 1.1's RTL and testbench patches, which `make eco-source` applies to a copy in `build/eco` |
 | `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, antennas, scan shift, reset, hold area, insertion delay, flat timing, timing models), the hand-off and integration figure scripts, and the CI driver |
 | `doc/` | specification, interface, plan, integration notes, design review, verification plan, release notes |
 | `runs/` | the run table and the records of deciding runs |
