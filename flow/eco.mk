@@ -48,7 +48,8 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs.sha
 
 # ECO placement: new cells in place of fillers, every release 1.0 cell fixed
 ECO_INPUTS := $(FLOW_COMMON) flow/settings/mudstone_ldc.tcl constraints/mudstone_ldc/func.sdc \
-  constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc
+  constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc \
+  flow/eco_common.tcl flow/eco_blocked.py flow/scan/clock_roots.tcl
 
 $(ECO_TOP_DIR)/eco_place.sha: $(TOP_DIR)/final.sha FORCE
 	@$(call content_stamp,$@,$(ECO_INPUTS) flow/eco_place.tcl $<)
