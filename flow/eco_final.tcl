@@ -1,4 +1,6 @@
 # Release 1.1 final database, DEF and netlist, then timing on extracted parasitics
+# These are final.tcl's steps on the ECO's database. final.tcl is an input of
+# release 1.0's stage keys, so it takes no option that would change its text.
 
 source flow/common.tcl
 source flow/settings/$level.tcl
