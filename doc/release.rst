@@ -211,10 +211,15 @@ func; the miss stands in ``signoff/pending``.
        ``signoff/pending``); hold +0.076 ns
    * - Release 1.0 kept
      - ``make flow``'s final DEF and GDS of both levels unchanged after
-       ``make eco`` (checksums in run 052)
+       ``make eco``; a clean checkout's CI rebuilt release 1.0's top and
+       the ECO's final DEF byte for byte (run 052)
 
-Not run for release 1.1: the whole and release runs of its two
-configurations (gatesim, DRC, LVS, power and IR among their checks),
-the project's checks on its layout (``make eco-checks``,
-``eco-power``, ``eco-ir-merged``) and ``make signoff`` with the ECO.
+The project's own checks on its layout (``make eco-checks``, run 052)
+pass, scan shift through every chain, shift hold, chains, floorplan and
+TopMetal2 spacing among them, except flat timing at slow func (-0.055
+ns, the same paths).
+
+Not run for release 1.1: the release runs of its two configurations, the
+whole run of its shift configuration, the merged-grid IR drop
+(``eco-power``, ``eco-ir-merged``) and ``make signoff`` with the ECO.
 ``make handoff`` builds release 1.0's views only.

@@ -14,6 +14,8 @@ TOP_CHECK_STAGE ?= $(CHECK_STAGE)
 PARTITION_CHECK_STAGE := $(PARTITION_CHECK_STAGE)
 TOP_CHECK_STAGE := $(TOP_CHECK_STAGE)
 CHECK_DIR ?= build/checks
+# the top's layout folder, which release 1.1's checks point at the ECO's
+CHECK_TOP_DIR ?= $(TOP_DIR)
 
 PARTITION_CHECK_VIEWS := $(CHECK_DIR)/views/ldc_partition-$(PARTITION_CHECK_STAGE)
 TOP_CHECK_VIEWS := $(CHECK_DIR)/views/mudstone_ldc-$(TOP_CHECK_STAGE)
@@ -34,7 +36,7 @@ $(PARTITION_CHECK_NETLIST): FORCE
 	$(call pnr,scripts/stage_views.tcl,$(PARTITION_CHECK_VIEWS)/views.log)
 
 $(TOP_CHECK_NETLIST): export FLOW_LEVEL = mudstone_ldc
-$(TOP_CHECK_NETLIST): export FLOW_RESULTS = $(TOP_DIR)
+$(TOP_CHECK_NETLIST): export FLOW_RESULTS = $(CHECK_TOP_DIR)
 $(TOP_CHECK_NETLIST): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
 $(TOP_CHECK_NETLIST): export CHECK_STAGE = $(TOP_CHECK_STAGE)
 $(TOP_CHECK_NETLIST): export CHECK_VIEWS = $(TOP_CHECK_VIEWS)
@@ -48,7 +50,7 @@ scan-sim reset-x: export TOP_NETLIST = $(TOP_CHECK_NETLIST)
 
 scan-sim: export SCAN_DIR = $(CHECK_DIR)/scan
 scan-sim: export PARTITION_CHAINS = $(PARTITION_DIR)/scan_chains.def
-scan-sim: export TOP_CHAINS = $(TOP_DIR)/scan_chains.def
+scan-sim: export TOP_CHAINS = $(CHECK_TOP_DIR)/scan_chains.def
 scan-sim: $(PARTITION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	bash scripts/scan_sim.sh
 
@@ -63,7 +65,7 @@ hold-area: $(HOLD_DIR)/ldc_partition.log $(HOLD_DIR)/mudstone_ldc.log
 
 $(HOLD_DIR)/ldc_partition.log: export FLOW_RESULTS = $(PARTITION_DIR)
 $(HOLD_DIR)/ldc_partition.log: export CHECK_STAGE = $(PARTITION_CHECK_STAGE)
-$(HOLD_DIR)/mudstone_ldc.log: export FLOW_RESULTS = $(TOP_DIR)
+$(HOLD_DIR)/mudstone_ldc.log: export FLOW_RESULTS = $(CHECK_TOP_DIR)
 $(HOLD_DIR)/mudstone_ldc.log: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
 $(HOLD_DIR)/mudstone_ldc.log: export CHECK_STAGE = $(TOP_CHECK_STAGE)
 $(HOLD_DIR)/%.log: export FLOW_LEVEL = $*
@@ -82,7 +84,7 @@ insertion-delay: $(FLAT_INSERTION)
 flat-timing: $(FLAT_TIMING)
 
 $(FLAT_INSERTION) $(FLAT_TIMING): export FLOW_LEVEL = mudstone_ldc
-$(FLAT_INSERTION) $(FLAT_TIMING): export FLOW_RESULTS = $(TOP_DIR)
+$(FLAT_INSERTION) $(FLAT_TIMING): export FLOW_RESULTS = $(CHECK_TOP_DIR)
 $(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_PARTITION_VIEWS = $(PARTITION_CHECK_VIEWS)
 $(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_TOP_VIEWS = $(TOP_CHECK_VIEWS)
 $(FLAT_INSERTION) $(FLAT_TIMING): export CHECK_MODE = $(firstword $(subst -, ,$*))
@@ -106,7 +108,7 @@ SHIFT_HOLD_REPORT := $(FLAT_DIR)/shift-hold-fast.rpt
 
 .PHONY: shift-hold
 shift-hold: export FLOW_LEVEL = mudstone_ldc
-shift-hold: export FLOW_RESULTS = $(TOP_DIR)
+shift-hold: export FLOW_RESULTS = $(CHECK_TOP_DIR)
 shift-hold: export CHECK_PARTITION_VIEWS = $(PARTITION_CHECK_VIEWS)
 shift-hold: export CHECK_TOP_VIEWS = $(TOP_CHECK_VIEWS)
 shift-hold: export CHECK_MODE = shift

@@ -96,18 +96,22 @@ equiv-mudstone_ldc_eco: $(ECO_SOURCE)/source.sha
 # chain, the reset check, hold buffers, insertion delay, flat timing and
 # shift hold, chains, floorplan, TopMetal2 spacing, and the merged grid's
 # drop with the 1.1 configurations' own power. The partition's power comes
-# from its own runs, which release 1.1 leaves as they are.
+# from its own runs, which release 1.1 leaves as they are. The floorplan's
+# pin, layer and halo items read release 1.0's placed design, which the
+# frozen check holds the ECO to, and its utilization the ECO's layout.
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_POWER_DIR := $(ECO_DIR)/power
 
 .PHONY: eco-checks eco-power eco-ir-merged
 eco-checks:
-	$(MAKE) checks shift-hold TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
-	python3 scripts/check_chains.py $(ECO_TOP_DIR)/final.def --lef $(VIEWS_DIR)/ldc_partition.lef
-	FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(ECO_TOP_DIR) FLOW_DEF=$(ECO_TOP_DIR)/final.def FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
+	status=0; \
+	$(MAKE) -k checks shift-hold CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_DIR=$(ECO_CHECK_DIR) || status=1; \
+	python3 scripts/check_chains.py $(ECO_TOP_DIR)/final.def --lef $(VIEWS_DIR)/ldc_partition.lef || status=1; \
+	FLOW_LEVEL=mudstone_ldc FLOW_RESULTS=$(ECO_TOP_DIR) FLOW_DEF=$(TOP_DIR)/place.def FLOW_PARTITION_VIEWS=$(VIEWS_DIR) \
 	  FLOW_FINAL_DEF=$(ECO_TOP_DIR)/final.def \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
-	$(MAKE) check-tm2-spacing TOP_DIR=$(ECO_TOP_DIR)
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) check-tm2-spacing TM2_GDS=$(ECO_TOP_DIR)/final.gds || status=1; \
+	exit $$status
 
 eco-power:
 	signoff run signoff/mudstone_ldc.eco.toml --only power,ir -j $(THREADS) --out $(ECO_POWER_DIR)/mudstone_ldc-power

@@ -16,6 +16,7 @@ IR_STAGE ?= final
 IR_LIMIT_PCT ?= 1.6
 IR_SCALE ?= 1.0
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+TM2_GDS ?= $(TOP_DIR)/final.gds
 
 IR_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -70,7 +71,7 @@ ir-map:
 	  --top-def $(TOP_DIR)/$(IR_STAGE).def --out $(IR_MAP)
 
 check-tm2-spacing:
-	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TOP_DIR)/final.gds
+	$(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TM2_GDS)
 
 # Shift currents
 # The whole block runs the testbench's shift run on the final netlists, and

@@ -14,6 +14,13 @@ of run 032 (``7f608e51...`` and ``8f581126...`` at the top,
 ``0e525e66...`` and ``9e57016e...`` at the partition) after ``make
 eco``, and ``make flow`` ran no stage.
 
+Repeated from a clean checkout: the project's CI (``make ci``) on a fresh
+clone of commit da3f820 with an empty home rebuilt both levels, whose
+top DEF and GDS again have release 1.0's checksums, and then the ECO,
+whose final DEF (``3328dffe...``) is byte for byte the one judged here.
+Its 27 steps passed in 31 minutes, the routed checks of the ECO OPEN on
+the slack row of ``signoff/pending`` alone.
+
 The ECO, from the stages' logs:
 
 .. list-table::
@@ -74,6 +81,43 @@ from ``emit[6]``, which had +0.176 ns and about +0.2 ns in release 1.0. Against 
 Every cell on the path is release 1.0's and unchanged; its nets and the
 clock net above ``emit[6]`` gained coupling to new wires routed beside
 them. Repair may not touch the path, so the miss stays listed in
-``signoff/pending``. Not run on this layout: the whole and release runs
-of the 1.1 configurations, DRC and LVS, gatesim, power and IR, and the
-project's own checks (``make eco-checks``).
+``signoff/pending``.
+
+The project's own checks on this layout (``make eco-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+     - Verdict
+   * - Scan shift through every chain
+     - 45,040 bits at the partition, 38,240 at the top, 218,320 through
+       the whole block
+     - pass
+   * - Four-state reset
+     - RTL and the ECO's netlist
+     - pass
+   * - Hold buffers
+     - top 802 buffers, 0.93% of cell area
+     - pass
+   * - Insertion delay
+     - 3.481 ns at slow, limit 5.1 ns
+     - pass
+   * - Flat timing, setup / hold
+     - func slow -0.055 / +0.152 ns; func fast, shift and capture met
+       (capture slow +0.325 ns)
+     - fail in func slow, the miss above
+   * - Shift hold at every phase crossing
+     - 13 crossings over 16 chains at fast, all met
+     - pass
+   * - Chains
+     - 476 to 478 registers a chain, 0.4% apart, two lockups a chain
+     - pass
+   * - Floorplan
+     - 23 of 23; utilization 63.1% of the band's rows
+     - pass
+   * - TopMetal2 spacing
+     - 0 places closer than 5 um beside a wide line
+     - pass
+
