@@ -446,7 +446,8 @@ plan and the released design.
      - ``make flow`` stage keys and the release layouts' checksums,
        unchanged after ``make eco`` (run 052); the equivalence of the
        ECO netlist with the patched RTL (``make
-       equiv-mudstone_ldc_eco``, run 052); CI.
+       equiv-mudstone_ldc_eco``, run 052) and the rtl check of the 1.1
+       configuration (run 053); CI.
    * - ECO-3
      - Every row is filled, and the flow's repair rounds remove and
        replace every filler, so the flow's own pattern would remove and

@@ -185,27 +185,33 @@ Release 1.1
 
 Release 1.1 adds MIN_SCORE (word 0x004) and ID 0x4C444302 as a scripted
 ECO on release 1.0's routed top (*Mudstone-LDC implementation plan*,
-Release 1.1 ECO). **It is not released.** Its configurations
-``signoff/mudstone_ldc.eco.toml`` and ``mudstone_ldc.eco-shift.toml``
-have not run whole and miss the setup margin at the slow corner in
-func; the miss stands in ``signoff/pending``.
+Release 1.1 ECO). **It is not released.** The whole run of its
+configuration ``signoff/mudstone_ldc.eco.toml`` (run 053) gives SIGNOFF
+FAIL with 28 checks passed: its setup at slow func misses, the command's
+own proof leaves 16 registers undecided, and its record has no row yet.
+Each stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State (run 052)
+     - State
    * - Patched RTL and bench
      - the nine runs pass (bench check 14 of 14); coverage 99.87% of
        lines and 99.24% of branches; mutants 26 of 30 and 20 of 20
+       (runs 052, 053)
    * - Equivalence of the ECO netlist with the patched RTL
-     - proved, through the patched synthesis (``make
-       equiv-mudstone_ldc_eco``)
+     - proved by ``make equiv-mudstone_ldc_eco`` through the patched
+       synthesis (run 052); the rtl check passes; the command's equiv
+       leaves 16 registers of one score unit undecided (run 053, listed
+       with ``tool:``)
    * - Frozen check against release 1.0's routed top
      - ports, pin order, outline and placement unchanged; 677 cells
        added, none removed, resized or moved; 890 nets routed again
-   * - Router violations
-     - 0
+   * - DRC, LVS, router violations
+     - clean, clean, 0 (run 053)
+   * - Gatesim, power, IR drop
+     - 18 of 18; 326.74 mW with the partitions stated; 0.181% (run 053)
    * - Setup at slow, func / shift / capture, hold
      - -0.053 / +2.020 / +0.300 ns against at least +0.05 (func missed,
        ``signoff/pending``); hold +0.076 ns
@@ -220,6 +226,6 @@ TopMetal2 spacing among them, except flat timing at slow func (-0.055
 ns, the same paths).
 
 Not run for release 1.1: the release runs of its two configurations, the
-whole run of its shift configuration, the merged-grid IR drop
-(``eco-power``, ``eco-ir-merged``) and ``make signoff`` with the ECO.
-``make handoff`` builds release 1.0's views only.
+whole run of its shift configuration, a run with ``--record``, the
+merged-grid IR drop (``eco-power``, ``eco-ir-merged``) and ``make
+signoff`` with the ECO. ``make handoff`` builds release 1.0's views only.
