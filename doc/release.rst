@@ -4,9 +4,10 @@ Mudstone-LDC release 1.0
 Release 1.0 is commit d460cf1 of this repository: the RTL, testbench,
 reference model, constraints, flow scripts, sign-off configurations and
 documents from which ``make flow`` builds both levels. The commits
-after it add records, documents and release 1.1's own files (the
-``eco/`` patches, the ECO stage scripts and their configurations), none
-of which ``make flow`` reads. Figures name the run that made them; the records
+after it add records, documents and release 1.1's own files and make
+targets (the ``eco/`` patches, the ECO stage scripts and their
+configurations). None of them is an input of ``make flow``'s stages,
+which a clean checkout rebuilds byte for byte (run 052). Figures name the run that made them; the records
 are in ``runs/``.
 
 **Release 1.0 is signed off.** The four configurations of both levels

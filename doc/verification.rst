@@ -820,6 +820,8 @@ compare reads ``>`` (first miss: camera 3's record at x 162, y 18,
 score 1009), and the registers run on one without MIN_SCORE's read-back.
 Coverage of the patched RTL is 99.87% of lines and 99.24% of branches,
 and the mutation check catches 26 of 30 and 20 of 20, with the same four
-survivors as release 1.0 and none in the new logic (run 052). A write of
+survivors as release 1.0 and none in the new logic (run 052). In the
+whole run of release 1.1's configuration all 18 gate-level runs pass on
+the patched synthesis and the ECO's netlist (run 053). A write of
 MIN_SCORE while the detector runs is not tested, since the
 specification does not name the record at which it takes effect.
