@@ -2,7 +2,7 @@ Run 053: release 1.1's configuration, whole
 ===========================================
 
 ``signoff run signoff/mudstone_ldc.eco.toml -j 8`` in the main checkout
-at commit 23c7bf7, on the ECO's layout of run 052 with the partition of
+at commit f6cf650, on the ECO's layout of run 052 with the partition of
 run 027, whose report of run 047 the level check reads. It started at
 06:11 and ended at 07:01, 50 minutes, with ``make eco-checks`` and a
 ``--only equiv`` trial beside it for the first 35. No ``--record``.

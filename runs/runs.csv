@@ -61,4 +61,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 050,2026-12-26,mudstone_ldc,release-shift,0.108,0.000,0.075,,0,903604,shift configuration --release at d460cf1: SIGNOFF PASS 31 checks in 35 min; goals pass (detector 1.9993 against at least 1.998); 77.64 mW in shift and 0.052% IR; bench 26.8 s; record 18 of 18
 051,2026-12-26,mudstone_ldc,eco-trials,,,,,,,release 1.1 ECO stage trials on copies of release 1.0's routed top: router free moved 1181 release nets; fixed wires needed placement clear of them; ripple compare too slow; shared clock leaf and score taps slowed release paths; a spacing rule left over 14000 violations; repair on release nets broke recovery
 052,2026-12-26,mudstone_ldc,eco,-0.053,-0.059,0.076,,0,911000,release 1.1 ECO on release 1.0's routed top: 677 cells added and none removed resized or moved; 890 nets routed again; 0 router violations; equivalence proved; setup at slow -0.053 func (emit[6] to the corner FIFO) +2.020 shift +0.300 capture; release 1.0 DEF and GDS unchanged
-053,2026-12-26,mudstone_ldc,eco-whole,-0.053,-0.059,0.076,,0,911005,whole run of mudstone_ldc.eco at 23c7bf7 on run 052's layout: SIGNOFF FAIL 28 passed; equiv 16 score-unit registers undecided (listed as tool); record has no row yet; slack and goals open (func -0.053); DRC LVS gatesim rtl power IR mutants pass; 326.74 mW
+053,2026-12-26,mudstone_ldc,eco-whole,-0.053,-0.059,0.076,,0,911005,whole run of mudstone_ldc.eco at f6cf650 on run 052's layout: SIGNOFF FAIL 28 passed; equiv 16 score-unit registers undecided (listed as tool); record has no row yet; slack and goals open (func -0.053); DRC LVS gatesim rtl power IR mutants pass; 326.74 mW
