@@ -49,7 +49,7 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/inputs.sha
 # ECO placement: new cells in place of fillers, every release 1.0 cell fixed
 ECO_INPUTS := $(FLOW_COMMON) flow/settings/mudstone_ldc.tcl constraints/mudstone_ldc/func.sdc \
   constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc \
-  flow/eco_common.tcl flow/eco_blocked.py flow/scan/clock_roots.tcl
+  flow/eco_common.tcl flow/eco_blocked.py flow/eco_guard.py flow/scan/clock_roots.tcl
 
 $(ECO_TOP_DIR)/eco_place.sha: $(TOP_DIR)/final.sha FORCE
 	@$(call content_stamp,$@,$(ECO_INPUTS) flow/eco_place.tcl $<)
@@ -69,6 +69,7 @@ $(ECO_TOP_DIR)/eco_route.sha: $(ECO_TOP_DIR)/eco_place.sha FORCE
 $(ECO_TOP_DIR)/eco_route.odb: export FLOW_LEVEL = mudstone_ldc
 $(ECO_TOP_DIR)/eco_route.odb: export FLOW_RESULTS = $(ECO_TOP_DIR)
 $(ECO_TOP_DIR)/eco_route.odb: export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_TOP_DIR)/eco_route.odb: export ECO_START = $(TOP_DIR)/final.odb
 $(ECO_TOP_DIR)/eco_route.odb: $(ECO_TOP_DIR)/eco_route.sha | $(ECO_TOP_DIR)/eco_place.odb
 	$(call pnr,flow/eco_route.tcl,$(ECO_TOP_DIR)/eco_route.log)
 

@@ -27,6 +27,60 @@ proc slack_at {inst pin} {
   return $value
 }
 
+# Release nets that new wires keep away from
+# A new wire on the track beside a release wire adds to that net's
+# capacitance. The nets of release 1.0 paths with less than
+# eco_guard_slack of setup slack, and the clock nets above the registers
+# and memories that these nets join, are listed here, before any edit; the
+# routing stage keeps new wires off the tracks beside them.
+set eco_guard_slack 0.4
+
+proc clock_nets_above {iterm guarded} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $guarded [$net getName]]} {
+    return $guarded
+  }
+  dict set guarded [$net getName] clock
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set guarded [clock_nets_above $input $guarded]
+      }
+    }
+  }
+  return $guarded
+}
+
+proc write_guarded_nets {path} {
+  set guarded [dict create]
+  set ends [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [slack_at [$driver getInst] [[$driver getMTerm] getName]] >= $::eco_guard_slack} continue
+    dict set guarded [$net getName] data
+    foreach iterm [$net getITerms] {
+      dict set ends [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set data [dict size $guarded]
+  dict for {name inst} $ends {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set guarded [clock_nets_above $iterm $guarded]
+      }
+    }
+  }
+  set file [open $path w]
+  dict for {name kind} $guarded {
+    puts $file "$kind $name"
+  }
+  close $file
+  puts "ECO: [dict size $guarded] release nets guarded, $data of them data nets with less than $::eco_guard_slack ns of setup slack"
+}
+write_guarded_nets $results/eco_guarded_nets.txt
+
 # Registers by their RTL names
 set registers [dict create]
 foreach inst [$block getInsts] {

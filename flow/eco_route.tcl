@@ -54,6 +54,61 @@ foreach net [$block getNets] {
 }
 puts "ECO: $kept_cells cells and $kept_nets nets kept, [llength $fixed_wires] wires fixed"
 
+# Guard zones
+# Routing blockages on the tracks beside the wires of the release nets that
+# the placement stage listed (flow/eco_guard.py) keep new wires from adding
+# to their capacitance. Nets that the ECO reroutes are left out, and so are
+# zones that would cover the pins of cells whose nets are routed. The zones
+# are made again after each repair, which adds cells, and go before the
+# database is saved.
+set guard_zones {}
+proc guard_wires {} {
+  global block db results changed guard_zones
+  foreach obstruction $guard_zones {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set guard_zones {}
+  set listed [open $results/eco_guarded_nets.txt]
+  set nets [open $results/eco_guard_nets.txt w]
+  foreach line [split [string trim [read $listed]] "\n"] {
+    if {![dict exists $changed [lindex $line 1]]} {
+      puts $nets $line
+    }
+  }
+  close $listed
+  close $nets
+  set routed [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isFiller]} {
+      dict set routed [$inst getName] $inst
+    }
+  }
+  dict for {name unused} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      dict set routed [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set cells [open $results/eco_guard_cells.txt w]
+  dict for {name inst} $routed {
+    set box [$inst getBBox]
+    puts $cells "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  close $cells
+  puts [exec python3 flow/eco_guard.py [file rootname $::env(ECO_START)].def $results/eco_guard_nets.txt \
+    $results/eco_guard_zones.txt --clear $results/eco_guard_cells.txt]
+  set tech [$db getTech]
+  set file [open $results/eco_guard_zones.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line layer x0 y0 x1 y1
+    lappend guard_zones [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $file
+  puts "ECO: [llength $guard_zones] guard zones"
+}
+guard_wires
+
 # Global routes, which guide the router for the changed nets
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -113,17 +168,46 @@ proc repair_new_logic {round} {
   filler_placement -prefix ECO_REPAIR_${round}_FILLER_ $FILL_CELLS
   global_connect
   check_placement -verbose
+  guard_wires
   puts "ECO repair round $round: [dict size $moving] cells added, sized or moved, $::removed_fillers fillers removed"
+  return [dict size $moving]
 }
 
 repair_new_logic 0
 
-# Detailed routing of what changed, then repair on extracted wires. One
-# round is enough for the new logic; more rounds only trade its paths
-# against each other.
-set eco_repair_rounds 1
+# Detailed routing of what changed, then repair on extracted wires
+# The router runs twice a round: with the guard zones, and then without
+# them, when it finds the wires sound and counts only what breaks the rules
+# (the zones overlap release wires, which the first run counts at its end),
+# cures antennas and writes the report. A round of repair follows while
+# setup misses eco_setup_target, the ECO's goal of +0.05 ns with 0.05 ns
+# for the difference from sign-off's reading, or hold or a limit misses.
+set eco_repair_rounds 2
+set eco_setup_target 0.1
+proc unguard {} {
+  global guard_zones
+  foreach obstruction $guard_zones {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set guard_zones {}
+}
+# The router leaves antennas on nets under dont_touch, so the release
+# nets that the ECO reroutes are free of it while it runs without the zones.
+proc changed_release_nets {touch} {
+  global block changed new
+  dict for {name unused} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $new $name]} {
+      $net setDoNotTouch $touch
+    }
+  }
+}
 for {set round 1} {$round <= $eco_repair_rounds + 1} {incr round} {
+  detailed_route -skip_antennas -output_drc $results/eco_route_guarded_drc.rpt {*}$routing_layers
+  unguard
+  changed_release_nets 0
   detailed_route -output_drc $results/eco_route_drc.rpt {*}$routing_layers
+  changed_release_nets 1
   extract_like_signoff eco_route_extracted
   report_corner_slacks eco_route_$round
   lassign [worst_slacks] setup hold
@@ -132,10 +216,13 @@ for {set round 1} {$round <= $eco_repair_rounds + 1} {incr round} {
   report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > $results/eco_route_${round}_setup.rpt
   report_checks -path_delay max -format end -group_path_count 20 > $results/eco_route_${round}_ends.rpt
-  if {($setup >= 0 && $hold >= 0 && $limits == 0) || $round > $eco_repair_rounds} {
+  if {($setup >= $eco_setup_target && $hold >= 0 && $limits == 0) || $round > $eco_repair_rounds} {
     break
   }
-  repair_new_logic $round
+  if {[repair_new_logic $round] == 0} {
+    unguard
+    break
+  }
 }
 
 foreach net $fixed_wires {
