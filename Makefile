@@ -323,68 +323,73 @@ HANDOFF_IR_FUNC_mudstone_ldc ?= $(SIGNOFF_DIR)/mudstone_ldc
 HANDOFF_IR_SHIFT_ldc_partition ?= $(POWER_DIR)/ldc_partition-shift
 HANDOFF_IR_SHIFT_mudstone_ldc ?= $(POWER_DIR)/mudstone_ldc-shift
 
-# $(call handoff_level,LEVEL,PARTITION_VIEWS_FOR_ITS_SESSIONS,CHAIN_OPTIONS)
+# $(call handoff_level,LEVEL,PARTITION_VIEWS_FOR_ITS_SESSIONS,CHAIN_OPTIONS,RESULTS,HANDOFF,FILES,IR_FUNC,IR_SHIFT)
+# RESULTS is the level's layout folder, HANDOFF the release's hand-off
+# folder, FILES the variable that collects its files, and IR_FUNC and
+# IR_SHIFT the variables that name the runs of its IR reports.
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/final.gds
+$(5)/$(1)/$(1).gds: $(4)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_DIR)/$(1)/$(1).%: $(PNR_DIR)/$(1)/final.odb
+$(5)/$(1)/$(1).v $(5)/$(1)/$(1).def: $(5)/$(1)/$(1).%: $(4)/final.odb
 	mkdir -p $$(@D)
-	cp $(PNR_DIR)/$(1)/final.$$* $$@
+	cp $(4)/final.$$* $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_scan_chains.def: $(PNR_DIR)/$(1)/final.odb
+$(5)/$(1)/$(1)_scan_chains.def: $(4)/final.odb
 	mkdir -p $$(@D)
-	cp $(PNR_DIR)/$(1)/scan_chains.def $$@
+	cp $(4)/scan_chains.def $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(PNR_DIR)/$(1)/final.odb scripts/scan_chain_table.py scripts/check_chains.py \
+$(5)/$(1)/$(1)_scan_chains.txt: $(4)/final.odb scripts/scan_chain_table.py scripts/check_chains.py \
   | $(PARTITION_DIR)/final.odb
 	mkdir -p $$(@D)
-	python3 scripts/scan_chain_table.py $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/scan_chains.def $(3) --out $$@
+	python3 scripts/scan_chain_table.py $(4)/final.v $(4)/scan_chains.def $(3) --out $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(PNR_DIR)/$(1)/views/$(1).lef
+$(5)/$(1)/$(1).lef: $(4)/views/$(1).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(PNR_DIR)/$(1)/views/$(1)_%.lib
+$(5)/$(1)/$(1)_%.lib: $(4)/views/$(1)_%.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_LEVEL = $(1)
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_RESULTS = $(PNR_DIR)/$(1)
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_CORNER = $$*
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: export FLOW_SPEF = $$@
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: flow/spef.tcl $(PNR_DIR)/$(1)/final.sha | $(PNR_DIR)/$(1)/final.odb
+$(5)/$(1)/$(1)_%.spef: export FLOW_LEVEL = $(1)
+$(5)/$(1)/$(1)_%.spef: export FLOW_RESULTS = $(4)
+$(5)/$(1)/$(1)_%.spef: export FLOW_CORNER = $$*
+$(5)/$(1)/$(1)_%.spef: export FLOW_SPEF = $$@
+$(5)/$(1)/$(1)_%.spef: flow/spef.tcl $(4)/final.sha | $(4)/final.odb
 	mkdir -p $$(@D)
-	$$(call pnr,flow/spef.tcl,$(HANDOFF_LOGS)/$(1)_spef_$$*.log)
+	$$(call pnr,flow/spef.tcl,$(5)/logs/$(1)_spef_$$*.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_LEVEL = $(1)
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_RESULTS = $(PNR_DIR)/$(1)
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC = constraints/$(1)/$$*.sdc
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_SDC_OUT = $$@
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: export FLOW_PARTITION_VIEWS = $(2)
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc constraints/boundary.sdc flow/sdc.tcl $(PNR_DIR)/$(1)/final.sha \
-  | $(PNR_DIR)/$(1)/final.odb
+$(5)/$(1)/$(1)_%.sdc: export FLOW_LEVEL = $(1)
+$(5)/$(1)/$(1)_%.sdc: export FLOW_RESULTS = $(4)
+$(5)/$(1)/$(1)_%.sdc: export FLOW_SDC = constraints/$(1)/$$*.sdc
+$(5)/$(1)/$(1)_%.sdc: export FLOW_SDC_OUT = $$@
+$(5)/$(1)/$(1)_%.sdc: export FLOW_PARTITION_VIEWS = $(2)
+$(5)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc constraints/boundary.sdc flow/sdc.tcl $(4)/final.sha \
+  | $(4)/final.odb
 	mkdir -p $$(@D)
-	$$(call pnr,flow/sdc.tcl,$(HANDOFF_LOGS)/$(1)_sdc_$$*.log)
+	$$(call pnr,flow/sdc.tcl,$(5)/logs/$(1)_sdc_$$*.log)
 
 # Checked against the layout on every call, since the runs are not make's
-$(HANDOFF_DIR)/$(1)/$(1)_ir_func.rpt: $(PNR_DIR)/$(1)/final.odb FORCE
+$(5)/$(1)/$(1)_ir_func.rpt: $(4)/final.odb FORCE
 	mkdir -p $$(@D)
-	python3 scripts/handoff_ir.py $$(HANDOFF_IR_FUNC_$(1)) --def $(PNR_DIR)/$(1)/final.def --mode func --out $$@
+	python3 scripts/handoff_ir.py $$($(strip $(7))) --def $(4)/final.def --mode func --out $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_ir_shift.rpt: $(PNR_DIR)/$(1)/final.odb FORCE
+$(5)/$(1)/$(1)_ir_shift.rpt: $(4)/final.odb FORCE
 	mkdir -p $$(@D)
-	python3 scripts/handoff_ir.py $$(HANDOFF_IR_SHIFT_$(1)) --def $(PNR_DIR)/$(1)/final.def --mode shift --out $$@
+	python3 scripts/handoff_ir.py $$($(strip $(8))) --def $(4)/final.def --mode shift --out $$@
 
-HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.def .gds .lef .v _scan_chains.def _scan_chains.txt \
+$(6) += $(addprefix $(5)/$(1)/$(1),.def .gds .lef .v _scan_chains.def _scan_chains.txt \
   $(foreach corner,$(CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc) _ir_func.rpt _ir_shift.rpt)
 endef
 
-$(eval $(call handoff_level,ldc_partition,,))
+$(eval $(call handoff_level,ldc_partition,,,$(PARTITION_DIR),$(HANDOFF_DIR),HANDOFF_FILES,HANDOFF_IR_FUNC_ldc_partition,\
+  HANDOFF_IR_SHIFT_ldc_partition))
 $(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
-  --lef $(VIEWS_DIR)/ldc_partition.lef))
+  --lef $(VIEWS_DIR)/ldc_partition.lef,$(TOP_DIR),$(HANDOFF_DIR),HANDOFF_FILES,HANDOFF_IR_FUNC_mudstone_ldc,\
+  HANDOFF_IR_SHIFT_mudstone_ldc))
 
 # Capture-mode models of the top, for the chip's test-mode timing
 # The functional models see scan_en only at the shift phase gates, while
@@ -439,6 +444,62 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ $(HANDOFF_FILES)
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# Release 1.1's hand-off
+# The top from the ECO's layout (flow/eco.mk), with its abstract and timing
+# models, netlist, parasitics, constraints, chains, capture models, the
+# models' check and the IR reports of the 1.1 configurations' runs. The
+# partition, which release 1.1 leaves as it is, goes in as release 1.0's
+# hand-off has it.
+#
+#   make handoff-1.1 HANDOFF_RUN=055
+HANDOFF_1V1_DIR := build/handoff-1.1
+HANDOFF_IR_FUNC_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco
+HANDOFF_IR_SHIFT_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco-shift
+
+$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
+  --lef $(VIEWS_DIR)/ldc_partition.lef,$(ECO_TOP_DIR),$(HANDOFF_1V1_DIR),HANDOFF_1V1_FILES,\
+  HANDOFF_IR_FUNC_mudstone_ldc_eco,HANDOFF_IR_SHIFT_mudstone_ldc_eco))
+
+HANDOFF_1V1_PARTITION := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_1V1_DIR)/%,$(filter $(HANDOFF_DIR)/ldc_partition/%,$(HANDOFF_FILES)))
+$(HANDOFF_1V1_PARTITION): $(HANDOFF_1V1_DIR)/ldc_partition/%: $(HANDOFF_DIR)/ldc_partition/%
+	mkdir -p $(@D)
+	cp $< $@
+HANDOFF_1V1_FILES += $(HANDOFF_1V1_PARTITION)
+
+ECO_CAPTURE_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_$(corner).lib)
+
+$(ECO_CAPTURE_VIEWS): export FLOW_LEVEL = mudstone_ldc
+$(ECO_CAPTURE_VIEWS): export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_CAPTURE_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/capture.sdc
+$(ECO_CAPTURE_VIEWS): export FLOW_VIEWS = $(HANDOFF_1V1_DIR)/mudstone_ldc
+$(ECO_CAPTURE_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_CAPTURE_VIEWS): export FLOW_VIEW_MODE = capture
+$(ECO_CAPTURE_VIEWS): export FLOW_CORNER = $(firstword $(subst _, ,$*))
+$(ECO_CAPTURE_VIEWS): $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_%.lib: flow/views.tcl \
+  constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $(ECO_TOP_DIR)/final.sha | $(ECO_TOP_DIR)/final.odb
+	mkdir -p $(@D) $(HANDOFF_1V1_DIR)/logs
+	$(call pnr,flow/views.tcl,$(HANDOFF_1V1_DIR)/logs/mudstone_ldc_capture_views_$*.log)
+
+HANDOFF_1V1_FILES += $(ECO_CAPTURE_VIEWS)
+
+ECO_VIEW_CHECK := $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_liberty_check.tsv
+$(ECO_VIEW_CHECK): scripts/liberty_check.py scripts/liberty_check.tcl signoff/pending constraints/boundary.sdc \
+  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/capture.sdc $(ECO_CAPTURE_VIEWS) \
+  $(addprefix $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib) \
+  $(addprefix $(HANDOFF_1V1_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
+	python3 scripts/liberty_check.py --level mudstone_ldc --netlist $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc.v \
+	  --views $(HANDOFF_1V1_DIR)/mudstone_ldc --partition-views $(HANDOFF_1V1_DIR)/ldc_partition --capture-models \
+	  --work $(HANDOFF_1V1_DIR)/logs/liberty_check --bound-ps $(VIEW_BOUND_PS) --pending signoff/pending --out $@
+
+HANDOFF_1V1_FILES += $(ECO_VIEW_CHECK)
+
+$(HANDOFF_1V1_DIR)/MANIFEST.txt: $(HANDOFF_1V1_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_1V1_DIR) --run "$(HANDOFF_RUN)" --release 1.1 --out $@ \
+	  $(HANDOFF_1V1_FILES)
+
+.PHONY: handoff-1.1
+handoff-1.1: $(HANDOFF_1V1_DIR)/MANIFEST.txt
 
 # Figures for the integration notes: pins by edge and layer with the supply
 # taps, the current through each tap at the workload and in shift, from the

@@ -89,6 +89,35 @@ $(ECO_TOP_DIR)/gds.sha: $(ECO_TOP_DIR)/final.sha $(PARTITION_DIR)/gds.sha FORCE
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.sha | $(ECO_TOP_DIR)/final.odb $(PARTITION_DIR)/final.gds
 	$(call stream,$(ECO_TOP_DIR)/final.def,$(KIT_LEFS) $(VIEWS_DIR)/ldc_partition.lef,$(KIT_GDS) $(PARTITION_DIR)/final.gds,$@)
 
+# Abstract and timing models of release 1.1's top, for its hand-off, as
+# release 1.0's are made: one corner a session
+ECO_VIEWS_DIR := $(ECO_TOP_DIR)/views
+ECO_VIEWS := $(ECO_VIEWS_DIR)/mudstone_ldc.lef $(foreach corner,$(CORNERS),$(ECO_VIEWS_DIR)/mudstone_ldc_$(corner).lib)
+
+$(ECO_TOP_DIR)/views.sha: $(ECO_TOP_DIR)/final.sha FORCE
+	@$(call content_stamp,$@,$(FLOW_COMMON) flow/settings/mudstone_ldc.tcl flow/views.tcl \
+	  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/shift.sdc constraints/mudstone_ldc/capture.sdc \
+	  constraints/boundary.sdc $<)
+
+$(ECO_VIEWS): export FLOW_LEVEL = mudstone_ldc
+$(ECO_VIEWS): export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/func.sdc
+$(ECO_VIEWS): export FLOW_VIEWS = $(ECO_VIEWS_DIR)
+$(ECO_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+
+$(ECO_VIEWS_DIR)/mudstone_ldc.lef $(ECO_VIEWS_DIR)/mudstone_ldc_slow_1p08V_125C.lib &: export FLOW_CORNER = slow
+$(ECO_VIEWS_DIR)/mudstone_ldc.lef $(ECO_VIEWS_DIR)/mudstone_ldc_slow_1p08V_125C.lib &: \
+  $(ECO_TOP_DIR)/views.sha | $(ECO_TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(ECO_TOP_DIR)/views_slow.log)
+
+$(ECO_VIEWS_DIR)/mudstone_ldc_typ_1p20V_25C.lib: export FLOW_CORNER = typ
+$(ECO_VIEWS_DIR)/mudstone_ldc_typ_1p20V_25C.lib: $(ECO_TOP_DIR)/views.sha | $(ECO_TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(ECO_TOP_DIR)/views_typ.log)
+
+$(ECO_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: export FLOW_CORNER = fast
+$(ECO_VIEWS_DIR)/mudstone_ldc_fast_1p32V_m40C.lib: $(ECO_TOP_DIR)/views.sha | $(ECO_TOP_DIR)/final.odb
+	$(call pnr,flow/views.tcl,$(ECO_TOP_DIR)/views_fast.log)
+
 # Equivalence of the ECO's netlist with the patched RTL, through its synthesis
 $(eval $(call equiv_design,mudstone_ldc_eco,mudstone_ldc,$(ECO_RTL),$(ECO_SYNTH_DIR),$(ECO_TOP_DIR)/final.v))
 equiv-mudstone_ldc_eco: $(ECO_SOURCE)/source.sha

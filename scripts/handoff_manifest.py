@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--root", required=True, help="the hand-off folder; paths are listed from it")
     parser.add_argument("--run", required=True, help="the run's number, as in runs/runs.csv")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", help="the release that the files make up, for a release after 1.0")
     arguments = parser.parse_args()
 
     if not arguments.run.strip():
@@ -43,7 +44,8 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     with open(arguments.out, "w") as out:
-        out.write(f"# Mudstone-LDC hand-off, run {arguments.run}, commit {commit}\n")
+        release = f"release {arguments.release}, " if arguments.release else ""
+        out.write(f"# Mudstone-LDC hand-off, {release}run {arguments.run}, commit {commit}\n")
         out.write("# Made by scripts/handoff_manifest.py. Sizes in bytes, checksums SHA-256.\n\n")
         out.write(f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  run  commit\n")
         for name, size, digest in sorted(rows):
