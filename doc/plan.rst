@@ -385,7 +385,7 @@ The new registers take the names that synthesis gives the RTL's.
 
    * - Edit
      - Where
-     - Cells (run 052)
+     - Cells (run 054)
    * - Decode of words 0x004 and 0x000 from the held address, write
        enable and the register port's start, and the MIN_SCORE strobe
        register
@@ -416,10 +416,10 @@ The new registers take the names that synthesis gives the RTL's.
      - 13
    * - Repair of the new logic
      -
-     - 45
+     - 44
    * - Total, as the frozen check counts it
      -
-     - 677
+     - 676
 
 Each new register sits in a different scan chain, between two
 registers of that chain's core segment, so no chain grows by more than
@@ -431,7 +431,7 @@ trees with room.
 Every new cell takes the place of the fillers under it, and the gaps
 beside it are filled again; the frozen check counts no filler. Release
 1.0's wires are held fixed while the router runs, so it routes only the
-nets that gained or lost a pin (890 in run 052) and cannot move a
+nets that gained or lost a pin (889 in run 054) and cannot move a
 release wire to make way. A new cell therefore keeps out of stretches
 of a row that a fixed Metal1 or Metal2 wire crosses or that six or more
 Metal3 wires fill, and one site away from every release cell, or the
@@ -440,22 +440,34 @@ and cells: every release net, the changed ones included, is marked so
 that repair leaves it alone, because a buffer on a release net moves
 the arrival at its other loads.
 
+A new wire on the track beside a release wire adds to that net's
+capacitance. Routed without care (run 052), the new wires beside the
+emitter's path to the corner FIFO and beside the clock nets above
+``emit[6]`` added 8 to 12 fF to four of its nets and 0.03 ns to its
+launch, 0.23 ns in all, and setup at slow func fell from +0.176 ns to
+-0.053 ns. The placement stage therefore lists, from release 1.0's own
+timing and before any edit, the release nets with less than 0.4 ns of
+setup slack at slow func (358) and the clock nets above the registers
+and memories that they join (175). While the routing stage routes, a
+routing blockage (``flow/eco_guard.py``) covers the track beside each of
+their wires on its layer, Metal2 to Metal5, or the next two beside a
+clock wire, whose non-default rule already keeps the first clear. Zones
+within 1 um of a cell whose nets are routed are left out, so that the
+router reaches its pins, and the nets that the ECO reroutes themselves
+get none. The router then runs a second time without the blockages: it
+finds the wires sound and counts only what breaks the rules (the
+blockages overlap release wires, which the first run counts at its
+end), and it cures antennas, with the rerouted release nets free of
+dont_touch while it does. Repair follows in up to two rounds, each
+routed the same way, while setup is under +0.1 ns. In run 054 the
+stage gives +0.093 ns at slow func in sign-off; the emitter's path to
+the corner FIFO reads +0.14 ns in the stage's own timing.
+
 The configurations of release 1.1 bound the cells added at 750 and the
 nets routed again at 1,000, about 10% over run 052's 677 and 890 for
 the repair's variation, and keep release 1.0's setup margin of 0.05 ns
-at the slow corner in every mode.
-
-The ECO does not meet that margin in func (run 052): setup at slow is
--0.053 ns on two endpoints, the emitter's path to the corner FIFO's data
-pins, which had +0.176 ns in release 1.0. Its cells are release 1.0's and
-unchanged. New wires beside its wires and beside the clock net above
-``emit[6]`` add 8 to 12 fF to four of its nets and delay its launch by
-0.03 ns, 0.23 ns in all, and repair may not touch it. Shift (+2.020 ns)
-and capture (+0.300 ns) meet the margin. Meeting it in func needs either
-sizing of release cells on that path, which this ECO's rules exclude, or
-new wires kept further from it, which a spacing rule on the new nets
-could not give (the router left over 14,000 violations beside the fixed
-wires, run 051).
+at the slow corner in every mode. Run 054 gives 676 cells, 889 nets,
+and +0.093 / +2.023 / +0.297 ns at slow in func, shift and capture.
 
 Release 1.0 has no spare cells, so this ECO adds cells and needs a full
 set of masks. A metal-only change would need spare cells (flip-flops,

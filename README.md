@@ -40,11 +40,13 @@ documents.
 
 Release 1.1 (the corner detector's MIN_SCORE, ID 0x4C444302) is a
 scripted ECO on release 1.0's routed top, built by `make eco` from the
-patches in `eco/` (`doc/release.rst`, section Release 1.1). It is not
-released: no release 1.0 cell moves or changes, DRC, LVS, gatesim and
-the project's equivalence proof pass, but setup at slow func is -0.053
-ns on a release 1.0 path that the new wires slow (runs 052, 053).
-Release 1.0 stays the current release.
+patches in `eco/` (`doc/release.rst`, section Release 1.1). No release
+1.0 cell moves or changes; with release 1.0's critical wires guarded
+while the new nets are routed, setup at slow is +0.093 / +2.023 /
++0.297 ns in func, shift and capture (run 054), and the project's
+checks and equivalence proof pass on its layout. It is not released
+while the sign-off command's own proof leaves 16 registers undecided
+(below). Release 1.0 stays the current release.
 
 Open rows of `signoff/pending`, each with its figure and runs:
 
@@ -55,14 +57,10 @@ Open rows of `signoff/pending`, each with its figure and runs:
   they meet; runs 036, 040, 047 to 050).
 - `block-area`: 11.975 mm2 against the specification's estimate of
   about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028).
-- `mudstone_ldc-eco*:slack`, `mudstone_ldc-eco*:goals` and
-  `eco-flat-timing`: release 1.1's setup at slow func, -0.053 ns against
-  at least +0.05 ns (runs 052, 053).
 - `mudstone_ldc-eco*:equiv`: the sign-off command's proof leaves 16
-  registers of release 1.1 undecided; the project's own proof (`make
-  equiv-mudstone_ldc_eco`) stands in and passes (run 053).
-- `mudstone_ldc-eco*:record`: release 1.1's configurations have no row
-  in `runs/signoff.csv` until a whole run with `--record`.
+  registers of release 1.1 undecided, also with version 1.6d; the
+  project's own proof (`make equiv-mudstone_ldc_eco`) stands in and
+  passes (runs 053, 054).
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
 after it, each for a reason from a report or a missed requirement: the
