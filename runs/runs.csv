@@ -63,3 +63,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 052,2026-12-26,mudstone_ldc,eco,-0.053,-0.059,0.076,,0,911000,release 1.1 ECO on release 1.0's routed top: 677 cells added and none removed resized or moved; 890 nets routed again; 0 router violations; equivalence proved; setup at slow -0.053 func (emit[6] to the corner FIFO) +2.020 shift +0.300 capture; release 1.0 DEF and GDS unchanged
 053,2026-12-26,mudstone_ldc,eco-whole,-0.053,-0.059,0.076,,0,911005,whole run of mudstone_ldc.eco at f6cf650 on run 052's layout: SIGNOFF FAIL 28 passed; equiv 16 score-unit registers undecided (listed as tool); record has no row yet; slack and goals open (func -0.053); DRC LVS gatesim rtl power IR mutants pass; 326.74 mW
 054,2026-12-26,mudstone_ldc,eco-guarded,0.093,0.000,0.0755,,0,911001,release 1.1 ECO with guard zones beside release 1.0 nets under 0.4 ns of setup slack and the clock nets above them: 676 cells added and none removed resized or moved; 889 nets routed again; 0 router violations; setup at slow +0.093 func +2.023 shift +0.297 capture; eco-checks and equivalence pass; release 1.0 DEF and GDS unchanged
+055,2026-12-26,mudstone_ldc,eco-record,0.093,,0.0755,,0,911001,--record runs of mudstone_ldc.eco and mudstone_ldc.eco-shift with the checks that give recorded figures at 3fe4a66: SIGNOFF PARTIAL with every check run passed; 16 figures each written to runs/signoff.csv; 326.72 mW workload and 77.95 mW shift

@@ -45,6 +45,38 @@ mudstone_ldc,setup_slack_ns,0.107704
 mudstone_ldc,synth_cells,30382
 mudstone_ldc,timed_endpoints,61191
 mudstone_ldc,wire_length_um,4.53984e+06
+mudstone_ldc-eco,bench_cycles,812846
+mudstone_ldc-eco,bench_face_px_per_cycle,0.412
+mudstone_ldc-eco,bench_fast9_px_per_cycle,1.9993
+mudstone_ldc-eco,cell_area_um2,911001
+mudstone_ldc-eco,core_area_um2,1.17029e+07
+mudstone_ldc-eco,die_area_um2,1.1975e+07
+mudstone_ldc-eco,excepted_endpoints,464
+mudstone_ldc-eco,exceptions,22
+mudstone_ldc-eco,hold_slack_ns,0.075534
+mudstone_ldc-eco,max_delays_ns,7.8125
+mudstone_ldc-eco,period_ns,7.8125
+mudstone_ldc-eco,power_mw,326.717
+mudstone_ldc-eco,setup_slack_ns,0.093135
+mudstone_ldc-eco,synth_cells,30626
+mudstone_ldc-eco,timed_endpoints,61321
+mudstone_ldc-eco,wire_length_um,4.71768e+06
+mudstone_ldc-eco-shift,bench_cycles,812846
+mudstone_ldc-eco-shift,bench_face_px_per_cycle,0.412
+mudstone_ldc-eco-shift,bench_fast9_px_per_cycle,1.9993
+mudstone_ldc-eco-shift,cell_area_um2,911001
+mudstone_ldc-eco-shift,core_area_um2,1.17029e+07
+mudstone_ldc-eco-shift,die_area_um2,1.1975e+07
+mudstone_ldc-eco-shift,excepted_endpoints,464
+mudstone_ldc-eco-shift,exceptions,22
+mudstone_ldc-eco-shift,hold_slack_ns,0.075534
+mudstone_ldc-eco-shift,max_delays_ns,7.8125
+mudstone_ldc-eco-shift,period_ns,7.8125
+mudstone_ldc-eco-shift,power_mw,77.9521
+mudstone_ldc-eco-shift,setup_slack_ns,0.093135
+mudstone_ldc-eco-shift,synth_cells,30626
+mudstone_ldc-eco-shift,timed_endpoints,61321
+mudstone_ldc-eco-shift,wire_length_um,4.71768e+06
 mudstone_ldc-shift,bench_cycles,3867
 mudstone_ldc-shift,bench_face_px_per_cycle,0.412
 mudstone_ldc-shift,bench_fast9_px_per_cycle,1.9993
