@@ -137,12 +137,14 @@ check-chains:
 # The partitions' abstracts carry no antenna figures and the kit's deck
 # counts a diode that only a higher metal joins, so neither the router nor
 # the kit's deck sees a gate in the top whose wire reaches a partition's
-# driver only from above. About 35 minutes.
+# driver only from above. About 35 minutes. ANTENNA_GDS names another top's
+# GDS, such as release 1.1's (make eco-antenna).
 ANTENNA_DIR := $(CHECK_DIR)/antenna
+ANTENNA_GDS ?= $(TOP_DIR)/final.gds
 
 .PHONY: check-antenna check-antenna-bad
 check-antenna:
-	python3 scripts/antenna_strict.py --gds $(TOP_DIR)/final.gds --top mudstone_ldc --work $(ANTENNA_DIR)/top \
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top mudstone_ldc --work $(ANTENNA_DIR)/top \
 	  --threads $(THREADS) --out $(ANTENNA_DIR)/top/report.txt
 
 # The check on a layout with two long input wires, one of them joined to a

@@ -143,6 +143,11 @@ eco-checks:
 	$(MAKE) check-tm2-spacing TM2_GDS=$(ECO_TOP_DIR)/final.gds || status=1; \
 	exit $$status
 
+# The strict antenna check on release 1.1's GDS, about 35 minutes
+.PHONY: eco-antenna
+eco-antenna:
+	$(MAKE) check-antenna ANTENNA_GDS=$(ECO_TOP_DIR)/final.gds CHECK_DIR=$(ECO_CHECK_DIR)
+
 eco-power:
 	signoff run signoff/mudstone_ldc.eco.toml --only power,ir -j $(THREADS) --out $(ECO_POWER_DIR)/mudstone_ldc-power
 	signoff run signoff/mudstone_ldc.eco-shift.toml --only power,ir -j $(THREADS) --out $(ECO_POWER_DIR)/mudstone_ldc-shift
