@@ -432,7 +432,9 @@ plan and the released design.
        The late scores of slots 5 to 8 take a carry-lookahead compare.
      - The ECO placement stage's report of the new paths at slow (runs
        051 and 052); the 1.1 configurations' slack and electrical
-       checks, which are open (``signoff/pending``).
+       checks, which pass at the release bars with +0.093 ns at slow
+       func once release 1.0's critical wires are guarded while the new
+       nets are routed (runs 054, 056).
    * - ECO-2
      - The common top configuration names release 1.0's RTL and
        synthesis, and included files cannot be overridden; synthesizing
@@ -444,10 +446,11 @@ plan and the released design.
        (``build/eco``), and the 1.1 configurations a common file of their
        own that names them.
      - ``make flow`` stage keys and the release layouts' checksums,
-       unchanged after ``make eco`` (run 052); the equivalence of the
-       ECO netlist with the patched RTL (``make
-       equiv-mudstone_ldc_eco``, run 052) and the rtl check of the 1.1
-       configuration (run 053); CI.
+       unchanged after ``make eco`` (runs 052, 054); the equivalence of
+       the ECO netlist with the patched RTL (``make
+       equiv-mudstone_ldc_eco``, runs 052, 054) and the rtl check of the
+       1.1 configuration (runs 053, 056); CI, which rebuilds release
+       1.0 and the ECO byte for byte.
    * - ECO-3
      - Every row is filled, and the flow's repair rounds remove and
        replace every filler, so the flow's own pattern would remove and
@@ -459,7 +462,8 @@ plan and the released design.
        routed again, and new cells stay out of stretches whose fixed
        wires leave no way into a pin.
      - The frozen check and the cells and nets goals of the 1.1
-       configurations (run 052).
+       configurations (runs 052, 056: 676 cells added, 889 nets routed
+       again, nothing else changed).
    * - ECO-4
      - A MIN_SCORE write meets records already in the emitter and the
        FIFO, the model is not cycle-timed, and with MIN_SCORE always 0 a
@@ -472,4 +476,4 @@ plan and the released design.
        ``>=`` and ``>`` give different records, and the registers run
        reads MIN_SCORE and the new ID back. No new run.
      - The patched bench on RTL (14 of 14 in the bench check), the
-       patched RTL's coverage and mutants (run 052).
+       patched RTL's coverage and mutants (runs 052, 056).

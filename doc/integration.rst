@@ -575,12 +575,30 @@ sees: MIN_SCORE at word 0x004 and the release byte of ID, 0x4C444302
 the outline, the supply taps, the clocks, the modes and the scan ports
 stay as in release 1.0; the frozen check of its configurations finds no
 change to ports, pin order, outline or the place of any release 1.0 cell
-(run 052). The ECO adds 677 cells, 13 of them scan registers, one in
-each of 13 chains, so those chains are one register longer.
+(runs 054, 056), and its abstract is release 1.0's line for line. The
+ECO adds 676 cells, 13 of them scan registers, one in each of 13 chains,
+so those chains are one register longer (476 to 478 registers a chain).
 
-Release 1.1 is not released. Its layout misses the setup margin at the
-slow corner in func (run 052, ``signoff/pending``), so its hand-off
-views are not built and release 1.0 remains the release to integrate.
+For the chip team:
+
+- Timing: setup at slow is +0.093 ns in func (release 1.0: +0.108),
+  +2.023 ns in shift and +0.297 ns in capture; hold +0.0755 ns (run
+  056). The worst func path is new, a partition's configuration read
+  data into the read-back gate of ``read_data[9]``, inside the block.
+- Power: 326.72 mW at the workload (release 1.0: 326.44 mW) and 77.95
+  mW in scan shift (run 055).
+- ``make handoff-1.1`` builds its views into ``build/handoff-1.1`` as
+  ``make handoff`` does for release 1.0, the top's from the ECO's
+  layout and the partition's as release 1.0 hands them off, with a
+  manifest that names the release; its timing models agree with flat
+  timing within 2.0 ps (28 arcs, run 057).
+
+Release 1.1 is not signed off: the sign-off command's own equivalence
+proof leaves 16 registers of a score unit undecided, which fails its
+release bars (run 056, ``signoff/pending``), while the project's proof
+and the command's rtl check pass. Release 1.0 remains the release to
+integrate; release 1.1's hand-off is for a chip that needs MIN_SCORE and
+accepts that open item.
 
 Known misses
 ------------

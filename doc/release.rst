@@ -186,47 +186,82 @@ Release 1.1
 
 Release 1.1 adds MIN_SCORE (word 0x004) and ID 0x4C444302 as a scripted
 ECO on release 1.0's routed top (*Mudstone-LDC implementation plan*,
-Release 1.1 ECO). **It is not released.** The whole run of its
-configuration ``signoff/mudstone_ldc.eco.toml`` (run 053) gives SIGNOFF
-FAIL with 28 checks passed: its setup at slow func misses, the command's
-own proof leaves 16 registers undecided, and its record has no row yet.
-Each stands in ``signoff/pending``.
+Release 1.1 ECO). Its candidate is commit d571d72: the patches in
+``eco/``, the ECO's stage scripts and configurations, and the record of
+its figures. **It is not signed off.** At the release bars both of its
+configurations pass every check but one: the sign-off command's own
+equivalence proof leaves 16 registers of one score unit undecided
+(``signoff/pending``, a ``tool:`` row), and at the release bars an open
+item fails. Release 1.0 stays the current release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Verdict
+   * - 054
+     - ``make eco`` with the guard zones, ``make eco-checks``, ``make
+       equiv-mudstone_ldc_eco``, routed checks with ``--only``
+     - every project check passes; equivalence proved
+   * - 055
+     - ``--record`` runs of both configurations, with the checks that
+       give the recorded figures
+     - SIGNOFF PARTIAL, every check run passed; 16 figures each recorded
+   * - 056
+     - ``signoff run signoff/mudstone_ldc.eco.toml --release`` at d571d72
+     - SIGNOFF FAIL, 31 checks passed; failed: equiv alone (16
+       registers undecided); goals 10 of 10; 39 minutes
+   * - 057
+     - ``signoff run signoff/mudstone_ldc.eco-shift.toml --release`` at
+       d571d72, power and IR drop from scan shift; ``make handoff-1.1``
+     - SIGNOFF FAIL, 31 checks passed; failed: equiv alone; 44
+       minutes; the hand-off's 39 files and manifest
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State
-   * - Patched RTL and bench
-     - the nine runs pass (bench check 14 of 14); coverage 99.87% of
-       lines and 99.24% of branches; mutants 26 of 30 and 20 of 20
-       (runs 052, 053)
-   * - Equivalence of the ECO netlist with the patched RTL
-     - proved by ``make equiv-mudstone_ldc_eco`` through the patched
-       synthesis (run 052); the rtl check passes; the command's equiv
-       leaves 16 registers of one score unit undecided (run 053, listed
-       with ``tool:``)
-   * - Frozen check against release 1.0's routed top
-     - ports, pin order, outline and placement unchanged; 677 cells
-       added, none removed, resized or moved; 890 nets routed again
-   * - DRC, LVS, router violations
-     - clean, clean, 0 (run 053)
-   * - Gatesim, power, IR drop
-     - 18 of 18; 326.74 mW with the partitions stated; 0.181% (run 053)
-   * - Setup at slow, func / shift / capture, hold
-     - -0.053 / +2.020 / +0.300 ns against at least +0.05 (func missed,
-       ``signoff/pending``); hold +0.076 ns
+     - Release 1.1
+     - Release 1.0
+   * - Cells added / removed / resized / moved (frozen check)
+     - 676 / 0 / 0 / 0; ports, pin order, outline and placement kept
+     - 
+   * - Nets routed again
+     - 889 (at most 1,000)
+     - 
+   * - Setup at slow, func / shift / capture
+     - +0.093 / +2.023 / +0.297 ns (at least +0.05)
+     - +0.108 / +2.026 / +0.342 ns
+   * - Hold, worst
+     - +0.0755 ns
+     - +0.075 ns
+   * - Power, workload / scan shift
+     - 326.72 / 77.95 mW
+     - 326.44 / 77.64 mW
+   * - IR drop, workload / scan shift
+     - 0.181% / 0.052%; merged grid 0.456% / 0.104%
+     - 0.181% / 0.052%
+   * - Equivalence
+     - ``make equiv-mudstone_ldc_eco`` proves the ECO netlist equal to
+       the patched RTL through its synthesis; the command's rtl check
+       passes; its equiv leaves 16 registers undecided
+     - all proved
    * - Release 1.0 kept
      - ``make flow``'s final DEF and GDS of both levels unchanged after
        ``make eco``; a clean checkout's CI rebuilt release 1.0's top and
-       the ECO's final DEF byte for byte (run 052)
+       the ECO's final DEF byte for byte (run 054)
+     - 
 
-The project's own checks on its layout (``make eco-checks``, run 052)
-pass, scan shift through every chain, shift hold, chains, floorplan and
-TopMetal2 spacing among them, except flat timing at slow func (-0.055
-ns, the same paths).
+The project's own checks on its layout (``make eco-checks``, run 054)
+all pass: scan shift through every chain, shift hold, chains, reset,
+hold buffers, insertion delay, flat timing in every mode, floorplan and
+TopMetal2 spacing. The strict antenna check (``make eco-antenna``, 0
+markers) and the merged-grid drop (``make eco-power eco-ir-merged``)
+pass on the same layout (run 057), and ``make handoff-1.1`` builds its
+hand-off (run 057).
 
-Not run for release 1.1: the release runs of its two configurations, the
-whole run of its shift configuration, a run with ``--record``, the
-merged-grid IR drop (``eco-power``, ``eco-ir-merged``) and ``make
-signoff`` with the ECO. ``make handoff`` builds release 1.0's views only.
+Not run for release 1.1: ``make signoff`` as one command from a clean
+checkout, which now rebuilds both releases and runs all six
+configurations (about 7 hours); its steps ran one by one on layouts
+that the CI rebuilds byte for byte.

@@ -822,6 +822,9 @@ Coverage of the patched RTL is 99.87% of lines and 99.24% of branches,
 and the mutation check catches 26 of 30 and 20 of 20, with the same four
 survivors as release 1.0 and none in the new logic (run 052). In the
 whole run of release 1.1's configuration all 18 gate-level runs pass on
-the patched synthesis and the ECO's netlist (run 053). A write of
+the patched synthesis and the ECO's netlist (run 053), and again on the
+netlist of the guarded ECO in its release run (run 056), where the
+bench check passes 14 of 14 in 30.9 s, coverage reads 99.868% of lines
+and 99.235% of branches and the mutation check 26 of 30 and 20 of 20. A write of
 MIN_SCORE while the detector runs is not tested, since the
 specification does not name the record at which it takes effect.

@@ -64,3 +64,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 053,2026-12-26,mudstone_ldc,eco-whole,-0.053,-0.059,0.076,,0,911005,whole run of mudstone_ldc.eco at f6cf650 on run 052's layout: SIGNOFF FAIL 28 passed; equiv 16 score-unit registers undecided (listed as tool); record has no row yet; slack and goals open (func -0.053); DRC LVS gatesim rtl power IR mutants pass; 326.74 mW
 054,2026-12-26,mudstone_ldc,eco-guarded,0.093,0.000,0.0755,,0,911001,release 1.1 ECO with guard zones beside release 1.0 nets under 0.4 ns of setup slack and the clock nets above them: 676 cells added and none removed resized or moved; 889 nets routed again; 0 router violations; setup at slow +0.093 func +2.023 shift +0.297 capture; eco-checks and equivalence pass; release 1.0 DEF and GDS unchanged
 055,2026-12-26,mudstone_ldc,eco-record,0.093,,0.0755,,0,911001,--record runs of mudstone_ldc.eco and mudstone_ldc.eco-shift with the checks that give recorded figures at 3fe4a66: SIGNOFF PARTIAL with every check run passed; 16 figures each written to runs/signoff.csv; 326.72 mW workload and 77.95 mW shift
+056,2026-12-26,mudstone_ldc,eco-release,0.093,0.000,0.0755,,0,911001,mudstone_ldc.eco --release at d571d72 on run 054's layout: SIGNOFF FAIL 31 passed; failed equiv alone (16 score-unit registers undecided); goals 10 of 10; 326.72 mW and 0.181% IR; gatesim 18 of 18; mutants 26/30 and 20/20; bench 30.9 s; record 18 of 18; 39 min
+057,2026-12-26,mudstone_ldc,eco-release-shift,0.093,0.000,0.0755,,0,911001,mudstone_ldc.eco-shift --release at d571d72: SIGNOFF FAIL 31 passed; failed equiv alone; 77.95 mW and 0.052% IR in shift; merged grid 0.456% workload and 0.104% shift; strict antennas 0 markers; make handoff-1.1 with 28 model arcs within 2.0 ps; 44 min

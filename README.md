@@ -40,13 +40,20 @@ documents.
 
 Release 1.1 (the corner detector's MIN_SCORE, ID 0x4C444302) is a
 scripted ECO on release 1.0's routed top, built by `make eco` from the
-patches in `eco/` (`doc/release.rst`, section Release 1.1). No release
-1.0 cell moves or changes; with release 1.0's critical wires guarded
-while the new nets are routed, setup at slow is +0.093 / +2.023 /
-+0.297 ns in func, shift and capture (run 054), and the project's
-checks and equivalence proof pass on its layout. It is not released
-while the sign-off command's own proof leaves 16 registers undecided
-(below). Release 1.0 stays the current release.
+patches in `eco/` (`doc/release.rst`, section Release 1.1); its
+candidate is commit d571d72. No release 1.0 cell moves or changes, and
+with release 1.0's critical wires guarded while the new nets are routed
+setup at slow is +0.093 / +2.023 / +0.297 ns in func, shift and capture
+(run 054). **It is not signed off**: at the release bars both of its
+configurations pass 31 checks and fail only the sign-off command's own
+equivalence proof, which leaves 16 registers undecided (runs 056, 057);
+the project's proof and the command's rtl check pass. Release 1.0 stays
+the current release.
+
+| Configuration | Verdict | Run |
+|---|---|---|
+| `mudstone_ldc.eco --release` | SIGNOFF FAIL, 31 checks passed, failed: equiv | 056 |
+| `mudstone_ldc.eco-shift --release` | SIGNOFF FAIL, 31 checks passed, failed: equiv | 057 |
 
 Open rows of `signoff/pending`, each with its figure and runs:
 
@@ -60,7 +67,7 @@ Open rows of `signoff/pending`, each with its figure and runs:
 - `mudstone_ldc-eco*:equiv`: the sign-off command's proof leaves 16
   registers of release 1.1 undecided, also with version 1.6d; the
   project's own proof (`make equiv-mudstone_ldc_eco`) stands in and
-  passes (runs 053, 054).
+  passes (runs 053, 054, 056, 057).
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
 after it, each for a reason from a report or a missed requirement: the
@@ -113,6 +120,25 @@ testbench's blank-row stall.
 | Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 040 |
 | Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 040 |
 | Utilization, final | 63% +/- 1 point | partition 63.4%, top band 62.6% | 040, `make check-floorplan` |
+
+Release 1.1 on the ECO's layout (run 054), with the same locked limits:
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Release 1.0 cells moved, resized, removed (frozen check) | none | none; ports, pin order and outline unchanged | 054, 056 |
+| Cells added, nets routed again (goals) | at most 750 and 1,000 | 676 and 889 | 054, 056 |
+| Setup at slow, func / shift / capture (goals) | at least +0.05 ns | +0.093 / +2.023 / +0.297 ns | 056 |
+| Hold, every mode and corner | no negative slack | +0.0755 ns | 056 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.100 ns | 054, `make eco-checks` |
+| Equivalence, ECO netlist to patched RTL | proved | the project's proof, EQUIVALENT; the command's rtl check passes; its equiv leaves 16 registers undecided (listed) | 054, 056 |
+| Bench, coverage, mutants on the patched RTL | as release 1.0 | 14 of 14; 99.87% and 99.24%; 26 of 30 and 20 of 20 | 056 |
+| Gatesim, DRC, LVS, router violations | pass, clean, none | 18 of 18, clean, clean, 0 | 056 |
+| Power and static IR drop, workload / shift | top 0.6% | 326.72 mW and 0.181% / 77.95 mW and 0.052% | 056, 057 |
+| Static IR drop, merged grid at the six taps | 1.6% | workload 0.456%, shift 0.104% | 057, `make eco-ir-merged` |
+| Scan shift, chains, shift hold, reset, hold buffers, insertion delay, floorplan, TopMetal2 | as release 1.0 | all pass; 476 to 478 registers a chain; 3.463 ns insertion | 054, `make eco-checks` |
+| Antennas, diode judged layer by layer | as release 1.0 | 0 markers | 057, `make eco-antenna` |
+| Timing models against flat timing | 20 ps | 28 arcs within 2.0 ps | 057, `make handoff-1.1` |
+| Release 1.0 rebuilt byte for byte | DEF and GDS unchanged | unchanged after `make eco`; CI on a clean clone | 054 |
 
 ## Layout of the repository
 
@@ -173,7 +199,21 @@ TopMetal2 spacing and the antennas of the top's GDS). Then it runs every sign-of
 at a time: the partition, the top and the shift-power configuration of
 each. It prints each configuration's verdict and fails unless every one
 says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout it took
-5 hours 35 minutes on this machine (run 040).
+5 hours 35 minutes on this machine (run 040), before release 1.1 joined
+it: it now also builds the ECO, runs the project's checks and proof on
+its layout and the two 1.1 configurations, which adds about 2 hours;
+it has not been run as one command since.
+
+Release 1.1: `make eco-source eco-synth eco` (the patched copy, its
+synthesis, and the ECO's three stages on release 1.0's routed top, into
+`build/eco`), `make equiv-mudstone_ldc_eco` (the ECO netlist against the
+patched RTL), `make eco-checks` (the project's checks on the 1.1
+layout), `make eco-antenna`, `make eco-power eco-ir-merged` and `make
+handoff-1.1 HANDOFF_RUN=NNN` (release 1.1's hand-off in
+`build/handoff-1.1`). CI makes the patched copy ahead of its function
+checks, runs `make eco` after the flow, then the 1.1 configuration's
+routed checks, the router's report and the ECO netlist's proof; a CI
+trial on a clean clone took 27 minutes for 27 steps (run 054).
 
 Other targets: `make flow` (both levels to GDS), `make checks` (the
 project's own checks on the final layouts), `make handoff
