@@ -217,6 +217,10 @@ item fails. Release 1.0 stays the current release.
        d571d72, power and IR drop from scan shift; ``make handoff-1.1``
      - SIGNOFF FAIL, 31 checks passed; failed: equiv alone; 44
        minutes; the hand-off's 39 files and manifest
+   * - 058
+     - ``signoff run signoff/mudstone_ldc.eco.toml --only equiv`` at
+       adb5c91, the same version of the command tried again
+     - equiv open: the same 16 registers undecided, in 106 s
 
 .. list-table::
    :header-rows: 1

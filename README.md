@@ -65,9 +65,10 @@ Open rows of `signoff/pending`, each with its figure and runs:
 - `block-area`: 11.975 mm2 against the specification's estimate of
   about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028).
 - `mudstone_ldc-eco*:equiv`: the sign-off command's proof leaves 16
-  registers of release 1.1 undecided, also with version 1.6d; the
-  project's own proof (`make equiv-mudstone_ldc_eco`) stands in and
-  passes (runs 053, 054, 056, 057).
+  registers of release 1.1 undecided, also with version 1.6d, tried
+  again in run 058; the project's own proof (`make
+  equiv-mudstone_ldc_eco`) stands in and passes (runs 053, 054, 056,
+  057, 058).
 
 RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
 after it, each for a reason from a report or a missed requirement: the
