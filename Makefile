@@ -541,6 +541,19 @@ doc/images/mudstone_ldc.png: $(TOP_DIR)/final.odb
 	  FLOW_DEF=$(TOP_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_PIXELS=900 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
+# Unit benches: every tests/unit/NAME_tb.sv, built and run on the RTL of
+# rtl/. A bench that does not build or does not end with PASS fails.
+UNIT_DIR := build/unit
+UNITS := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR); failed=0; \
+	for unit in $(UNITS); do \
+	  if UNIT_BUILD_DIR=$(abspath $(UNIT_DIR)) bash tests/unit/run.sh $$unit > $(UNIT_DIR)/$$unit.log 2>&1; then \
+	    echo "PASS unit $$unit"; else echo "FAIL unit $$unit, log $(UNIT_DIR)/$$unit.log"; failed=1; fi; \
+	done; exit $$failed
+
 # Every landing's checks (the test command that CI runs)
 .PHONY: ci
 ci:

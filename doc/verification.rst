@@ -583,6 +583,16 @@ its rendering. At the speed of the ``workload`` run (814,807 cycles in
 12 to 13 s) that is about 150 s, several times the 40 s that the
 sign-off command allows for all runs together.
 
+The unit bench of the configuration block
+(``tests/unit/ldc_config_tb.sv``) drives the counters' increments
+directly and reads ERRORS after 258 short lines, so it shows the same
+mutant of ``ldc_error_counter`` in a few hundred cycles: with the
+saturation taken out of line 15 in a copy of the RTL, ``make unit
+UNITS="ldc_config reg_port"`` fails on ``ldc_config`` (``read 02: got
+02010203 expected 0201ff03``), and with the clean RTL every bench passes
+(run 059). The sign-off command's mutation check runs only the top-level
+bench, so its figure still counts the mutant as a survivor.
+
 The output register of ``rect_out.sv:94``, loaded only while
 ``rect_ready`` is high, keeps a beat one cycle longer in the partition
 when the beat arrives while that register is empty and the top's
@@ -606,6 +616,20 @@ and memory starts at random (``SEED``, default 1), and with
 ``START=ones`` one in which they start at all ones. Named runs can be
 given instead of the list, for example ``tests/run_bench.sh
 '+test=frames'``. A run passes when its last line is ``BENCH PASS``.
+
+Unit benches
+------------
+
+``make unit`` builds and runs every unit bench in ``tests/unit``
+(``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
+Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
+command's function checks. A bench that does not build, or whose run
+does not end with ``PASS NAME``, fails the target. The eleven benches
+take about a minute in all (run 059). They came with the RTL, and before
+run 059 no build ran them: the register port's bench then failed to
+build, since it still tied a test-mode pin that the reset synchronizer
+lost at RTL freeze; with those two lines taken out it passes unchanged
+otherwise.
 
 Results
 -------

@@ -108,6 +108,9 @@ function_checks() {
   # the reference model's own tests
   step model python3 tests/model/run_tests.py
 
+  # the unit benches of rtl/
+  step unit make unit
+
   # the antenna check on its test layout, which it must refuse
   step antenna-bad make check-antenna-bad
 }

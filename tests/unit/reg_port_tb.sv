@@ -35,14 +35,12 @@ module reg_port_tb;
   ldc_reset_sync core_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .test_mode (1'b0),
     .rst_n_out (rst_n)
   );
 
   ldc_reset_sync reg_sync (
     .clk       (reg_clk),
     .rst_n     (reg_rst_n),
-    .test_mode (1'b0),
     .rst_n_out (register_rst_n)
   );
 
