@@ -542,17 +542,30 @@ doc/images/mudstone_ldc.png: $(TOP_DIR)/final.odb
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # Unit benches: every tests/unit/NAME_tb.sv, built and run on the RTL of
-# rtl/. A bench that does not build or does not end with PASS fails.
+# rtl/ (make unit) or of release 1.1's patched copy (make unit-eco, in
+# eco.mk). A bench that does not build or does not end with PASS fails.
 UNIT_DIR := build/unit
-UNITS := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
+UNITS ?=
+
+# $(call unit_benches,SOURCE_ROOT,BUILD_DIR)
+# The benches are listed when the recipe runs, since the patched copy may
+# not exist yet when make reads this file; UNITS narrows the list.
+define unit_benches
+@mkdir -p $(2); failed=0; count=0; \
+for bench in $(1)/tests/unit/*_tb.sv; do \
+  unit=$$(basename $$bench _tb.sv); \
+  if [ -n "$(UNITS)" ] && ! echo " $(UNITS) " | grep -q " $$unit "; then continue; fi; \
+  count=$$((count + 1)); \
+  if UNIT_BUILD_DIR=$(abspath $(2)) bash $(1)/tests/unit/run.sh $$unit > $(2)/$$unit.log 2>&1; then \
+    echo "PASS unit $$unit"; else echo "FAIL unit $$unit, log $(2)/$$unit.log"; failed=1; fi; \
+done; \
+if [ $$count -eq 0 ]; then echo "FAIL unit: no bench found in $(1)/tests/unit"; exit 1; fi; \
+exit $$failed
+endef
 
 .PHONY: unit
 unit:
-	@mkdir -p $(UNIT_DIR); failed=0; \
-	for unit in $(UNITS); do \
-	  if UNIT_BUILD_DIR=$(abspath $(UNIT_DIR)) bash tests/unit/run.sh $$unit > $(UNIT_DIR)/$$unit.log 2>&1; then \
-	    echo "PASS unit $$unit"; else echo "FAIL unit $$unit, log $(UNIT_DIR)/$$unit.log"; failed=1; fi; \
-	done; exit $$failed
+	$(call unit_benches,.,$(UNIT_DIR))
 
 # Every landing's checks (the test command that CI runs)
 .PHONY: ci

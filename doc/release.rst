@@ -221,6 +221,13 @@ item fails. Release 1.0 stays the current release.
      - ``signoff run signoff/mudstone_ldc.eco.toml --only equiv`` at
        adb5c91, the same version of the command tried again
      - equiv open: the same 16 registers undecided, in 106 s
+   * - 060
+     - ``make unit-eco``: the unit benches on the patched copy, the
+       register port's and the detector's brought to release 1.1 by
+       ``eco/1.1-unit.patch``, which came after the candidate commit and
+       touches only ``tests/unit``
+     - 11 of 11 pass; each new check seen to fail on a planted fault;
+       the patched synthesis gave the same netlist, byte for byte
 
 .. list-table::
    :header-rows: 1

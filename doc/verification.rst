@@ -631,6 +631,40 @@ build, since it still tied a test-mode pin that the reset synchronizer
 lost at RTL freeze; with those two lines taken out it passes unchanged
 otherwise.
 
+``make unit-eco`` runs the same benches on release 1.1's patched copy
+(``build/eco/source``), and CI runs it after ``make unit``. The patch
+``eco/1.1-unit.patch`` brings two of them to release 1.1, with the
+MIN_SCORE register of *Mudstone-LDC interface*, section "Registers":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What release 1.1 adds
+   * - ``reg_port``
+     - ID 0x4C444302 at every read. MIN_SCORE reads 0 after reset,
+       keeps bits 11:0 of a write and reads 0 above them, is cleared by
+       a core reset and kept by a register-port reset. A write to word
+       0x004 sends exactly one strobe with the held data, and the
+       detector holds the value when ``reg_ack`` rises. Writes to 14
+       other words (among them 0x00C, 0x084 and 0x104 to 0xF04, which
+       share low bits with 0x004) send none. The bench keeps the
+       detector's register itself and feeds it back.
+   * - ``fast9``
+     - MIN_SCORE is written before the detector starts, at 1680, a
+       score that every camera's records reach exactly, so that a
+       ``>`` in place of ``>=`` changes the records. The expected
+       records come from the model's ``loaded``. The cameras keep 5,667
+       of 11,548, 220 of 4,536, 190 of 859 and 5,590 of 14,327 records.
+
+Each was seen to fail on a planted fault in a copy of the patched RTL
+(run 060): ``>`` in the emitter's compare (``FAIL fast9: 11295
+errors``, the first at camera 0's record 13, score 1680), MIN_SCORE
+read back as 11 bits (``FAIL reg_port: 9 errors``), and the strobe sent
+for word 0x005 (``FAIL reg_port: 609 errors``). A MIN_SCORE write
+while the detector runs is not tested at unit level, since the
+specification names no record at which it takes effect.
+
 Results
 -------
 

@@ -24,6 +24,11 @@ eco-route: $(ECO_TOP_DIR)/eco_route.odb
 eco-final: $(ECO_TOP_DIR)/final.gds
 eco: eco-final
 
+# Unit benches on the patched copy
+.PHONY: unit-eco
+unit-eco: $(ECO_SOURCE)/source.sha
+	$(call unit_benches,$(ECO_SOURCE),$(ECO_DIR)/unit)
+
 # Patched copy
 # The copy is made again from the committed trees whenever a patch or a
 # source file changes.

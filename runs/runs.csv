@@ -68,3 +68,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 057,2026-12-26,mudstone_ldc,eco-release-shift,0.093,0.000,0.0755,,0,911001,mudstone_ldc.eco-shift --release at d571d72: SIGNOFF FAIL 31 passed; failed equiv alone; 77.95 mW and 0.052% IR in shift; merged grid 0.456% workload and 0.104% shift; strict antennas 0 markers; make handoff-1.1 with 28 model arcs within 2.0 ps; 44 min
 058,2026-12-26,mudstone_ldc,eco-equiv,,,,,,,signoff 1.6d --only equiv on run 054's layout at adb5c91: the same 16 registers of u_fast9.g_unit[1].u_point undecided in 106 s; the tool: row stays
 059,2026-12-26,rtl,unit-benches,,,,,,,make unit: 11 of 11 unit benches pass in 64 s after the register port bench lost two stale test_mode pin ties; fails on ldc_config with the LONG_FRAMES saturation mutant planted in a copy; CI runs it
+060,2026-12-26,mudstone_ldc,unit-benches-eco,,,,,,,eco/1.1-unit.patch and make unit-eco: 11 of 11 unit benches pass on release 1.1's patched copy in 78 s; MIN_SCORE 1680 matched exactly by every camera; fails on > in the compare and on two planted register-port faults

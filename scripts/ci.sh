@@ -108,8 +108,9 @@ function_checks() {
   # the reference model's own tests
   step model python3 tests/model/run_tests.py
 
-  # the unit benches of rtl/
+  # the unit benches, on rtl/ and on release 1.1's patched copy
   step unit make unit
+  step unit-eco make unit-eco
 
   # the antenna check on its test layout, which it must refuse
   step antenna-bad make check-antenna-bad

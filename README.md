@@ -169,8 +169,8 @@ off.
 
 The test command is `make ci`, which `.ci/run` calls. At both levels it
 runs the lock, design, bench, mutation and coverage checks of the
-sign-off command, the reference model's tests and the unit benches (`make
-unit`). Beside them it runs
+sign-off command, the reference model's tests and the unit benches (`make unit`,
+and `make unit-eco` on release 1.1's patched copy). Beside them it runs
 synthesis and the flow through placement at full size, the sign-off
 command's early and layout checks on each placed design, and the rest of
 the flow through routing and GDS. On each routed layout it then runs the
