@@ -31,14 +31,16 @@ unit-eco: $(ECO_SOURCE)/source.sha
 
 # Patched copy
 # The copy is made again from the committed trees whenever a patch or a
-# source file changes.
+# source file changes. CI checks it from two make processes at once, so
+# each hashes into a file of its own.
 $(ECO_SOURCE)/source.sha: FORCE
 	@mkdir -p $(ECO_DIR)
-	@find $(ECO_TREES) -type f | sort | xargs cat $(ECO_PATCHES) | sha256sum > $(ECO_DIR)/source.sha.new
-	@if [ -f $@ ] && cmp -s $(ECO_DIR)/source.sha.new $@; then rm $(ECO_DIR)/source.sha.new; else \
+	@new=$(ECO_DIR)/source.sha.$$$$; \
+	find $(ECO_TREES) -type f | sort | xargs cat $(ECO_PATCHES) | sha256sum > $$new; \
+	if [ -f $@ ] && cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(ECO_TREES) $(ECO_SOURCE)/ && \
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-	  mv $(ECO_DIR)/source.sha.new $@ && echo "eco: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; fi
+	  mv $$new $@ && echo "eco: $(ECO_SOURCE) patched with $(ECO_PATCHES)"; fi
 
 # Synthesis of the patched top, against the same partition model as release 1.0
 ECO_RTL = $(call design_files,mudstone_ldc_eco)
