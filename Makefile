@@ -582,9 +582,9 @@ ci:
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift mudstone_ldc.eco mudstone_ldc.eco-shift
-SIGNOFF_STEPS := check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing check-antenna \
-  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift equiv-mudstone_ldc_eco eco-checks eco-antenna eco-power \
-  eco-ir-merged
+SIGNOFF_STEPS := unit check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing check-antenna \
+  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift unit-eco equiv-mudstone_ldc_eco eco-checks eco-antenna \
+  eco-power eco-ir-merged
 
 .PHONY: signoff
 signoff:

@@ -195,15 +195,16 @@ a black box at the top. `tools/README.rst` gives the terms of the proof.
 
 `make signoff` is the sign-off build, and it runs outside CI. It rebuilds
 both levels from the committed files, partition and views first, and
-runs the project's own checks on them (floorplan, chains, `make checks`,
-`make equiv`, the merged IR drop at workload and at shift power, the
+runs the project's own checks on them (unit benches, floorplan, chains,
+`make checks`, `make equiv`, the merged IR drop at workload and at shift power, the
 TopMetal2 spacing and the antennas of the top's GDS). Then it runs every sign-off configuration whole, one
 at a time: the partition, the top and the shift-power configuration of
 each. It prints each configuration's verdict and fails unless every one
 says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout it took
 5 hours 35 minutes on this machine (run 040), before release 1.1 joined
 it: it now also builds the ECO, runs the project's checks and proof on
-its layout and the two 1.1 configurations, which adds about 2 hours;
+its layout, the unit benches on the patched copy and the two 1.1
+configurations, which adds about 2 hours;
 it has not been run as one command since.
 
 Release 1.1: `make eco-source eco-synth eco` (the patched copy, its
