@@ -57,6 +57,16 @@ def corners(face, threshold):
     return [(int(x), int(y), int(score[y, x])) for y, x in zip(ys, xs)]
 
 
+def loaded(corners, min_score):
+    """The reported corners that the emitter loads, those scoring at least MIN_SCORE.
+
+    Suppression is decided before, on every score, so a corner dropped here
+    has still suppressed its neighbours: MIN_SCORE only removes corners from
+    the list that corners() gives, and 0 removes none (release 1.0).
+    """
+    return [(x, y, score) for x, y, score in corners if score >= min_score]
+
+
 def record(camera, x, y, score):
     return (camera << 30) | (y << 21) | (x << 12) | score
 

@@ -44,12 +44,13 @@ class CameraResult:
 
 
 def run_camera(camera, frames, initial_writes, updates, threshold, detector_on,
-               statistics=False):
+               statistics=False, min_score=0):
     """Render every frame a camera sends.
 
     frames is a list of pixel-count lists, one per frame in the order sent.
     initial_writes are (partition address, data) pairs made before the first
     frame, updates maps (frame, line) to the writes made after that line.
+    min_score is the top's MIN_SCORE, written before the cameras start.
     """
     registers = PartitionRegisters()
     for address, data in initial_writes:
@@ -66,8 +67,12 @@ def run_camera(camera, frames, initial_writes, updates, threshold, detector_on,
         frame = partition.render(configuration, source, missing, epochs, statistics)
         frame.configuration = configuration
         frame.records = []
+        frame.dropped = 0
         if detector_on and frame.front is not None:
-            for x, y, score in detector.corners(frame.front, threshold):
+            reported = detector.corners(frame.front, threshold)
+            kept = detector.loaded(reported, min_score)
+            frame.dropped = len(reported) - len(kept)
+            for x, y, score in kept:
                 frame.records.append(detector.record(camera, x, y, score))
         elif detector_on and frame.rows:
             raise ValueError("camera %d frame %d stops inside the front face" % (camera, index))

@@ -104,7 +104,8 @@ module mudstone_tb;
 
   // run settings
   string test_name;
-  string case_dir;
+  string case_root;  // +cases=DIR, default tests/cases
+  string case_dir;   // +case=DIR, default the root's folder of the test
   int max_cycles;
   logic [31:0] random_state;
   bit paced;
@@ -1445,6 +1446,7 @@ module mudstone_tb;
     register_expect(12'h001, 32'd0, "CONTROL reset value");
     register_expect(12'h002, 32'd20, "FAST_THRESHOLD reset value");
     register_expect(12'h003, 32'd0, "CORNER_COUNT reset value");
+    register_expect(12'h004, 32'd0, "MIN_SCORE reset value");
     for (int k = 0; k < CAMERAS; k++) begin
       logic [11:0] base;
       base = 12'((k + 1) << 8);
@@ -1477,7 +1479,7 @@ module mudstone_tb;
 
   task automatic check_unlisted();
     logic [11:0] addresses[$];
-    addresses = '{12'h004, 12'h005, 12'h00F, 12'h010, 12'h080, 12'h0FF,
+    addresses = '{12'h005, 12'h006, 12'h00C, 12'h00F, 12'h010, 12'h014, 12'h080, 12'h084, 12'h0FF,
                   12'h109, 12'h10F, 12'h119, 12'h11F, 12'h129, 12'h15F, 12'h160, 12'h1FF,
                   12'h209, 12'h260, 12'h339, 12'h460, 12'h4FF,
                   12'h500, 12'h501, 12'h502, 12'h504, 12'h510, 12'h601, 12'h804, 12'hF02, 12'hFFF};
@@ -1537,8 +1539,13 @@ module mudstone_tb;
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] written;
+    logic [31:0] minimum;
     bit answered;
     for (int offset = 0; offset < 14; offset++) begin
+      // MIN_SCORE is a core register: the register-port reset keeps it
+      minimum = 32'h0000_0A50 ^ 32'(offset);
+      register_write(12'h004, minimum);
+
       // register-port reset alone, during a write
       previous = register_model[12'h002];
       written = 32'(offset + 40);
@@ -1556,6 +1563,7 @@ module mudstone_tb;
       if (data !== previous && data !== written)
         fail($sformatf("FAST_THRESHOLD %08h after an abandoned write of %08h over %08h", data, written, previous));
       register_model[12'h002] = data;
+      register_expect(12'h004, minimum, "MIN_SCORE after a register-port reset");
 
       // core reset alone, during a read or a write
       fork
@@ -1581,10 +1589,37 @@ module mudstone_tb;
         fail($sformatf("FAST_THRESHOLD %08h after a core reset at offset %0d", data, offset));
       register_expect(12'h101, 32'd0, "STATUS after a core reset");
       register_expect(12'h104, 32'd0, "CENTRE after a core reset");
+      register_expect(12'h004, 32'd0, "MIN_SCORE after a core reset");
       register_model.delete();
       register_model[12'h002] = data;
+      register_model[12'h004] = 32'd0;
+
+      // core reset alone, during a MIN_SCORE write: carried out after the
+      // reset, or made before it and cleared
+      written = 32'hFFFF_F7C0 + 32'(offset);
+      fork
+        begin
+          register_access(1'b1, 12'h004, written, data, answered);
+          if (!answered)
+            fail($sformatf("MIN_SCORE write across a core reset at offset %0d not answered", offset));
+        end
+        begin
+          @(negedge reg_clk);
+          repeat (offset * 3) @(negedge core_clk);
+          core_reset_pulse();
+        end
+      join
+      register_read(12'h004, data);
+      if (data !== 32'd0 && data !== (written & 32'hFFF))
+        fail($sformatf("MIN_SCORE %08h after a core reset at offset %0d during a write of %08h",
+                       data, offset, written));
+      register_expect(12'h002, 32'd20, "FAST_THRESHOLD after a core reset during a MIN_SCORE write");
+      register_model.delete();
+      register_model[12'h002] = 32'd20;
+      register_model[12'h004] = data;
 
       // both together, during a write
+      register_write(12'h004, minimum);
       fork
         register_access(1'b1, 12'h104, 32'h12345678, data, answered);
         begin
@@ -1600,12 +1635,15 @@ module mudstone_tb;
         end
       join
       register_expect(12'h002, 32'd20, "FAST_THRESHOLD after resets together");
+      register_expect(12'h004, 32'd0, "MIN_SCORE after resets together");
       register_read(12'h104, data);
       if (data !== 32'd0 && data !== 32'h12345678)
         fail($sformatf("CENTRE %08h after resets together", data));
       register_model[12'h002] = 32'd20;
+      register_model[12'h004] = 32'd0;
 
       // test-controller reset alone, during a write
+      register_write(12'h004, minimum);
       fork
         register_write(12'h105, 32'(offset));
         begin
@@ -1614,6 +1652,7 @@ module mudstone_tb;
         end
       join
       register_expect(12'h105, 32'(offset), "K12 written across a test-controller reset");
+      register_expect(12'h004, minimum, "MIN_SCORE after a test-controller reset");
     end
   endtask
 
@@ -1649,12 +1688,14 @@ module mudstone_tb;
     set_test_mode(1'b1);
     repeat (4) @(negedge test_clk);
     capture_write(12'h002, 32'h0000005C);
+    capture_write(12'h004, 32'hFFFF_F5A3);
     capture_write(12'h104, 32'h2D41_1F07);
     capture_write(12'h408, 32'h0000_0015);
     set_test_mode(1'b0);
     register_busy = 1'b0;
     repeat (4) @(negedge reg_clk);
     register_expect(12'h002, 32'h0000005C, "FAST_THRESHOLD written in capture");
+    register_expect(12'h004, 32'h0000_05A3, "MIN_SCORE written in capture");
     register_expect(12'h104, 32'h2D41_1F07, "CENTRE of partition 0 written in capture");
     register_expect(12'h408, 32'h0000_0015, "ORDER of partition 3 written in capture");
     foreach (register_model[address])
@@ -1841,8 +1882,10 @@ module mudstone_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
     if (!$value$plusargs("case=%s", case_dir))
-      case_dir = {"tests/cases/", test_name};
+      case_dir = {case_root, "/", test_name};
     if (!$value$plusargs("seed=%d", random_state))
       random_state = 32'd1;
     random_state = next_random(random_state ^ 32'h9E3779B9);

@@ -5,7 +5,7 @@ package mudstone_tb_pkg;
   localparam int WIDTH = 640;
   localparam int HEIGHT = 480;
   localparam int LINE_PERIOD = 1667;
-  localparam logic [31:0] ID_VALUE = 32'h4C444301;
+  localparam logic [31:0] ID_VALUE = 32'h4C444302;  // release 1.1
 
   // camera image of the test data contract
   function automatic logic [7:0] image_pixel(int camera, int frame, int x, int y);
@@ -41,6 +41,7 @@ package mudstone_tb_pkg;
       case (local_address)
         8'h01: return data & 32'h1;
         8'h02: return data & 32'hFF;
+        8'h04: return data & 32'hFFF;
         default: return 32'd0;
       endcase
     end
@@ -65,7 +66,7 @@ package mudstone_tb_pkg;
     logic [7:0] local_address;
     local_address = address[7:0];
     if (address[11:8] == 4'd0)
-      return local_address == 8'h01 || local_address == 8'h02;
+      return local_address == 8'h01 || local_address == 8'h02 || local_address == 8'h04;
     if (address[11:8] > 4'd4)
       return 1'b0;
     if (local_address >= 8'h04 && local_address <= 8'h08)

@@ -10,6 +10,9 @@ module fast9 (
   input  logic             scan_en,
   input  logic             enable,
   input  logic [7:0]       threshold,
+  input  logic             min_score_write,
+  input  logic [11:0]      min_score_data,
+  output logic [11:0]      min_score,
 
   input  logic [3:0]       pair_valid,
   input  logic [3:0][31:0] pair_pixels,
@@ -688,9 +691,24 @@ module fast9 (
     end
   end
 
+  // Minimum score
+  // The register port's strobe follows its held write data by a cycle, and the
+  // data stays held until the access is acknowledged.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_score <= '0;
+    end else if (min_score_write) begin
+      min_score <= min_score_data;
+    end
+  end
+
   // Emitter, lowest bit first: bit 0 is the waiting column 324 of the row before,
   // bits 1 to 8 the step's columns. It holds at most four records and finishes them
-  // before the next step loads it.
+  // before the next step loads it. A record below MIN_SCORE is not loaded, after
+  // suppression has used it.
+  logic [8:0] reported;
+  logic [8:0][11:0] reported_score;
+  logic [8:0] kept;
   logic [8:0] emit;
   logic [8:0][11:0] emit_score;
   logic [1:0] emit_camera;
@@ -707,11 +725,20 @@ module fast9 (
     end
   end
 
+  assign reported = {report_now, report_low, first_word_a && deferred_ok_a && deferred[camera_a]};
+  assign reported_score = {old_largest, low_score, deferred_score[camera_a]};
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      kept[i] = reported[i] && reported_score[i] >= min_score;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit <= '0;
     end else if (stage[3]) begin
-      emit <= {report_now, report_low, first_word_a && deferred_ok_a && deferred[camera_a]};
+      emit <= kept;
     end else begin
       emit[lowest] <= 1'b0;
     end
@@ -719,7 +746,7 @@ module fast9 (
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
-      emit_score <= {old_largest, low_score, deferred_score[camera_a]};
+      emit_score <= reported_score;
       emit_camera <= camera_a;
       emit_row <= report_row_a;
       emit_column <= column_a;

@@ -214,29 +214,35 @@ module mudstone_ldc (
   logic detect_enable;
   logic [7:0] fast_threshold;
   logic corner_sent;
+  logic min_score_write;
+  logic [11:0] min_score_data;
+  logic [11:0] min_score;
 
   assign corner_sent = fifo_valid && corner_ready;
 
   reg_port u_reg_port (
-    .reg_clk        (register_clk),
-    .reg_rst_n      (register_rst_n),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (port_ack),
-    .reg_rdata      (reg_rdata),
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .cfg_req        (cfg_req),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .corner_sent    (corner_sent),
-    .detect_enable  (detect_enable),
-    .fast_threshold (fast_threshold)
+    .reg_clk         (register_clk),
+    .reg_rst_n       (register_rst_n),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (port_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_req         (cfg_req),
+    .cfg_we          (cfg_we),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .corner_sent     (corner_sent),
+    .detect_enable   (detect_enable),
+    .fast_threshold  (fast_threshold),
+    .min_score_write (min_score_write),
+    .min_score_data  (min_score_data),
+    .min_score       (min_score)
   );
 
   // Output arbiter and corner detector
@@ -278,6 +284,9 @@ module mudstone_ldc (
     .scan_en          (scan_en),
     .enable           (detect_enable),
     .threshold        (fast_threshold),
+    .min_score_write  (min_score_write),
+    .min_score_data   (min_score_data),
+    .min_score        (min_score),
     .pair_valid       (pair_valid),
     .pair_pixels      (pair_pixels),
     .pair_column      (pair_column),

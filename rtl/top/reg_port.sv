@@ -24,10 +24,13 @@ module reg_port (
 
   input  logic             corner_sent,
   output logic             detect_enable,
-  output logic [7:0]       fast_threshold
+  output logic [7:0]       fast_threshold,
+  output logic             min_score_write,
+  output logic [11:0]      min_score_data,
+  input  logic [11:0]      min_score
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4C44_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4C44_4302;
   localparam logic [7:0] THRESHOLD_RESET = 8'd20;
 
   // Reset lengths
@@ -115,6 +118,7 @@ module reg_port (
       8'h01: top_read = {31'd0, detect_enable};
       8'h02: top_read = {24'd0, fast_threshold};
       8'h03: top_read = corner_count;
+      8'h04: top_read = {20'd0, min_score};
       default: top_read = '0;
     endcase
   end
@@ -131,8 +135,10 @@ module reg_port (
       detect_enable <= 1'b0;
       fast_threshold <= THRESHOLD_RESET;
       corner_count <= '0;
+      min_score_write <= 1'b0;
     end else begin
       cfg_req <= '0;
+      min_score_write <= start && block == 4'd0 && hold_we && hold_addr[7:0] == 8'h04;
 
       if (corner_sent) begin
         corner_count <= corner_count + 32'd1;
@@ -166,6 +172,9 @@ module reg_port (
       end
     end
   end
+
+  // MIN_SCORE is kept by the detector; the strobe and the held write data go there
+  assign min_score_data = hold_wdata[11:0];
 
   // Read data, held while done is high; survives a core reset for a done in flight
   always_ff @(posedge clk) begin

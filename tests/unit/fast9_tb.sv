@@ -1,4 +1,4 @@
-// Corner detector and corner FIFO against the records of model/detector.py
+// Corner detector and corner FIFO against the records of model/detector.py, with MIN_SCORE set
 `timescale 1ns / 1ps
 
 module fast9_tb;
@@ -18,6 +18,9 @@ module fast9_tb;
   logic [3:0] pair_frame_start;
   logic [3:0] pair_take;
   logic hold;
+  logic min_score_write;
+  logic [11:0] min_score_data;
+  logic [11:0] min_score;
   logic record_valid;
   logic [31:0] record_data;
   logic corner_valid;
@@ -30,6 +33,9 @@ module fast9_tb;
     .scan_en          (1'b0),
     .enable           (enable),
     .threshold        (8'd20),
+    .min_score_write  (min_score_write),
+    .min_score_data   (min_score_data),
+    .min_score        (min_score),
     .pair_valid       (pair_valid),
     .pair_pixels      (pair_pixels),
     .pair_column      (pair_column),
@@ -62,6 +68,8 @@ module fast9_tb;
   logic [31:0] expected [4][MAX_RECORDS];
   logic [7:0] face_file [SIZE * SIZE];
   logic [31:0] record_file [MAX_RECORDS];
+  logic [11:0] min_score_file [1];
+  logic [11:0] minimum;
   int expected_count [4];
   int received [4];
   int errors;
@@ -195,16 +203,47 @@ module fast9_tb;
       frame[c] = 0;
       taken[c] = 1'b0;
     end
+    min_score_file[0] = 'x;
+    $readmemh($sformatf("%s/min_score.hex", directory), min_score_file);
+    minimum = min_score_file[0];
+    if ($isunknown(minimum)) begin
+      $display("ERROR no MIN_SCORE in %s/min_score.hex", directory);
+      errors++;
+    end
     pair_valid = '0;
     pair_pixels = '0;
     pair_column = '0;
     pair_row = '0;
     pair_frame_start = '0;
     corner_ready = 1'b0;
+    min_score_write = 1'b0;
+    min_score_data = '0;
     enable = 1'b0;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
+
+    // MIN_SCORE written as the register port writes it: data, then the strobe a
+    // cycle later. The data changes after the strobe to show that only the strobe
+    // loads it.
+    @(negedge clk);
+    if (min_score !== 12'd0) begin
+      $display("ERROR MIN_SCORE %0d after reset", min_score);
+      errors++;
+    end
+    min_score_data = minimum;
+    @(negedge clk);
+    min_score_write = 1'b1;
+    @(negedge clk);
+    min_score_write = 1'b0;
+    @(negedge clk);
+    min_score_data = ~minimum;
+    @(negedge clk);
+    if (min_score !== minimum) begin
+      $display("ERROR MIN_SCORE %0d after writing %0d", min_score, minimum);
+      errors++;
+    end
+    $display("MIN_SCORE %0d", minimum);
     @(posedge clk);
     enable = 1'b1;
 
@@ -221,6 +260,10 @@ module fast9_tb;
       end
     end
     $display("%0d cycles, detector held for %0d", cycle, held_cycles);
+    if (min_score !== minimum) begin
+      $display("ERROR MIN_SCORE %0d at the end, written %0d", min_score, minimum);
+      errors++;
+    end
     if (held_cycles == 0) begin
       $display("the FIFO never held the detector");
       errors++;

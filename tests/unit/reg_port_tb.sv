@@ -1,5 +1,6 @@
-// Register port across reg_clk and core_clk: registers, cfg_ bus, and each reset alone
-// and together in every phase of a transfer, with an access right after each reset
+// Register port across reg_clk and core_clk: registers, the MIN_SCORE strobe, cfg_ bus, and
+// each reset alone and together in every phase of a transfer, with an access right after
+// each reset
 `timescale 1ns / 1ps
 
 module reg_port_tb;
@@ -8,7 +9,7 @@ module reg_port_tb;
   localparam real REG_PERIOD = 20.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
-  localparam logic [31:0] ID_VALUE = 32'h4C44_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4C44_4302;
 
   logic core_clk;
   logic reg_clk;
@@ -31,6 +32,9 @@ module reg_port_tb;
   logic corner_sent;
   logic detect_enable;
   logic [7:0] fast_threshold;
+  logic min_score_write;
+  logic [11:0] min_score_data;
+  logic [11:0] min_score;
 
   ldc_reset_sync core_sync (
     .clk       (core_clk),
@@ -45,25 +49,28 @@ module reg_port_tb;
   );
 
   reg_port dut (
-    .reg_clk        (reg_clk),
-    .reg_rst_n      (register_rst_n),
-    .reg_req        (reg_req),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .clk            (core_clk),
-    .rst_n          (rst_n),
-    .cfg_req        (cfg_req),
-    .cfg_we         (cfg_we),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .corner_sent    (corner_sent),
-    .detect_enable  (detect_enable),
-    .fast_threshold (fast_threshold)
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (register_rst_n),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .cfg_req         (cfg_req),
+    .cfg_we          (cfg_we),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .corner_sent     (corner_sent),
+    .detect_enable   (detect_enable),
+    .fast_threshold  (fast_threshold),
+    .min_score_write (min_score_write),
+    .min_score_data  (min_score_data),
+    .min_score       (min_score)
   );
 
   int errors;
@@ -99,6 +106,7 @@ module reg_port_tb;
   logic [2:0][3:0] ack_line;
   logic [2:0][3:0][31:0] data_line;
   int outstanding;
+  int partition_requests;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -124,6 +132,7 @@ module reg_port_tb;
       end
       if (cfg_req != 4'd0) begin
         outstanding++;
+        partition_requests++;
       end
       if (cfg_ack != 4'd0) begin
         outstanding--;
@@ -136,6 +145,33 @@ module reg_port_tb;
 
   assign cfg_ack = ack_line[2];
   assign cfg_rdata = data_line[2];
+
+  // Detector: keeps MIN_SCORE, cleared by the core reset and loaded on the strobe
+  int strobes;
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_score <= '0;
+    end else if (min_score_write) begin
+      min_score <= min_score_data;
+    end
+  end
+
+  // A strobe must come from a MIN_SCORE write that the master still holds. An access
+  // abandoned by a reg reset can still be finished with reg_req low, so that one is
+  // only counted.
+  always @(posedge core_clk) begin
+    if (rst_n === 1'b1 && min_score_write !== 1'b0) begin
+      strobes++;
+      if (min_score_write !== 1'b1) begin
+        fail("min_score_write unknown");
+      end else if (reg_req === 1'b1 && (reg_we !== 1'b1 || reg_addr !== 12'h004)) begin
+        fail($sformatf("MIN_SCORE strobe during an access to %03h, reg_we %b", reg_addr, reg_we));
+      end else if (reg_req === 1'b1 && min_score_data !== reg_wdata[11:0]) begin
+        fail($sformatf("MIN_SCORE strobe with %03h for a write of %08h", min_score_data, reg_wdata));
+      end
+    end
+  end
 
   // Port monitor
   int acks;
@@ -252,10 +288,10 @@ module reg_port_tb;
     end
     write(12'h000, 32'd0);
     write(12'h003, 32'd5);
-    write(12'h004, 32'd5);
+    write(12'h005, 32'd5);
     expect_read(12'h000, ID_VALUE, "ID after a write");
     expect_read(12'h003, 32'd0, "CORNER_COUNT after a write");
-    expect_read(12'h004, 32'd0, "unlisted top register");
+    expect_read(12'h005, 32'd0, "unlisted top register");
     write(12'h001, 32'd0);
     expect_read(12'h001, 32'd0, "CONTROL cleared");
     for (int k = 0; k < 4; k++) begin
@@ -278,6 +314,84 @@ module reg_port_tb;
     corner_sent = 1'b0;
   endtask
 
+  // MIN_SCORE write: one strobe with bits 11:0, loaded in the detector by the time
+  // reg_ack rises, and nothing sent to the partitions
+  task automatic write_min_score(logic [31:0] value);
+    int strobes_before;
+    int requests_before;
+    strobes_before = strobes;
+    requests_before = partition_requests;
+    fork
+      write(12'h004, value);
+      begin
+        @(posedge reg_ack);
+        if (min_score !== value[11:0]) begin
+          fail($sformatf("detector holds MIN_SCORE %03h at reg_ack for a write of %08h",
+                         min_score, value));
+        end
+      end
+    join
+    if (strobes != strobes_before + 1) begin
+      fail($sformatf("%0d MIN_SCORE strobes for a write of %08h", strobes - strobes_before, value));
+    end
+    if (partition_requests != requests_before) begin
+      fail("partition request for a MIN_SCORE write");
+    end
+  endtask
+
+  task automatic check_min_score();
+    logic [31:0] value;
+    logic [11:0] addresses[$];
+    int strobes_before;
+    expect_read(12'h004, 32'd0, "MIN_SCORE reset");
+    write(12'h001, 32'd1);
+    write(12'h002, 32'h0000_003C);
+
+    // each bit alone, with the bits above 11 set
+    for (int i = 0; i < 12; i++) begin
+      value = 32'hFFFF_F000 | 32'(1 << i);
+      write_min_score(value);
+      expect_read(12'h004, {20'd0, value[11:0]}, "MIN_SCORE");
+      expect_read(12'h000, ID_VALUE, "ID after a MIN_SCORE write");
+      expect_read(12'h001, 32'd1, "CONTROL after a MIN_SCORE write");
+      expect_read(12'h002, 32'h3C, "FAST_THRESHOLD after a MIN_SCORE write");
+      expect_read(12'h003, 32'(corners), "CORNER_COUNT after a MIN_SCORE write");
+      if (detect_enable !== 1'b1 || fast_threshold !== 8'h3C) begin
+        fail($sformatf("MIN_SCORE write changed the detector's enable %b or threshold %02h",
+                       detect_enable, fast_threshold));
+      end
+    end
+    write_min_score(32'hFFFF_F000);
+    expect_read(12'h004, 32'd0, "MIN_SCORE written above bit 11 only");
+    write_min_score(32'hFFFF_FFFF);
+    expect_read(12'h004, 32'h0000_0FFF, "MIN_SCORE all ones");
+    for (int i = 0; i < 8; i++) begin
+      value = 32'(random_below(1 << 20)) << 12 | 32'(random_below(1 << 12));
+      write_min_score(value);
+      expect_read(12'h004, {20'd0, value[11:0]}, "MIN_SCORE");
+    end
+
+    // writes elsewhere, with the same low byte included, send no strobe
+    write_min_score(32'h0000_05A3);
+    addresses = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h005, 12'h00C, 12'h014, 12'h084,
+                  12'h104, 12'h204, 12'h304, 12'h404, 12'h504, 12'hF04};
+    strobes_before = strobes;
+    foreach (addresses[i]) begin
+      write(addresses[i], 32'h0000_0A5C);
+    end
+    expect_read(12'h004, 32'h0000_05A3, "MIN_SCORE after writes elsewhere");
+    if (strobes != strobes_before) begin
+      fail($sformatf("%0d MIN_SCORE strobes for writes elsewhere", strobes - strobes_before));
+    end
+
+    // the core reset clears it like FAST_THRESHOLD, the reg reset keeps it
+    reg_reset();
+    expect_read(12'h004, 32'h0000_05A3, "MIN_SCORE after a reg reset");
+    core_reset();
+    expect_read(12'h004, 32'd0, "MIN_SCORE after a core reset");
+    expect_read(12'h002, 32'd20, "FAST_THRESHOLD after a core reset");
+  endtask
+
   int corners;
 
   always @(posedge core_clk) begin
@@ -295,6 +409,8 @@ module reg_port_tb;
     bit answered;
     int acks_before;
     for (int delay = 0; delay < 320; delay += 3) begin
+      write_min_score(32'h0000_0800 | 32'(delay));
+
       // core reset while a write is in flight: one acknowledge, the write done
       // after the reset unless it was done before it
       value = 32'(8'(delay + 1));
@@ -313,6 +429,27 @@ module reg_port_tb;
       if (read !== value && read !== 32'd20) begin
         fail($sformatf("core reset at %0d ns: threshold %0d after writing %0d", delay, read, value));
       end
+      expect_read(12'h004, 32'd0, "MIN_SCORE after a core reset");
+
+      // core reset while a MIN_SCORE write is in flight
+      value = 32'hFFFF_F000 | 32'(12'(delay * 13 + 1));
+      acks_before = acks;
+      fork
+        access(1'b1, 12'h004, value, read, answered);
+        begin
+          #(delay);
+          core_reset();
+        end
+      join
+      if (!answered || acks != acks_before + 1) begin
+        fail($sformatf("core reset at %0d ns: %0d acknowledges for a MIN_SCORE write",
+                       delay, acks - acks_before));
+      end
+      access(1'b0, 12'h004, 32'd0, read, answered);
+      if (read !== {20'd0, value[11:0]} && read !== 32'd0) begin
+        fail($sformatf("core reset at %0d ns: MIN_SCORE %08h after writing %08h", delay, read, value));
+      end
+      expect_read(12'h002, 32'd20, "FAST_THRESHOLD after a core reset during a MIN_SCORE write");
 
       // core reset while a partition read is in flight
       acks_before = acks;
@@ -334,6 +471,7 @@ module reg_port_tb;
       end
 
       // reg reset while an access is in flight, then an access in the first cycle after it
+      write_min_score(32'h0000_0400 | 32'(delay));
       acks_before = acks;
       fork
         access(1'b0, 12'h000, 32'd0, read, answered);
@@ -346,6 +484,7 @@ module reg_port_tb;
       if (acks > acks_before + 2) begin
         fail($sformatf("reg reset at %0d ns: %0d acknowledges", delay, acks - acks_before));
       end
+      expect_read(12'h004, 32'h0000_0400 | 32'(delay), "MIN_SCORE after a reg reset");
 
       // both resets together
       value = 32'h5A5A_0000 + 32'(delay);
@@ -358,6 +497,7 @@ module reg_port_tb;
           expect_read(12'h102, 32'd0, "partition register after both resets");
         end
       join
+      expect_read(12'h004, 32'd0, "MIN_SCORE after both resets");
     end
   endtask
 
@@ -377,6 +517,8 @@ module reg_port_tb;
     reg_addr = '0;
     reg_wdata = '0;
     corner_sent = 1'b0;
+    partition_requests = 0;
+    strobes = 0;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #200;
@@ -385,6 +527,7 @@ module reg_port_tb;
 
     check_map();
     expect_read(12'h003, 32'(corners), "CORNER_COUNT");
+    check_min_score();
     reset_sweep();
 
     $display("%0d acknowledges", acks);
