@@ -48,7 +48,7 @@ reason = "the register port's request and done levels, each through a two-stage 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.read_data"]
-reason = "address and write data are held while the synchronized request is high, read data while the synchronized done is high"
+reason = "address and write data are held while the synchronized request is high; read data is loaded only on strobes from reset flops, which a core reset can clear but never raise, and is held while the synchronized done is high"
 
 [[crossing]]
 scheme = "other"

@@ -118,6 +118,7 @@ module cam_fill (
   logic       long_frame_seen;
   logic [9:0] released;
   logic       line_permitted;
+  logic       line_advanced;
 
   // write register
   logic        write_pending;
@@ -187,7 +188,9 @@ module cam_fill (
   end
 
   assign line_done = (state == LINE_END) & ~write_pending;
-  assign missing_done = (state == MISSING) & ~write_pending & line_permitted;
+  // A missing line has no beat to wait for, so the permission of the line just
+  // passed is not used for the next one.
+  assign missing_done = (state == MISSING) & ~write_pending & line_permitted & ~line_advanced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,13 +303,16 @@ module cam_fill (
   assign fill_data = write_data;
 
   // Line n replaces line n - 24, whose last reader is epoch n - 2. The
-  // permission lags the line counter by a cycle, which is safe because a
-  // new line needs at least one beat before its first write.
+  // permission lags the line counter by a cycle. A received line's first
+  // write comes at least two cycles after the line advances, and a missing
+  // line waits out the cycle after an advance.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released <= EPOCHS;
       line_permitted <= 1'b0;
+      line_advanced <= 1'b0;
     end else begin
+      line_advanced <= line_done | missing_done;
       if ((state == START) & (released == EPOCHS)) begin
         released <= '0;
       end else if (epoch_released) begin

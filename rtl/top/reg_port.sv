@@ -176,11 +176,27 @@ module reg_port (
   // MIN_SCORE is kept by the detector; the strobe and the held write data go there
   assign min_score_data = hold_wdata[11:0];
 
-  // Read data, held while done is high; survives a core reset for a done in flight
+  // Read data load
+  // read_data has no reset and must keep a finished read through a core reset
+  // until reg_ack takes it. So its loads are enabled only by reset flops, which
+  // the asynchronous clear can lower but never raise, even where the reset tree
+  // reaches done before the request synchronizer. The top registers' load comes a
+  // cycle after start, while done is already high, and the register side reads
+  // read_data no sooner than two reg_clk cycles after done.
+  logic top_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_load <= 1'b0;
+    end else begin
+      top_load <= start && !(block >= 4'd1 && block <= 4'd4);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (waiting && cfg_ack[target]) begin
       read_data <= cfg_rdata[target];
-    end else if (start) begin
+    end else if (top_load) begin
       read_data <= (block == 4'd0 && !hold_we) ? top_read : '0;
     end
   end
