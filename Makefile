@@ -33,9 +33,6 @@ SCAN_SWAP := flow/scan/swap.tcl flow/scan/clock_roots.tcl
 SCAN_STITCH := flow/scan/stitch.tcl flow/scan/clock_roots.tcl
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Release 1.1, after the views it synthesizes against
-include flow/eco.mk
-
 # GDS merge
 KLAYOUT ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -56,15 +53,14 @@ endef
   partition-floorplan partition-pdn partition-place partition-cts partition-route partition-final \
   top-floorplan top-pdn top-place top-cts top-route top-final
 
-all: flow pictures check-floorplan eco
+all: flow pictures check-floorplan
 
 # Every result again, from the committed files alone
 rebuild: clean
 	$(MAKE) all
 
 clean:
-	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR) $(EQUIV_DIR) \
-	  $(ECO_DIR)
+	rm -rf $(SYNTH_DIR)/ldc_partition $(SYNTH_DIR)/mudstone_ldc $(PARTITION_DIR) $(TOP_DIR) $(HANDOFF_DIR) $(EQUIV_DIR)
 
 flow: partition-final top-final
 partition: partition-final views
@@ -445,62 +441,6 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
-# Release 1.1's hand-off
-# The top from the ECO's layout (flow/eco.mk), with its abstract and timing
-# models, netlist, parasitics, constraints, chains, capture models, the
-# models' check and the IR reports of the 1.1 configurations' runs. The
-# partition, which release 1.1 leaves as it is, goes in as release 1.0's
-# hand-off has it.
-#
-#   make handoff-1.1 HANDOFF_RUN=055
-HANDOFF_1V1_DIR := build/handoff-1.1
-HANDOFF_IR_FUNC_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco
-HANDOFF_IR_SHIFT_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco-shift
-
-$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
-  --lef $(VIEWS_DIR)/ldc_partition.lef,$(ECO_TOP_DIR),$(HANDOFF_1V1_DIR),HANDOFF_1V1_FILES,\
-  HANDOFF_IR_FUNC_mudstone_ldc_eco,HANDOFF_IR_SHIFT_mudstone_ldc_eco))
-
-HANDOFF_1V1_PARTITION := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_1V1_DIR)/%,$(filter $(HANDOFF_DIR)/ldc_partition/%,$(HANDOFF_FILES)))
-$(HANDOFF_1V1_PARTITION): $(HANDOFF_1V1_DIR)/ldc_partition/%: $(HANDOFF_DIR)/ldc_partition/%
-	mkdir -p $(@D)
-	cp $< $@
-HANDOFF_1V1_FILES += $(HANDOFF_1V1_PARTITION)
-
-ECO_CAPTURE_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_$(corner).lib)
-
-$(ECO_CAPTURE_VIEWS): export FLOW_LEVEL = mudstone_ldc
-$(ECO_CAPTURE_VIEWS): export FLOW_RESULTS = $(ECO_TOP_DIR)
-$(ECO_CAPTURE_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/capture.sdc
-$(ECO_CAPTURE_VIEWS): export FLOW_VIEWS = $(HANDOFF_1V1_DIR)/mudstone_ldc
-$(ECO_CAPTURE_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
-$(ECO_CAPTURE_VIEWS): export FLOW_VIEW_MODE = capture
-$(ECO_CAPTURE_VIEWS): export FLOW_CORNER = $(firstword $(subst _, ,$*))
-$(ECO_CAPTURE_VIEWS): $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_%.lib: flow/views.tcl \
-  constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $(ECO_TOP_DIR)/final.sha | $(ECO_TOP_DIR)/final.odb
-	mkdir -p $(@D) $(HANDOFF_1V1_DIR)/logs
-	$(call pnr,flow/views.tcl,$(HANDOFF_1V1_DIR)/logs/mudstone_ldc_capture_views_$*.log)
-
-HANDOFF_1V1_FILES += $(ECO_CAPTURE_VIEWS)
-
-ECO_VIEW_CHECK := $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_liberty_check.tsv
-$(ECO_VIEW_CHECK): scripts/liberty_check.py scripts/liberty_check.tcl signoff/pending constraints/boundary.sdc \
-  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/capture.sdc $(ECO_CAPTURE_VIEWS) \
-  $(addprefix $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib) \
-  $(addprefix $(HANDOFF_1V1_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
-	python3 scripts/liberty_check.py --level mudstone_ldc --netlist $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc.v \
-	  --views $(HANDOFF_1V1_DIR)/mudstone_ldc --partition-views $(HANDOFF_1V1_DIR)/ldc_partition --capture-models \
-	  --work $(HANDOFF_1V1_DIR)/logs/liberty_check --bound-ps $(VIEW_BOUND_PS) --pending signoff/pending --out $@
-
-HANDOFF_1V1_FILES += $(ECO_VIEW_CHECK)
-
-$(HANDOFF_1V1_DIR)/MANIFEST.txt: $(HANDOFF_1V1_FILES) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --root $(HANDOFF_1V1_DIR) --run "$(HANDOFF_RUN)" --release 1.1 --out $@ \
-	  $(HANDOFF_1V1_FILES)
-
-.PHONY: handoff-1.1
-handoff-1.1: $(HANDOFF_1V1_DIR)/MANIFEST.txt
-
 # Figures for the integration notes: pins by edge and layer with the supply
 # taps, the current through each tap at the workload and in shift, from the
 # same runs as the hand-off's IR reports, and the insertion delay's spread
@@ -542,14 +482,12 @@ doc/images/mudstone_ldc.png: $(TOP_DIR)/final.odb
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 # Unit benches: every tests/unit/NAME_tb.sv, built and run on the RTL of
-# rtl/ (make unit) or of release 1.1's patched copy (make unit-eco, in
-# eco.mk). A bench that does not build or does not end with PASS fails.
+# a source tree. A bench that does not build or does not end with PASS fails.
 UNIT_DIR := build/unit
 UNITS ?=
 
 # $(call unit_benches,SOURCE_ROOT,BUILD_DIR)
-# The benches are listed when the recipe runs, since the patched copy may
-# not exist yet when make reads this file; UNITS narrows the list.
+# The benches are listed when the recipe runs; UNITS narrows the list.
 define unit_benches
 @mkdir -p $(2); failed=0; count=0; \
 for bench in $(1)/tests/unit/*_tb.sv; do \
@@ -573,25 +511,22 @@ ci:
 	bash scripts/ci.sh
 
 # Sign-off
-# Both levels are built again from the committed files, release 1.1's ECO
-# on the top's routed database, the project's own checks run on both
-# releases, and every sign-off configuration runs whole, one at a time and
+# Both levels are built again from the committed files, the project's own
+# checks run on them, and every sign-off configuration runs whole, one at a time and
 # the partition first, since the top's run reads the partition's verdict.
 # Each step runs even when an earlier one failed. The shift
 # configurations' own power feeds the merged shift grid.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift mudstone_ldc.eco mudstone_ldc.eco-shift
+SIGNOFF_CONFIGS := ldc_partition mudstone_ldc ldc_partition.shift mudstone_ldc.shift
 SIGNOFF_STEPS := unit check-floorplan check-chains checks equiv power-func ir-merged check-tm2-spacing check-antenna \
-  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift unit-eco equiv-mudstone_ldc_eco eco-checks eco-antenna \
-  eco-power eco-ir-merged
+  $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) ir-merged-shift
 
 .PHONY: signoff
 signoff:
 	rm -f $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$(config).log)
 	$(MAKE) clean
 	$(MAKE) flow
-	$(MAKE) eco-source eco-synth eco
 	$(MAKE) -k $(SIGNOFF_STEPS); status=$$?; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    echo "$$config: $$(grep -s '^SIGNOFF ' $(SIGNOFF_DIR)/$$config.log | tail -1 | grep . || echo no verdict)"; \

@@ -14,7 +14,7 @@ TOP_CHECK_STAGE ?= $(CHECK_STAGE)
 PARTITION_CHECK_STAGE := $(PARTITION_CHECK_STAGE)
 TOP_CHECK_STAGE := $(TOP_CHECK_STAGE)
 CHECK_DIR ?= build/checks
-# the top's layout folder, which release 1.1's checks point at the ECO's
+# the top's layout folder
 CHECK_TOP_DIR ?= $(TOP_DIR)
 
 PARTITION_CHECK_VIEWS := $(CHECK_DIR)/views/ldc_partition-$(PARTITION_CHECK_STAGE)
@@ -138,7 +138,7 @@ check-chains:
 # counts a diode that only a higher metal joins, so neither the router nor
 # the kit's deck sees a gate in the top whose wire reaches a partition's
 # driver only from above. About 35 minutes. ANTENNA_GDS names another top's
-# GDS, such as release 1.1's (make eco-antenna).
+# GDS.
 ANTENNA_DIR := $(CHECK_DIR)/antenna
 ANTENNA_GDS ?= $(TOP_DIR)/final.gds
 

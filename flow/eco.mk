@@ -1,4 +1,6 @@
-# Release 1.1, included by the root Makefile
+# Release 1.1, an ECO on release 1.0's routed top. The tree's RTL now holds
+# release 1.1's changes, so these patches no longer apply and the Makefile
+# does not include this file. It runs as it stands at commit b196e27.
 #
 #   make eco-source    the patched copy of rtl/, tb/, model/ and tests/
 #   make eco-synth     its synthesis, in a folder of its own
@@ -170,3 +172,59 @@ eco-ir-merged:
 	  --partition-power $(POWER_DIR)/ldc_partition-shift/power/instances.tsv \
 	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --limit $(IR_LIMIT_PCT) --scale $(IR_SCALE) --out $(ECO_DIR)/ir_merged/shift \
 	  --pnr "$(PNR_RUN)"
+
+# Release 1.1's hand-off
+# The top from the ECO's layout (flow/eco.mk), with its abstract and timing
+# models, netlist, parasitics, constraints, chains, capture models, the
+# models' check and the IR reports of the 1.1 configurations' runs. The
+# partition, which release 1.1 leaves as it is, goes in as release 1.0's
+# hand-off has it.
+#
+#   make handoff-1.1 HANDOFF_RUN=055
+HANDOFF_1V1_DIR := build/handoff-1.1
+HANDOFF_IR_FUNC_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco
+HANDOFF_IR_SHIFT_mudstone_ldc_eco ?= $(SIGNOFF_DIR)/mudstone_ldc-eco-shift
+
+$(eval $(call handoff_level,mudstone_ldc,$(VIEWS_DIR),--partition-chains $(PARTITION_DIR)/scan_chains.def \
+  --lef $(VIEWS_DIR)/ldc_partition.lef,$(ECO_TOP_DIR),$(HANDOFF_1V1_DIR),HANDOFF_1V1_FILES,\
+  HANDOFF_IR_FUNC_mudstone_ldc_eco,HANDOFF_IR_SHIFT_mudstone_ldc_eco))
+
+HANDOFF_1V1_PARTITION := $(patsubst $(HANDOFF_DIR)/%,$(HANDOFF_1V1_DIR)/%,$(filter $(HANDOFF_DIR)/ldc_partition/%,$(HANDOFF_FILES)))
+$(HANDOFF_1V1_PARTITION): $(HANDOFF_1V1_DIR)/ldc_partition/%: $(HANDOFF_DIR)/ldc_partition/%
+	mkdir -p $(@D)
+	cp $< $@
+HANDOFF_1V1_FILES += $(HANDOFF_1V1_PARTITION)
+
+ECO_CAPTURE_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_$(corner).lib)
+
+$(ECO_CAPTURE_VIEWS): export FLOW_LEVEL = mudstone_ldc
+$(ECO_CAPTURE_VIEWS): export FLOW_RESULTS = $(ECO_TOP_DIR)
+$(ECO_CAPTURE_VIEWS): export FLOW_SDC = constraints/mudstone_ldc/capture.sdc
+$(ECO_CAPTURE_VIEWS): export FLOW_VIEWS = $(HANDOFF_1V1_DIR)/mudstone_ldc
+$(ECO_CAPTURE_VIEWS): export FLOW_PARTITION_VIEWS = $(VIEWS_DIR)
+$(ECO_CAPTURE_VIEWS): export FLOW_VIEW_MODE = capture
+$(ECO_CAPTURE_VIEWS): export FLOW_CORNER = $(firstword $(subst _, ,$*))
+$(ECO_CAPTURE_VIEWS): $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_capture_%.lib: flow/views.tcl \
+  constraints/mudstone_ldc/capture.sdc constraints/boundary.sdc $(ECO_TOP_DIR)/final.sha | $(ECO_TOP_DIR)/final.odb
+	mkdir -p $(@D) $(HANDOFF_1V1_DIR)/logs
+	$(call pnr,flow/views.tcl,$(HANDOFF_1V1_DIR)/logs/mudstone_ldc_capture_views_$*.log)
+
+HANDOFF_1V1_FILES += $(ECO_CAPTURE_VIEWS)
+
+ECO_VIEW_CHECK := $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc_liberty_check.tsv
+$(ECO_VIEW_CHECK): scripts/liberty_check.py scripts/liberty_check.tcl signoff/pending constraints/boundary.sdc \
+  constraints/mudstone_ldc/func.sdc constraints/mudstone_ldc/capture.sdc $(ECO_CAPTURE_VIEWS) \
+  $(addprefix $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib) \
+  $(addprefix $(HANDOFF_1V1_DIR)/ldc_partition/ldc_partition,.v _slow.spef _fast.spef _slow_1p08V_125C.lib _fast_1p32V_m40C.lib)
+	python3 scripts/liberty_check.py --level mudstone_ldc --netlist $(HANDOFF_1V1_DIR)/mudstone_ldc/mudstone_ldc.v \
+	  --views $(HANDOFF_1V1_DIR)/mudstone_ldc --partition-views $(HANDOFF_1V1_DIR)/ldc_partition --capture-models \
+	  --work $(HANDOFF_1V1_DIR)/logs/liberty_check --bound-ps $(VIEW_BOUND_PS) --pending signoff/pending --out $@
+
+HANDOFF_1V1_FILES += $(ECO_VIEW_CHECK)
+
+$(HANDOFF_1V1_DIR)/MANIFEST.txt: $(HANDOFF_1V1_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_1V1_DIR) --run "$(HANDOFF_RUN)" --release 1.1 --out $@ \
+	  $(HANDOFF_1V1_FILES)
+
+.PHONY: handoff-1.1
+handoff-1.1: $(HANDOFF_1V1_DIR)/MANIFEST.txt

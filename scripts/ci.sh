@@ -97,20 +97,11 @@ function_checks() {
     step "function-$level" signoff_run "signoff/$level.toml" --only "$checks" --out "$out/function-$level"
   done
 
-  # release 1.1 on its patched copy
-  if [ -f build/eco/source/source.sha ]; then
-    step function-mudstone_ldc-eco signoff_run signoff/mudstone_ldc.eco.toml --only lock,design,bench \
-      --out "$out/function-mudstone_ldc-eco"
-  else
-    skipped function-mudstone_ldc-eco "no patched copy"
-  fi
-
   # the reference model's own tests
   step model python3 tests/model/run_tests.py
 
-  # the unit benches, on rtl/ and on release 1.1's patched copy
+  # the unit benches
   step unit make unit
-  step unit-eco make unit-eco
 
   # the antenna check on its test layout, which it must refuse
   step antenna-bad make check-antenna-bad
@@ -147,26 +138,12 @@ layout_checks() {
     # the final netlists against the RTL
     step equiv make equiv THREADS="$jobs"
 
-    # release 1.1: the ECO on the routed top, its routing and timing, and its
-    # netlist against the patched RTL
-    if step eco make eco THREADS="$jobs"; then
-      step routed-mudstone_ldc-eco signoff_run signoff/mudstone_ldc.eco.toml \
-        --only routing,macros,grid,slack,constrained,exceptions,sdc,placement,frozen --out "$out/routed-mudstone_ldc-eco"
-      step router-drc-mudstone_ldc-eco router_drc mudstone_ldc build/eco/pnr/mudstone_ldc/eco_route_drc.rpt \
-        build/eco/pnr/mudstone_ldc/eco_route.log
-      step equiv-mudstone_ldc-eco make eco-synth equiv-mudstone_ldc_eco THREADS="$jobs"
-    else
-      skipped routed-mudstone_ldc-eco "the ECO did not finish"
-      skipped router-drc-mudstone_ldc-eco "the ECO did not finish"
-      skipped equiv-mudstone_ldc-eco "the ECO did not finish"
-    fi
   else
     for level in "${levels[@]}"; do
       skipped "routed-$level" "the flow did not finish"
       skipped "router-drc-$level" "the flow did not finish"
     done
     skipped equiv "the flow did not finish"
-    skipped eco "the flow did not finish"
   fi
 
   # floorplan and scan targets on the placed designs
@@ -178,7 +155,6 @@ layout_checks() {
 }
 
 step lock signoff lock
-step eco-source make eco-source
 function_checks &
 layout_checks &
 wait
