@@ -105,11 +105,12 @@ module reg_port (
   logic waiting;
   logic [1:0] target;
   logic start;
+  logic top_load;
   logic [3:0] block;
   logic [31:0] top_read;
   logic [31:0] corner_count;
 
-  assign start = request_sync && !done && !waiting;
+  assign start = request_sync && !done && !waiting && !top_load;
   assign block = hold_addr[11:8];
 
   always_comb begin
@@ -149,6 +150,8 @@ module reg_port (
           waiting <= 1'b0;
           done <= 1'b1;
         end
+      end else if (top_load) begin
+        done <= 1'b1;
       end else if (!request_sync) begin
         done <= 1'b0;
       end else if (start) begin
@@ -159,8 +162,6 @@ module reg_port (
           cfg_addr <= hold_addr[7:0];
           cfg_wdata <= hold_wdata;
           waiting <= 1'b1;
-        end else begin
-          done <= 1'b1;
         end
 
         if (block == 4'd0 && hold_we && hold_addr[7:0] == 8'h01) begin
@@ -181,10 +182,7 @@ module reg_port (
   // until reg_ack takes it. So its loads are enabled only by reset flops, which
   // the asynchronous clear can lower but never raise, even where the reset tree
   // reaches done before the request synchronizer. The top registers' load comes a
-  // cycle after start, while done is already high, and the register side reads
-  // read_data no sooner than two reg_clk cycles after done.
-  logic top_load;
-
+  // cycle after start and raises done with it, as a partition's answer does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       top_load <= 1'b0;
