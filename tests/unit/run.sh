@@ -53,6 +53,9 @@ case $unit in
   reg_port)
     sources=("$root/rtl/common/ldc_sync.sv" "$root/rtl/common/ldc_reset_sync.sv" "$root/rtl/top/reg_port.sv")
     ;;
+  reg_port_skew)
+    sources=("$root/rtl/common/ldc_sync.sv" "$root/rtl/top/reg_port.sv")
+    ;;
   out_arbiter)
     sources=("$root/rtl/top/out_segment_buffer.sv" "$root/rtl/top/out_arbiter.sv")
     ;;
