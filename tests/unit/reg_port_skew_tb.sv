@@ -340,6 +340,10 @@ module reg_port_skew_tb;
     we = kind == PARTITION_WRITE_ACCESS || kind == THRESHOLD_WRITE_ACCESS;
     data = kind == PARTITION_WRITE_ACCESS ? PARTITION_WRITE : THRESHOLD_WRITE;
 
+    // A read of FAST_THRESHOLD (0x14 or 0xA7) first, so that stale read data in the
+    // port differs from every value the trial accepts.
+    access(1'b0, 12'h002, 32'd0, read);
+
     // same phase of the two clocks at the start of every access
     do begin
       @(posedge reg_clk);
