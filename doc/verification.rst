@@ -625,7 +625,8 @@ Unit benches
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
 does not end with ``PASS NAME``, fails the target. The eleven benches
-take about a minute in all (run 059). They came with the RTL, and before
+of run 059 take about a minute in all, and ``reg_port_skew`` adds about
+30 s. They came with the RTL, and before
 run 059 no build ran them: the register port's bench then failed to
 build, since it still tied a test-mode pin that the reset synchronizer
 lost at RTL freeze; with those two lines taken out it passes unchanged
@@ -664,6 +665,76 @@ read back as 11 bits (``FAIL reg_port: 9 errors``), and the strobe sent
 for word 0x005 (``FAIL reg_port: 609 errors``). A MIN_SCORE write
 while the detector runs is not tested at unit level, since the
 specification names no record at which it takes effect.
+
+The bench ``reg_port_skew`` tests the register port under a core reset
+that a reset tree delivers 0.3 ns later, or earlier, to the request
+synchronizer (``u_request_sync``) than to the port's other core flops.
+By *Mudstone-LDC interface*, section "Resets", an access in progress is
+then still acknowledged exactly once. A read that the core had finished
+must return the data it read, and an access that it had not finished
+is carried out once after the reset. The instance's reset pin shares
+one net with the port's, so the bench can't delay it alone. While the
+reset has reached only one branch, the bench forces the synchronizer's
+two flops instead. In the late case it clocks them itself on
+``core_clk``, and in the early case it holds them cleared. A check in
+the bench fails every trial if the forced flops don't follow.
+
+Each trial first reads FAST_THRESHOLD, so that stale read data in the
+port can't pass for a right answer, and then makes one access during
+which a reset of 16 core cycles arrives. The sweep takes 49,000 trials
+and about 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Values
+   * - Access
+     - partition read of word 0x205 (0xCAFEF00D), CORNER_COUNT read
+       (37 corners), ID read, partition write, FAST_THRESHOLD write
+   * - Late branch
+     - the request synchronizer, or the other core flops
+   * - Clock phase
+     - all 25 (the clocks come back to the same phase every 25
+       ``reg_clk`` cycles)
+   * - Core edge
+     - 0 to 27 after ``reg_req`` rises, from before the core sees the
+       request until after ``done`` falls
+   * - Arrival of the first branch
+     - 0.35, 0.25, 0.2, 0.15, 0.1 and 0.05 ns before the edge, and
+       0.1 ns after it
+
+A trial is judged by what the reset found. If ``reg_ack`` had risen, or
+the register side's done synchronizer had taken ``done``, the access
+counts as finished. A read must then return the value read and a write
+must hold the reset value, and no partition request may follow the
+reset. If ``done`` was low, a read must return the value after the
+reset (0 for the partition register and CORNER_COUNT), a write must
+hold its data, and a partition access must send exactly one request
+after the reset. If ``done`` was high but not yet taken, the access may
+end either way, because the register side can't tell it from one in
+progress. The port then carries it out again after the reset, so a
+finished write can take effect twice.
+
+On the RTL before the read data's loads came from reset flops the bench
+failed with 1263 errors, every one a partition or CORNER_COUNT read
+with the request synchronizer's reset late and arriving 0.05 to 0.25 ns
+before the edge (``reads 00000000, expected cafef00d (finished, done
+taken)``). On the current RTL it fails with 198 errors, a listed miss.
+A top register's read raises ``done`` one core cycle before
+``read_data`` is loaded, and a core reset in that cycle, with any skew
+or none, cancels the load after the register side has taken ``done``.
+CORNER_COUNT and ID reads are then acknowledged with the previous read's
+data (``CORNER_COUNT read, late request reset, phase 1, edge 5, lead
+0.05 ns: reads 00000014, expected 00000025 (finished, done taken)``).
+The bench was also seen to fail on planted faults: without the forces
+(``request synchronizer not held apart from the reset``), with
+``start`` not waiting for ``done`` to fall (``3 partition requests
+after the reset (not finished)``), with ``done`` set by the reset
+(``0 partition requests after the reset (not finished)``), with a core
+reset of one cycle (``1 partition requests after the reset
+(finished)``), and with the acknowledge count taken before the
+FAST_THRESHOLD read (``2 acknowledges``).
 
 Results
 -------
