@@ -624,24 +624,17 @@ Unit benches
 (``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
-does not end with ``PASS NAME``, fails the target. The eleven benches
-of run 059 take about a minute in all, and ``reg_port_skew`` adds about
-30 s. They came with the RTL, and before
-run 059 no build ran them: the register port's bench then failed to
-build, since it still tied a test-mode pin that the reset synchronizer
-lost at RTL freeze; with those two lines taken out it passes unchanged
-otherwise.
+does not end with ``PASS NAME``, fails the target. The twelve benches
+take about a minute and a half in all.
 
-``make unit-eco`` runs the same benches on release 1.1's patched copy
-(``build/eco/source``), and CI runs it after ``make unit``. The patch
-``eco/1.1-unit.patch`` brings two of them to release 1.1, with the
-MIN_SCORE register of *Mudstone-LDC interface*, section "Registers":
+Two of them check the MIN_SCORE register of *Mudstone-LDC interface*,
+section "Registers":
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - What release 1.1 adds
+     - MIN_SCORE checks
    * - ``reg_port``
      - ID 0x4C444302 at every read. MIN_SCORE reads 0 after reset,
        keeps bits 11:0 of a write and reads 0 above them, is cleared by
@@ -658,13 +651,13 @@ MIN_SCORE register of *Mudstone-LDC interface*, section "Registers":
        records come from the model's ``loaded``. The cameras keep 5,667
        of 11,548, 220 of 4,536, 190 of 859 and 5,590 of 14,327 records.
 
-Each was seen to fail on a planted fault in a copy of the patched RTL
-(run 060): ``>`` in the emitter's compare (``FAIL fast9: 11295
-errors``, the first at camera 0's record 13, score 1680), MIN_SCORE
-read back as 11 bits (``FAIL reg_port: 9 errors``), and the strobe sent
-for word 0x005 (``FAIL reg_port: 609 errors``). A MIN_SCORE write
-while the detector runs is not tested at unit level, since the
-specification names no record at which it takes effect.
+Each was seen to fail on a planted fault (run 060): ``>`` in the
+emitter's compare (``FAIL fast9: 11295 errors``, the first at camera
+0's record 13, score 1680), MIN_SCORE read back as 11 bits (``FAIL
+reg_port: 9 errors``), and the strobe sent for word 0x005 (``FAIL
+reg_port: 609 errors``). A MIN_SCORE write while the detector runs is
+not tested at unit level, since the specification names no record at
+which it takes effect.
 
 The bench ``reg_port_skew`` tests the register port under a core reset
 that a reset tree delivers 0.3 ns later, or earlier, to the request
@@ -716,18 +709,7 @@ end either way, because the register side can't tell it from one in
 progress. The port then carries it out again after the reset, so a
 finished write can take effect twice.
 
-On the RTL before the read data's loads came from reset flops the bench
-failed with 1263 errors, every one a partition or CORNER_COUNT read
-with the request synchronizer's reset late and arriving 0.05 to 0.25 ns
-before the edge (``reads 00000000, expected cafef00d (finished, done
-taken)``). On the current RTL it fails with 198 errors, a listed miss.
-A top register's read raises ``done`` one core cycle before
-``read_data`` is loaded, and a core reset in that cycle, with any skew
-or none, cancels the load after the register side has taken ``done``.
-CORNER_COUNT and ID reads are then acknowledged with the previous read's
-data (``CORNER_COUNT read, late request reset, phase 1, edge 5, lead
-0.05 ns: reads 00000014, expected 00000025 (finished, done taken)``).
-The bench was also seen to fail on planted faults: without the forces
+It passes on the current RTL (run 062), and fails on the register port of release 1.1 (1263 errors, run 062). It was also seen to fail on planted faults: without the forces
 (``request synchronizer not held apart from the reset``), with
 ``start`` not waiting for ``done`` to fall (``3 partition requests
 after the reset (not finished)``), with ``done`` set by the reset
