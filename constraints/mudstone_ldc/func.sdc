@@ -66,9 +66,13 @@ set_input_delay {*}$register -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg
 set_output_delay {*}$register -max 10.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Scan data, 40% of the core period
-set_input_delay {*}$core -max 3.125 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+# Scan data
+# Every chain of the top begins with the register domain, so scan_in gets 40%
+# of the register period. Timed on core_clk it would be a crossing bounded to
+# one core period with the core clock's latency in its budget, which leaves
+# no room for the hold delay that shift needs on the same pin.
+set_input_delay {*}$register -max 8.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[*]}]
 # scan_out comes from partition 0's lockup latch, which opens on the falling
 # edge, so its budget counts from the falling edge.
 set_output_delay {*}$core -clock_fall -max 3.125 [get_ports {scan_out[*]}]
