@@ -69,3 +69,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 058,2026-12-26,mudstone_ldc,eco-equiv,,,,,,,signoff 1.6d --only equiv on run 054's layout at adb5c91: the same 16 registers of u_fast9.g_unit[1].u_point undecided in 106 s; the tool: row stays
 059,2026-12-26,rtl,unit-benches,,,,,,,make unit: 11 of 11 unit benches pass in 64 s after the register port bench lost two stale test_mode pin ties; fails on ldc_config with the LONG_FRAMES saturation mutant planted in a copy; CI runs it
 060,2026-12-26,mudstone_ldc,unit-benches-eco,,,,,,,eco/1.1-unit.patch and make unit-eco: 11 of 11 unit benches pass on release 1.1's patched copy in 78 s; MIN_SCORE 1680 matched exactly by every camera; fails on > in the compare and on two planted register-port faults
+061,2026-12-27,mudstone_ldc,trial,0.237,0.000,0.058,,0,,release 1.1 top laid out on release 1.0's partition: scan_in timed on core_clk missed the crossing bound by 0.511 ns behind the shift hold delay; timed on reg_clk +1.083; sign-off sdc constrained exceptions equiv rtl pass
