@@ -145,7 +145,6 @@ module face_walker
   // current strip
   strip_t     geometry;
   logic [6:0] length;
-  logic [5:0] beats;
   logic       last_segment;
   logic       last_epoch;
   logic       rows_left;
@@ -157,7 +156,6 @@ module face_walker
 
   assign geometry = strip_geometry(strip);
   assign length = (remaining > 9'(SEGMENT)) ? SEGMENT : remaining[6:0];
-  assign beats = 6'd2 + 6'(length >> 1);
   assign last_segment = (remaining <= 9'(SEGMENT));
   assign last_epoch = (epoch == LAST_EPOCH);
   assign rows_left = ~cursor_done[strip];
@@ -192,6 +190,9 @@ module face_walker
   logic [LANES-1:0]        valid_next;
   walk_token_t [LANES-1:0] token_next;
   logic                    header_issue;
+  logic                    pixel_issue;
+  logic                    pixel_beat;
+  logic [1:0]              reserved;
   logic                    pass_end;
   logic [6:0]              strip_next;
 
@@ -203,6 +204,7 @@ module face_walker
     valid_next = '0;
     token_next = '0;
     header_issue = 1'b0;
+    pixel_issue = 1'b0;
     cursor_write = 1'b0;
     cursor_value = row_after;
     cursor_last = row_is_last;
@@ -269,7 +271,7 @@ module face_walker
         end
       end
       HEADER: begin
-        if (credits >= CREDIT_BITS'(beats)) begin
+        if (credits >= CREDIT_BITS'(2)) begin
           header_issue = 1'b1;
           valid_next[0] = 1'b1;
           token_next[0].kind = TOKEN_HEADER;
@@ -290,19 +292,22 @@ module face_walker
         end
       end
       PIXELS: begin
-        for (int k = 0; k < LANES; k++) begin
-          if (7'(pixel) + 7'(k) < length) begin
-            valid_next[k] = 1'b1;
-            token_next[k].kind = TOKEN_PIXEL;
-            token_next[k].face = geometry.face;
-            token_next[k].u = column + 9'(pixel) + 9'(k);
-            token_next[k].v = row;
-            token_next[k].epoch = epoch;
-            token_next[k].data[0] = pixel[0] ^ k[0] | (7'(pixel) + 7'(k) + 7'd1 == length);
+        if (~pixel_beat | (credits != '0)) begin
+          pixel_issue = 1'b1;
+          for (int k = 0; k < LANES; k++) begin
+            if (7'(pixel) + 7'(k) < length) begin
+              valid_next[k] = 1'b1;
+              token_next[k].kind = TOKEN_PIXEL;
+              token_next[k].face = geometry.face;
+              token_next[k].u = column + 9'(pixel) + 9'(k);
+              token_next[k].v = row;
+              token_next[k].epoch = epoch;
+              token_next[k].data[0] = pixel[0] ^ k[0] | (7'(pixel) + 7'(k) + 7'd1 == length);
+            end
           end
-        end
-        if (7'(pixel) + 7'(LANES) >= length) begin
-          state_next = last_segment ? VISIT : HEADER;
+          if (7'(pixel) + 7'(LANES) >= length) begin
+            state_next = last_segment ? VISIT : HEADER;
+          end
         end
       end
       default: begin
@@ -389,8 +394,10 @@ module face_walker
           end
         end
         PIXELS: begin
-          pixel <= pixel + 6'(LANES);
-          if (7'(pixel) + 7'(LANES) >= length) begin
+          if (pixel_issue) begin
+            pixel <= pixel + 6'(LANES);
+          end
+          if (pixel_issue & (7'(pixel) + 7'(LANES) >= length)) begin
             column <= column + 9'(SEGMENT);
             remaining <= remaining - 9'(SEGMENT);
             if (last_segment) begin
@@ -435,13 +442,16 @@ module face_walker
     end
   end
 
-  // output credit
+  // Output credit, one for every beat as it is issued: two for a header and
+  // one for each pixel pair, taken by the pair's first pixel.
+  assign pixel_beat = (LANES > 1) | ~pixel[0];
+  assign reserved = header_issue ? 2'd2 : {1'b0, pixel_issue & pixel_beat};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(OUTPUT_BEATS);
     end else begin
-      credits <= credits + CREDIT_BITS'(credit)
-                 - ((advance & header_issue) ? CREDIT_BITS'(beats) : '0);
+      credits <= credits + CREDIT_BITS'(credit) - (advance ? CREDIT_BITS'(reserved) : '0);
     end
   end
 

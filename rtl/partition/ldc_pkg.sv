@@ -4,10 +4,11 @@ package ldc_pkg;
   localparam int FACES = 5;
   localparam int STRIPS = 65;
 
-  // Output queue of the partition link, in beats. A token reaches the
-  // queue about 45 cycles after the walker reserves its beat, so 48 credits
-  // let the walker issue a beat a cycle while the link flows, and they hold
-  // a whole 64-pixel segment (34 beats) while the top holds the link.
+  // Output queue of the partition link, in beats. The walker reserves one
+  // credit for each beat as it issues the beat, and a token reaches the
+  // queue about 45 cycles later, so 48 credits let the walker issue a beat
+  // a cycle while the link flows. They also hold a whole 64-pixel segment
+  // (34 beats) while the top holds the link.
   localparam int OUTPUT_BEATS = 48;
 
   // token kinds on the lane path

@@ -1,8 +1,9 @@
 // Output queue of link beats. The filter's headers (two beats) and pixel
 // pairs (one beat) are written in order and leave through the port
-// register. The walker reserves room before it starts a segment, so a
-// write always finds space, and every beat that leaves the queue returns
-// one credit.
+// register. The walker reserves room for every beat as it issues the
+// beat's tokens, so a write always finds space, and every beat that leaves
+// the queue returns one credit. A segment may reach the queue with gaps
+// between its beats.
 module rect_out
   import ldc_pkg::*;
 (
