@@ -1,9 +1,10 @@
 // Face walker: orders the output by source footprint.
 // Each of the 65 strips keeps a cursor row and the epoch in which that row
 // becomes ready, computed from three probes sent through the lanes. Epoch e
-// starts once line e has ended; its passes visit the strips in order, emit
-// every ready cursor row as segments (a header, then pixel pairs) and end
-// with a marker token when a pass emits nothing.
+// starts once line e has ended; its passes go through the strips in order,
+// emit every ready cursor row as segments (a header, then pixel pairs) and
+// end with a marker token when a pass emits nothing. A pass moves straight
+// to the next strip that has a ready row or whose probes it must wait for.
 module face_walker
   import ldc_pkg::*;
 #(
@@ -131,11 +132,18 @@ module face_walker
   logic [5:0]             pixel;
   logic [CREDIT_BITS-1:0] credits;
 
-  // cursor and footprint file
-  logic [8:0]        cursor_row [STRIPS];
-  logic [STRIPS-1:0] cursor_done;
-  logic [STRIPS-1:0] footprint_valid;
-  logic [8:0]        ready_epoch [STRIPS];
+  // Cursor and footprint file. A strip's progress says whether its probes
+  // are still out (WAITING), its cursor row waits for a later epoch (LATE)
+  // or is ready (READY), or its rows are done (DONE).
+  localparam logic [1:0] WAITING = 2'b00;
+  localparam logic [1:0] LATE = 2'b01;
+  localparam logic [1:0] READY = 2'b11;
+  localparam logic [1:0] DONE = 2'b10;
+
+  logic [8:0]             cursor_row [STRIPS];
+  logic [STRIPS-1:0][1:0] progress;
+  logic [8:0]             ready_epoch [STRIPS];
+  logic [6:0]             scan;
 
   logic       cursor_write;
   logic [8:0] cursor_value;
@@ -147,9 +155,9 @@ module face_walker
   logic [6:0] length;
   logic       last_segment;
   logic       last_epoch;
-  logic       rows_left;
-  logic       probed;
-  logic       ready;
+  logic [1:0] current;
+  logic       emit;
+  logic       pass_on;
   logic       row_is_last;
   logic [8:0] row_after;
   logic       drained;
@@ -158,9 +166,11 @@ module face_walker
   assign length = (remaining > 9'(SEGMENT)) ? SEGMENT : remaining[6:0];
   assign last_segment = (remaining <= 9'(SEGMENT));
   assign last_epoch = (epoch == LAST_EPOCH);
-  assign rows_left = ~cursor_done[strip];
-  assign probed = footprint_valid[strip] | last_epoch;
-  assign ready = last_epoch | (ready_epoch[strip] <= epoch);
+  assign current = progress[strip];
+
+  // in epoch 479 every row is ready
+  assign emit = (current == READY) | (last_epoch & (current != DONE));
+  assign pass_on = (current == DONE) | ((current == LATE) & ~last_epoch);
   assign row_is_last = descending[geometry.face] ? (row == 9'd0) : (row == geometry.last_row);
   assign row_after = descending[geometry.face] ? row - 9'd1 : row + 9'd1;
   assign drained = datapath_idle & (credits == CREDIT_BITS'(OUTPUT_BEATS));
@@ -193,11 +203,61 @@ module face_walker
   logic                    pixel_issue;
   logic                    pixel_beat;
   logic [1:0]              reserved;
-  logic                    pass_end;
-  logic [6:0]              strip_next;
 
-  assign pass_end = (strip == LAST_STRIP);
-  assign strip_next = pass_end ? 7'd0 : strip + 7'd1;
+  // Next strip of the pass: the first READY or WAITING strip after this one
+  // (any but DONE in epoch 479), or the strip the scan compares now if that
+  // comes first. Past the current group of eight the search lands on the
+  // first strip of the group that holds the due strip, one visit short.
+  localparam int GROUPS = (STRIPS + 7) / 8;
+
+  logic [GROUPS*8-1:0] due;
+  logic [GROUPS-1:0]   later_any;
+  logic [7:0]          here_due;
+  logic [2:0]          here_first;
+  logic [3:0]          later_group;
+  logic                due_found;
+  logic [6:0]          due_strip;
+  logic                found;
+  logic [6:0]          found_strip;
+
+  always_comb begin
+    due = '0;
+    for (int t = 0; t < STRIPS; t++) begin
+      due[t] = (progress[t][1] == progress[t][0]) | (last_epoch & ~progress[t][1]);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      later_any[g] = (due[8 * g +: 8] != '0) & (4'(g) > strip[6:3]);
+    end
+    here_due = due[8 * strip[6:3] +: 8];
+    for (int i = 0; i < 8; i++) begin
+      if (3'(i) <= strip[2:0]) begin
+        here_due[i] = 1'b0;
+      end
+    end
+    here_first = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (here_due[i]) begin
+        here_first = 3'(i);
+      end
+    end
+    later_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (later_any[g]) begin
+        later_group = 4'(g);
+      end
+    end
+    due_found = (here_due != '0) | (later_any != '0);
+    due_strip = (here_due != '0) ? {strip[6:3], here_first} : {later_group, 3'd0};
+  end
+
+  always_comb begin
+    found = due_found;
+    found_strip = due_strip;
+    if (~last_epoch & (scan != 7'(STRIPS)) & (~due_found | (scan < due_strip))) begin
+      found = 1'b1;
+      found_strip = scan;
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -248,9 +308,9 @@ module face_walker
         end
       end
       VISIT: begin
-        if (rows_left & probed & ready) begin
+        if (emit) begin
           state_next = CURSOR;
-        end else if ((~rows_left | probed) & pass_end & ~emitted) begin
+        end else if (pass_on & ~found & ~emitted) begin
           state_next = MARKER;
         end
       end
@@ -362,14 +422,14 @@ module face_walker
           emitted <= 1'b0;
         end
         VISIT: begin
-          if (rows_left & probed & ready) begin
+          if (emit) begin
             row <= cursor_row[strip];
             column <= geometry.first;
             remaining <= geometry.width;
             emitted <= 1'b1;
-          end else if (~rows_left | probed) begin
-            strip <= strip_next;
-            if (pass_end) begin
+          end else if (pass_on) begin
+            strip <= found ? found_strip : 7'd0;
+            if (~found) begin
               emitted <= 1'b0;
             end
           end
@@ -401,8 +461,8 @@ module face_walker
             column <= column + 9'(SEGMENT);
             remaining <= remaining - 9'(SEGMENT);
             if (last_segment) begin
-              strip <= strip_next;
-              if (pass_end) begin
+              strip <= found ? found_strip : 7'd0;
+              if (~found) begin
                 emitted <= 1'b0;
               end
             end
@@ -442,8 +502,8 @@ module face_walker
     end
   end
 
-  // Output credit, one for every beat as it is issued: two for a header and
-  // one for each pixel pair, taken by the pair's first pixel.
+  // Output credit, taken for each beat in the cycle it is issued. A header
+  // takes two, and a pixel pair one with its first pixel.
   assign pixel_beat = (LANES > 1) | ~pixel[0];
   assign reserved = header_issue ? 2'd2 : {1'b0, pixel_issue & pixel_beat};
 
@@ -533,22 +593,38 @@ module face_walker
     end
   end
 
-  // file writes
+  // Progress. After every epoch change the scan compares each LATE strip's
+  // ready epoch with the new one, a strip a cycle, and an arriving footprint
+  // is compared as it is written. The walker starts each epoch behind the
+  // scan and never moves past it, so any LATE strip it meets is up to date.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cursor_done <= '0;
-      footprint_valid <= '0;
+      scan <= '0;
+    end else if (advance & (state == MARKER)) begin
+      scan <= '0;
+    end else if (scan != 7'(STRIPS)) begin
+      scan <= scan + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      progress <= '0;
     end else begin
-      if (advance & cursor_write) begin
-        cursor_done[strip] <= cursor_last;
-        footprint_valid[strip] <= 1'b0;
+      // a LATE strip becomes READY by its upper bit, and READY stays so
+      if ((scan != 7'(STRIPS)) && progress[scan][0] && (ready_epoch[scan] <= epoch)) begin
+        progress[scan][1] <= 1'b1;
       end
       if (result_valid) begin
-        footprint_valid[result_strip] <= 1'b1;
+        progress[result_strip] <= (footprint_ready <= epoch) ? READY : LATE;
+      end
+      if (advance & cursor_write) begin
+        progress[strip] <= cursor_last ? DONE : WAITING;
       end
     end
   end
 
+  // cursor rows and ready epochs
   always_ff @(posedge clk) begin
     if (advance & cursor_write) begin
       cursor_row[strip] <= cursor_value;
@@ -557,5 +633,8 @@ module face_walker
       ready_epoch[result_strip] <= footprint_ready;
     end
   end
+
+  behind_scan : assert property (@(posedge clk) disable iff (!rst_n)
+    (state == VISIT) && !last_epoch |-> strip < scan);
 
 endmodule
