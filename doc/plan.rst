@@ -35,7 +35,11 @@ default in the RTL. The first synthesis set it to 1 (run 001): one ray
 lane alone is about 26,000 cells, because the bit-exact 16-bit mapping
 takes three 14-iteration CORDICs and five multipliers in a 35-stage
 pipeline, and two lanes put the partition over its cell limit. One
-lane peaks at one face pixel per cycle, against 0.41 needed.
+lane peaks at about 0.97 face pixels per cycle against 0.41 needed,
+since a front-face row of 328 pixels takes 339 cycles with its three
+probes, six segment headers, the walker's visit and its cursor update.
+Two lanes would peak at 1.86, the link's own rate for a row of 176
+beats.
 
 The first estimate of 26,000 cells a partition and 18,000 at the top
 counted the whole partition at the size of one lane. One bit-exact lane
@@ -65,11 +69,17 @@ down faces and 22 strips of 328 rows in the left and right faces), and
 three probes for each make 43,800 probe tokens a frame, or 91 for each
 of the 480 source lines. One lane can issue 1,667 tokens in a line time
 at 160 frames per second when the camera sends its lines evenly over
-the frame. The cameras' vertical blanking is not given, and a camera
-that sends its 480 lines in less of the frame shortens the line time by
-the same fraction. With 45 blank lines in 525, as in the usual VGA
-timing, the line time is 1,524 cycles, and the lane keeps up on
-average as long as the lines take more than 47% of the frame. Rows bunch in some bands: near
+the frame. Besides the lane tokens, the walker spends a cycle on each
+of a line's 34 segment headers and two on each of its 30 rows, for the
+visit and the cursor update. Moving on between strips and starting new
+passes take about 12 cycles more, and waits for probes and for room in
+the coordinate FIFOs about 40, so a frame of the reference geometry
+takes the walker about 442,000 cycles, or 921 a line. The cameras'
+vertical blanking is not given, and a camera that sends its 480 lines
+in less of the frame shortens the line time by the same fraction. With
+45 blank lines in 525, as in the usual VGA timing, the line time is
+1,524 cycles, and the walker keeps up on average as long as the lines
+take more than 55% of the frame. Rows bunch in some bands: near
 the top and bottom edges of the front face a single epoch can need about
 2,300 tokens, and the walker then falls up to about one line behind,
 which the camera sees as a short stall. The measured figure is

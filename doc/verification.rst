@@ -32,8 +32,8 @@ lines stop early and that no later ``cam_sof`` closes is checked as far
 as the walker gets, which is how a run checks the first 120 lines of a
 frame without paying for the whole of it.
 
-A frame costs about 540,000 core cycles in the RTL with ``LANES`` = 1,
-whatever the camera does, because a partition renders about 0.6 face
+A frame costs about 450,000 core cycles in the RTL with ``LANES`` = 1,
+whatever the camera does, because a partition renders about 0.73 face
 pixels a cycle. So the
 runs share each frame time between the four cameras: each camera of a
 run tests something else, and only the workload sends whole frames on
@@ -363,7 +363,7 @@ these checks now reach them:
      - ``frames``, the stall of ``pix_ready`` at the end of camera 2's
        frame 1
 
-The other five points cannot be reached by any input. Their
+The other four points cannot be reached by any input. Their
 ``[[coverage.exclude]]`` entries, with the reasons below, belong in the
 sign-off configuration of each level (the ``out_arbiter`` one at the
 top level only). With them both levels read 100% of lines and
@@ -382,11 +382,6 @@ added.
        the cycle its strip reaches 64, PROBE ends at the third probe
        and PIXELS at the last pixel of the segment, so the else arms
        never run.
-   * - ``face_walker``: ``end else if (~rows_left | probed) begin``
-     - A strip's probes come back through the 35-stage lane within 40
-       cycles, and the walker visits the 64 other strips, a cycle each
-       at least, before it returns to that strip, so it never finds a
-       cursor without its footprint.
    * - ``out_arbiter``: ``if (final_beat && tail != 3'd0 && 3'(j) >= tail) begin``
      - The strips make every segment 8, 16 or 64 pixels long, so the
        last pixel beat of a segment is always full.
