@@ -149,7 +149,7 @@ module face_walker_tb;
                 current = token;
                 pixels_left = int'(token.data[10:4]);
                 pixel_index = 0;
-                outstanding += 2 + (pixels_left + 1) / 2;
+                outstanding += 2;
                 if (outstanding > OUTPUT_BEATS) fail("output credit overrun");
                 segment++;
               end
@@ -165,6 +165,10 @@ module face_walker_tb;
                     fail("pair end bit");
                   if (k != pixel_index % LANES) fail("pixel on the wrong lane");
                   if (k == 1 && pair_cycle != cycle) fail("pair split over cycles");
+                  if (pixel_index % 2 == 0) begin
+                    outstanding++;
+                    if (outstanding > OUTPUT_BEATS) fail("output credit overrun");
+                  end
                   pair_cycle = cycle;
                   pixel_index++;
                   pixels_left--;
