@@ -253,28 +253,18 @@ ends with the last front-face header beat.
 ``FIGURE fast9_px_per_cycle`` is the pixels taken divided by the
 waiting cycles in the window. The open time also holds the
 partition's delay in producing the segment and the wait for a grant,
-so the figure is a lower bound on the rate of the detector. The case
-keeps that error small: each partition offers its front face at about
-0.8 pixels per cycle, so the four together offer more than the
-detector can take, and the few corners never fill the corner FIFO.
-The ends of the run are the exception. Once a camera has sent its
-last front-face segment, fewer partitions share the detector, and when
-only one or two cameras still have segments open (about 400 cycles at
-the end) a partition's lane, at one pixel per cycle, cannot keep a
-detector of two pixels per cycle fed. The run must read at least
-1.998, the bound that the specification derives in its corner detector
-section. The released detector reads 1.9993 (runs 048 and 050), where
-the slope of the pixels taken against time over the cycles in which
-all four cameras were busy was 1.9999.
-A scratch copy of the bench that reads the detector's own signals,
-which the sign-off bench may not, counted only the cycles in which a
-beat waits at the detector's input and read 1.9998 over the same
-window (run 043): no pixel step ran in 98 of those 215,072 cycles, 74
-of them in the blank-row steps that close the last frames.
-On the RTL of commit ee0af25 the run reads 1.3177, from 430,272
-pixels in 326,524 waiting cycles. The peak of four pixels in three
-cycles would give 1.3333, and the difference is the step without
-pixels that closes every row of every camera (3,936 cycles).
+and the window's ends are set by header beats, so the figure is close
+to the detector's rate but is not a bound on it either way. The case keeps the error small:
+each partition offers its front face at about 0.97 pixels per cycle,
+so the four together offer more than the detector can take, and the
+few corners never fill the corner FIFO. The ends of the run are the
+exception. Once a camera has sent its last front-face segment, fewer
+partitions share the detector, and when only one or two cameras still
+have segments open (about 400 cycles at the end) a partition's lane,
+at one pixel per cycle, cannot keep a detector of two pixels per cycle
+fed. The run must read at least 1.998, the bound that the
+specification derives in its corner detector section, and reads 2.0007
+(run 062).
 
 The chain flush (every chain shifted through and compared) needs the
 chain definition of a netlist, so the project's scan shift simulation
