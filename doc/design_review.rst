@@ -12,7 +12,10 @@ Findings R5-1 to R5-12 come from a review of the plan after its outline
 and the corner detector's schedule changed, by one reviewer who had only
 the requirements and the changed plan. Findings ECO-1 to ECO-4 come from a review of
 the release 1.1 ECO plan by one reviewer who had the requirements, the
-plan and the released design.
+plan and the released design. Findings W-1 to W-6 come from a review of
+the plan after the face walker came to take its output credit per beat
+and to skip strips with nothing to do, by one reviewer who had only the
+requirements and the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +480,66 @@ plan and the released design.
        reads MIN_SCORE and the new ID back. No new run.
      - The patched bench on RTL (14 of 14 in the bench check), the
        patched RTL's coverage and mutants (runs 052, 056).
+   * - W-1
+     - Each partition now offers its front-face rows at 0.97 pixels per
+       cycle, so four cameras in phase offer 3.9 against the detector's
+       2.0. If a held detector holds ``pix_`` and with it the
+       partitions' credits, a bunched epoch of about 2,300 tokens near
+       the front face's edge takes about 4,700 cycles instead of 2,400,
+       two line times at 160 frames per second with blanking, and the
+       plan's "about one line behind" holds only for a partition alone.
+     - Medium
+     - The plan's throughput section now gives the detector's share:
+       with four cameras in phase a front face gets half of the
+       detector's two pixels per cycle, and the walker's lag in a
+       bunched band is measured, not derived. The workload run paces
+       all four cameras alike with 45 blank lines in 525 and reports
+       each camera's largest lag.
+     - The ``workload`` run (run 062): every frame starts on time, and
+       the largest lag is given there.
+   * - W-2
+     - The requirement's peak is one face pixel per lane per cycle; the
+       plan gives 0.97 for one lane (a 328-pixel row takes 339 cycles)
+       and 1.86 for two, which the 16-bit link caps at 328 / 176.
+     - Low
+     - None needed in the design: the lane issues one token per cycle,
+       and the three probes, six headers, visit and cursor update of
+       each row are tokens or walker cycles that carry no face pixel.
+       The plan says so, and states that with two lanes the link sets
+       the peak.
+     - The ``peak`` run (one lane, in the block) and the unit bench
+       ``ldc_partition_peak`` (one and two lanes), run 062.
+   * - W-3
+     - The two-lane peak of 1.86 needs each credit back within 48
+       cycles, and the plan's latencies already use 39 of them; the
+       figure was measured on a partition bench with ``rect_ready``
+       high, not through the top's queue.
+     - Low
+     - The plan states that the two-lane figure comes from the
+       partition's unit bench with ``rect_ready`` held high. The
+       hardened partition has one lane, which needs about 26 credits.
+     - ``ldc_partition_peak`` (run 062).
+   * - W-4
+     - The arbiter's margin of about five assumes 64-pixel segments,
+       while most are 16-pixel strip rows of three beats on ``pix_``:
+       57,240 beats a camera and frame, 0.286 beats per cycle for four
+       cameras at 160 frames per second.
+     - Low
+     - The plan gives a margin of about 3.5 over the real mix of
+       segments.
+     - The ``workload`` run.
+   * - W-5
+     - The plan's cells and the partition floorplan rest on release
+       1.0's synthesis, and the walker adds cells to a partition whose
+       die is 0.7% under its locked 2.41 mm2.
+     - Low
+     - The Levels table gives the new synthesis. The floorplan derives
+       the outline from the synthesized area, and the new partition
+       came out at release 1.0's outline.
+     - The layout of run 062 and the sign-off size check.
+   * - W-6
+     - "About 92 probe tokens per line" does not match 43,800 / 480 =
+       91.
+     - Low
+     - The plan says 91.
+     - None needed.

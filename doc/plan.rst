@@ -39,7 +39,9 @@ lane peaks at about 0.97 face pixels per cycle against 0.41 needed,
 since a front-face row of 328 pixels takes 339 cycles with its three
 probes, six segment headers, the walker's visit and its cursor update.
 Two lanes would peak at 1.86, the link's own rate for a row of 176
-beats.
+beats, measured on the partition's unit bench with the link never held.
+The requirement's one pixel per lane counts lane tokens, and the
+probes, headers, visit and cursor update of a row carry no face pixel.
 
 The first estimate of 26,000 cells a partition and 18,000 at the top
 counted the whole partition at the size of one lane. One bit-exact lane
@@ -62,7 +64,7 @@ A frame per camera is 328 x 328 + 4 x 328 x 168 = 328,000 face pixels.
 At 150 frames per second that is 49.2 Mpixel/s, or 0.384 pixels per
 core cycle. The walker follows the camera, so a partition needs only to
 emit the pixels that each new source line completes before the next
-line arrives. On average that is 683 face pixels and about 92 probe
+line arrives. On average that is 683 face pixels and about 91 probe
 tokens per line, about 775 lane tokens. The 65 strips have 14,600 rows
 in all (328 for the front face, 42 strips of 168 rows in the up and
 down faces and 22 strips of 328 rows in the left and right faces), and
@@ -87,8 +89,9 @@ which the camera sees as a short stall. The measured figure is
 160 frames per second and so expects about 0.41.
 
 The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
-64-pixel segment leaves in nine beats, so the arbiter has about five
-times the bandwidth it needs. The four front faces bring 4 x 107,584
+64-pixel segment leaves in nine beats and a 16-pixel strip row in
+three, so over the real mix of segments (57,240 beats a camera and
+frame) the arbiter has about 3.5 times the bandwidth it needs. The four front faces bring 4 x 107,584
 pixels per frame, 0.54 per cycle at 160 frames per second. The
 requirements ask for a detector that takes two pixels per cycle, and it
 peaks at exactly that. It takes a group of eight pixels of one camera in
