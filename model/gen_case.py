@@ -22,6 +22,7 @@ FRAME_KEYS = {"lines", "lengths", "geometry"}
 UPDATE_KEYS = {"camera", "geometry", "first", "last", "commit"}
 COMMIT_MARGIN = 8
 ORIGIN_BITS = 26
+STEP_BITS = 16
 
 
 def require(condition, message):
@@ -35,13 +36,15 @@ def check_keys(entry, allowed, where):
 
 
 def shadow_writes(spec):
-    """Register writes of a case geometry, with the face origins it gives.
+    """Register writes of a case geometry, with the face origins and steps it gives.
 
-    "origins" maps a face code to an origin [x, y, z] in face pixels, which
-    replaces that face's origin after the roll and scale.
+    "origins" maps a face code to an origin [x, y, z] in face pixels, and
+    "steps" maps a face code to its column and row steps [[x, y, z], [x, y, z]]
+    in face pixels per pixel. Both replace the face's registers after the roll
+    and scale.
     """
     writes = geometry.shadow_writes({key: value for key, value in spec.items()
-                                     if key != "origins"})
+                                     if key not in ("origins", "steps")})
     replaced = {}
     for face, origin in spec.get("origins", {}).items():
         require(face.isdigit() and int(face) < registers.FACES and len(origin) == 3,
@@ -51,6 +54,15 @@ def shadow_writes(spec):
             require(-(1 << (ORIGIN_BITS - 1)) <= word < (1 << (ORIGIN_BITS - 1)),
                     "origins: face %s component %d out of range" % (face, index))
             replaced[registers.face_address(int(face), index)] = registers.field(word, ORIGIN_BITS)
+    for face, steps in spec.get("steps", {}).items():
+        require(face.isdigit() and int(face) < registers.FACES and len(steps) == 2
+                and all(len(step) == 3 for step in steps),
+                "steps: face %s needs [[x, y, z], [x, y, z]]" % face)
+        for index, value in enumerate(steps[0] + steps[1]):
+            word = geometry.rounded(value * 16384)
+            require(-(1 << (STEP_BITS - 1)) <= word < (1 << (STEP_BITS - 1)),
+                    "steps: face %s component %d out of range" % (face, index))
+            replaced[registers.face_address(int(face), 3 + index)] = registers.field(word, STEP_BITS)
     return [(address, replaced.get(address, data)) for address, data in writes]
 
 

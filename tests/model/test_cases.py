@@ -38,3 +38,19 @@ def test_fastcorners_has_ties():
     assert sum(entry["adjacent_pairs"] for entry in frames) > 1000
     assert sum(entry["ties_kept"] for entry in frames) >= 10
     assert sum(entry["ties_suppressed"] for entry in frames) >= 10
+
+
+def test_steps_replace_face_steps():
+    reference = dict(gen_case.shadow_writes({}))
+    writes = dict(gen_case.shadow_writes({"steps": {"1": [[0.01, 0, 0], [0, 0, -1]]}}))
+    changed = {address for address in writes if writes[address] != reference[address]}
+    up = gen_case.registers.face_address
+    assert writes[up(1, 3)] == 164
+    assert writes[up(1, 8)] == (-16384) & 0xFFFF
+    assert changed == {up(1, 3), up(1, 8)}
+    for bad in ({"5": [[0, 0, 0], [0, 0, 0]]}, {"1": [[2.0, 0, 0], [0, 0, 0]]}, {"1": [[0, 0, 0]]}):
+        try:
+            gen_case.shadow_writes({"steps": bad})
+        except ValueError:
+            continue
+        raise AssertionError("steps %r accepted" % (bad,))
