@@ -6,6 +6,7 @@ module mudstone_tb;
   import mudstone_tb_pkg::*;
 
   localparam int LINE_STALL_LIMIT = 100000;
+  localparam int FRAME_START_LIMIT = LINE_PERIOD;
   localparam int IDLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
   localparam int REGISTER_TIMEOUT = 400;
@@ -271,6 +272,7 @@ module mudstone_tb;
   function automatic void load_case();
     int frames_sent;
     int frames_expected;
+    int last_lines;
     require_file({case_dir, "/regs.hex"}, 2);
     for (int i = 0; i < file_words.size(); i += 2) begin
       setup_address.push_back(file_words[i][11:0]);
@@ -301,7 +303,16 @@ module mudstone_tb;
       foreach (file_words[i])
         expect_corner[k].push_back(file_words[i]);
 
-      // the checked frames are the last ones sent to each camera
+      // The checked frames are the last ones sent to each camera. An open last
+      // frame whose epochs bring no segment has no frame start in the file, so
+      // it is counted when the file is empty or ends with a frame end.
+      last_lines = 0;
+      foreach (line_frame[k][i])
+        if (line_frame[k][i] == line_frame[k][line_frame[k].size() - 1])
+          last_lines++;
+      if (frames_sent > 0 && last_lines < HEIGHT &&
+          (expect_header[k].size() == 0 || expect_header[k][expect_header[k].size() - 1][2]))
+        frames_expected++;
       first_checked[k] = frames_sent > frames_expected ? frames_sent - frames_expected : 0;
       if (frames_sent > 0)
         first_checked[k] += line_frame[k][0];
@@ -507,7 +518,7 @@ module mudstone_tb;
   bit camera_taken [CAMERAS];
   int camera_abort [CAMERAS];
   int camera_abort_frame [CAMERAS];
-  int camera_next_start [CAMERAS];
+  int camera_origin [CAMERAS];
   int camera_line_start [CAMERAS];
   bit camera_stall_reported [CAMERAS];
   int camera_sofs [CAMERAS];
@@ -517,6 +528,8 @@ module mudstone_tb;
 
   // lateness of paced lines behind their schedule, which shows the walker's backlog
   int line_scheduled [CAMERAS];
+  int frame_start_cycle [CAMERAS][2];
+  longint frame_pixels [CAMERAS];
   int line_late [CAMERAS];
   int most_late [CAMERAS][2];
   int most_late_line [CAMERAS][2];
@@ -538,6 +551,14 @@ module mudstone_tb;
 
   function automatic int line_beats(int k, int index);
     return (line_pixels[k][index] + 1) / 2;
+  endfunction
+
+  // Line y of the camera's frame f is due at f * FRAME_PERIOD + y * FRAME_PERIOD / FRAME_LINES
+  // after the camera's origin, so the lines of a frame are followed by the blank lines.
+  function automatic int line_due(int k, int index);
+    longint position;
+    position = longint'(line_frame[k][index] - line_frame[k][0]) * FRAME_LINES + line_number[k][index];
+    return camera_origin[k] + int'(position * FRAME_PERIOD / FRAME_LINES);
   endfunction
 
   function automatic bit camera_finished(int k);
@@ -583,6 +604,12 @@ module mudstone_tb;
         error_short_frames[k]++;
       camera_dropping[k] = 1'b0;
       frame_lines[k] = 0;
+      if (camera_sofs[k] < 2)
+        frame_start_cycle[k][camera_sofs[k]] = int'(cycle);
+      // a camera cannot hold its frame start for longer than a line
+      if (paced && camera_sofs[k] > 0 && int'(cycle) - line_scheduled[k] > FRAME_START_LIMIT)
+        fail($sformatf("camera %0d: frame %0d started %0d cycles after it was due, the limit is %0d", k,
+                       line_frame[k][camera_line[k]], int'(cycle) - line_scheduled[k], FRAME_START_LIMIT));
       camera_sofs[k]++;
       rendered[k].push_back(line_frame[k][camera_line[k]]);
     end
@@ -610,7 +637,7 @@ module mudstone_tb;
       return 1'b0;
     if (update_next[k] < index)
       return 1'b0;
-    if (paced && int'(cycle) < camera_next_start[k])
+    if (paced && int'(cycle) < line_due(k, index))
       return 1'b0;
     return 1'b1;
   endfunction
@@ -642,9 +669,7 @@ module mudstone_tb;
             return;
           camera_line_start[k] = int'(cycle);
           camera_stall_reported[k] = 1'b0;
-          line_scheduled[k] = camera_next_start[k];
-          if (paced)
-            camera_next_start[k] += LINE_PERIOD;
+          line_scheduled[k] = line_due(k, index);
         end
         frame = line_frame[k][index];
         x = 2 * camera_beat[k];
@@ -759,6 +784,9 @@ module mudstone_tb;
       fail($sformatf("camera %0d: segment %s outside a frame", k, describe_header(segment_header)));
       return;
     end
+
+    if (current_frame[k] == line_frame[k][0])
+      frame_pixels[k] += segment_length;
 
     if (current_frame[k] >= first_checked[k]) begin
       index = expect_index[k];
@@ -1162,7 +1190,7 @@ module mudstone_tb;
 
   task automatic start_cameras(bit junk);
     for (int k = 0; k < CAMERAS; k++) begin
-      camera_next_start[k] = int'(cycle) + 400 * k;
+      camera_origin[k] = int'(cycle) + 400 * k;
       camera_line_start[k] = int'(cycle);
       camera_junk[k] = junk ? 3 : 0;
     end
@@ -1228,19 +1256,25 @@ module mudstone_tb;
       end
   endtask
 
+  // Face pixels of each camera's first frame over the cycles between its
+  // first two frame starts. The second start waits for the walker to finish
+  // the first frame, so this is the rate that the partition sustains.
   task automatic report_throughput();
     real lowest;
     real rate;
+    int frame_cycles;
     lowest = 1.0e9;
     for (int k = 0; k < CAMERAS; k++) begin
-      if (first_pixel_cycle[k] < 0) begin
-        fail($sformatf("camera %0d delivered no face pixels", k));
+      if (camera_sofs[k] < 2) begin
+        fail($sformatf("camera %0d: no second frame start, so no frame time", k));
         lowest = 0.0;
         continue;
       end
-      rate = real'(face_pixels[k]) / real'(last_pixel_cycle[k] - first_pixel_cycle[k] + 1);
-      $display("camera %0d: %0d face pixels in cycles %0d to %0d, %.4f per cycle", k, face_pixels[k],
-               first_pixel_cycle[k], last_pixel_cycle[k], rate);
+      frame_cycles = frame_start_cycle[k][1] - frame_start_cycle[k][0];
+      rate = real'(frame_pixels[k]) / real'(frame_cycles);
+      $display("camera %0d: %0d face pixels in frame %0d, frame starts %0d cycles apart (%0d due), %.4f per cycle",
+               k, frame_pixels[k], line_frame[k][0], frame_cycles, FRAME_PERIOD, rate);
+      $display("camera %0d: pixel beats in cycles %0d to %0d", k, first_pixel_cycle[k], last_pixel_cycle[k]);
       for (int half = 0; half < 2; half++)
         $display("camera %0d: in the %s half, line %0d most behind the camera's pace, by %0d cycles (%.2f lines)",
                  k, half == 0 ? "upper" : "lower", most_late_line[k][half], most_late[k][half],
@@ -1836,7 +1870,9 @@ module mudstone_tb;
       camera_taken[k] = 1'b0;
       camera_abort[k] = 0;
       camera_abort_frame[k] = -1;
-      camera_next_start[k] = 0;
+      camera_origin[k] = 0;
+      frame_start_cycle[k] = '{0, 0};
+      frame_pixels[k] = 0;
       camera_line_start[k] = 0;
       line_scheduled[k] = 0;
       line_late[k] = 0;

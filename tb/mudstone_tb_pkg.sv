@@ -4,7 +4,10 @@ package mudstone_tb_pkg;
   localparam int CAMERAS = 4;
   localparam int WIDTH = 640;
   localparam int HEIGHT = 480;
-  localparam int LINE_PERIOD = 1667;
+  // paced cameras: 160 frames per second with 45 blank lines in 525
+  localparam int FRAME_PERIOD = 800000;
+  localparam int FRAME_LINES = 525;
+  localparam int LINE_PERIOD = 1524;
   localparam logic [31:0] ID_VALUE = 32'h4C444302;  // release 1.1
 
   // camera image of the test data contract
