@@ -59,7 +59,8 @@
       "tests/cases/geometry",
       "tests/cases/frames",
       "tests/cases/descending",
-      "tests/cases/extremes"
+      "tests/cases/extremes",
+      "tests/cases/peak"
     ],
     "plusargs": [
       "+test=workload",
@@ -68,6 +69,7 @@
       "+test=frames",
       "+test=descending",
       "+test=extremes",
+      "+test=peak",
       "+test=registers",
       "+test=shift"
     ],

@@ -82,7 +82,8 @@
       "tests/cases/frames",
       "tests/cases/descending",
       "tests/cases/extremes",
-      "tests/cases/fast9rate"
+      "tests/cases/fast9rate",
+      "tests/cases/peak"
     ],
     "plusargs": [
       "+test=workload",
@@ -92,6 +93,7 @@
       "+test=descending",
       "+test=extremes",
       "+test=fast9rate",
+      "+test=peak",
       "+test=registers",
       "+test=shift"
     ]

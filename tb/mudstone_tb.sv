@@ -7,6 +7,10 @@ module mudstone_tb;
 
   localparam int LINE_STALL_LIMIT = 100000;
   localparam int FRAME_START_LIMIT = LINE_PERIOD;
+  localparam int PEAK_CAMERA = 0;
+  localparam int PEAK_FIRST = 300;
+  localparam int PEAK_LAST = 1800;
+  localparam real PEAK_BOUND = 0.95;
   localparam int IDLE_LIMIT = 200000;
   localparam int ERROR_LIMIT = 20;
   localparam int REGISTER_TIMEOUT = 400;
@@ -744,6 +748,10 @@ module mudstone_tb;
   int front_header_cycle [$];
   int front_length [$];
 
+  // partition peak: header cycles of one camera's front-face segments on pix_
+  int peak_header_cycle [$];
+  int peak_length [$];
+
   function automatic void segment_done();
     int k;
     int index;
@@ -836,6 +844,10 @@ module mudstone_tb;
         front_open_start.push_back(buffer_free_cycle[segment_camera]);
         front_header_cycle.push_back(int'(cycle));
         front_length.push_back(segment_length);
+        if (segment_camera == PEAK_CAMERA) begin
+          peak_header_cycle.push_back(int'(cycle));
+          peak_length.push_back(segment_length);
+        end
       end
       return;
     end
@@ -1239,6 +1251,8 @@ module mudstone_tb;
       report_throughput();
     if (test_name == "fast9rate")
       report_detector_rate();
+    if (test_name == "peak")
+      report_peak();
     if (test_name == "geometry" && corner_drain < 200)
       fail($sformatf("the corner FIFO held only %0d records after the stall", corner_drain));
     // counters clear on a write, OUT_OF_WINDOW on a write of 1
@@ -1324,6 +1338,32 @@ module mudstone_tb;
       fail("no cycle with a front-face segment open");
     else
       $display("FIGURE fast9_px_per_cycle %.4f", real'(pixels) / real'(waiting));
+  endtask
+
+  // Pixels of front-face segments PEAK_FIRST to PEAK_LAST - 1 of one camera
+  // over the cycles from the header beat of the first to that of segment
+  // PEAK_LAST. The case makes every front-face row ready in the first epochs,
+  // so the walker emits the face back to back at its peak.
+  task automatic report_peak();
+    longint pixels;
+    int cycles;
+    real rate;
+    if (peak_header_cycle.size() <= PEAK_LAST) begin
+      fail($sformatf("camera %0d: %0d front-face segments, too few to measure the peak", PEAK_CAMERA,
+                     peak_header_cycle.size()));
+      return;
+    end
+    pixels = 0;
+    for (int i = PEAK_FIRST; i < PEAK_LAST; i++)
+      pixels += peak_length[i];
+    cycles = peak_header_cycle[PEAK_LAST] - peak_header_cycle[PEAK_FIRST];
+    rate = real'(pixels) / real'(cycles);
+    $display("camera %0d: %0d pixels of front-face segments %0d to %0d in cycles %0d to %0d", PEAK_CAMERA,
+             pixels, PEAK_FIRST, PEAK_LAST - 1, peak_header_cycle[PEAK_FIRST], peak_header_cycle[PEAK_LAST]);
+    $display("FIGURE peak_px_per_cycle %.4f", rate);
+    if (rate < PEAK_BOUND)
+      fail($sformatf("camera %0d: %.4f face pixels per cycle at the peak, the bound is %.2f", PEAK_CAMERA,
+                     rate, PEAK_BOUND));
   endtask
 
   // register-port and test-controller resets in mid-traffic, each with an

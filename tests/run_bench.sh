@@ -84,7 +84,7 @@ run_one() {
      ! grep -q -e 'BENCH FAIL' -e '^%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   fi
-  figure=$(grep -e '^FIGURE face_px_per_cycle' -e '^FIGURE fast9_px_per_cycle' "$log" | cut -d' ' -f2,3 || true)
+  figure=$(grep -e '^FIGURE [a-z0-9_]*_px_per_cycle' "$log" | cut -d' ' -f2,3 | tr '\n' ' ' || true)
   printf '%s %d %s %s\n' "$verdict" "$milliseconds" "$name" "$figure"
 }
 export -f run_one
