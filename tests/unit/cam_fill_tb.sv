@@ -41,15 +41,19 @@ module cam_fill_tb;
     return 8'(base + ((x * 7 + y * 13 + f * 17) & 15));
   endfunction
 
-  // frames as sent: pixel count per line, and the line cut by the next sof
-  int counts [5][484];
-  int lines_sent [5];
-  int cut_line [5];
-  int cut_beats [5];
+  localparam int FRAMES = 11;
+
+  // frames as sent: pixel count per line, the line cut by the next sof, and
+  // the longest wait of the walker stub in each epoch
+  int counts [FRAMES][484];
+  int lines_sent [FRAMES];
+  int cut_line [FRAMES];
+  int cut_beats [FRAMES];
+  int epoch_wait [FRAMES];
 
   // frame order at the fill: what each started frame is
   int started = -1;
-  int frame_of [5] = '{0, 1, 2, 3, 4};
+  int frame_of [FRAMES] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
   int released_tb = 0;
   bit [79:0] written [480];
 
@@ -88,6 +92,22 @@ module cam_fill_tb;
       written[n][fill_word] = 1'b1;
     end
     if (epoch_released) released_tb++;
+  end
+
+  // A missing line n replaces line n - 24 like a written one, so it may be
+  // marked only once epoch n - 2 has been released.
+  int ended_before = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && started >= 0 && lines_ended > 10'(ended_before)) begin
+      automatic int f = frame_of[started];
+      automatic int n = ended_before;
+      if (is_missing(f, n) && n >= 2 && released_tb < n - 1) begin
+        $display("ERROR: frame %0d: missing line %0d marked with %0d epochs released", f, n, released_tb);
+        errors++;
+      end
+    end
+    ended_before = rst_n ? int'(lines_ended) : 0;
   end
 
   // walker stub: opens the frame, then releases each epoch once its line ended
@@ -133,12 +153,21 @@ module cam_fill_tb;
               $display("ERROR: frame %0d line %0d ended with words missing", f, epoch);
               errors++;
             end
-            wait_cycles <= $urandom_range(0, 30);
+            wait_cycles <= $urandom_range(0, epoch_wait[f]);
             walker_state <= 3;
           end
         end
         default: begin
           if (wait_cycles == 0) begin
+            // every line of the epoch's window still holds what was received
+            automatic int f = frame_of[started];
+            for (int n = (epoch > 22 ? epoch - 22 : 0); n <= epoch; n++) begin
+              if (line_missing[n % 24] !== is_missing(f, n)) begin
+                $display("ERROR: frame %0d epoch %0d: line %0d of the window has missing flag %b", f, epoch, n,
+                         line_missing[n % 24]);
+                errors++;
+              end
+            end
             epoch_released <= 1'b1;
             released_epoch <= 9'(epoch);
             if (epoch == 479) begin
@@ -215,10 +244,11 @@ module cam_fill_tb;
   endtask
 
   initial begin
-    for (int f = 0; f < 5; f++) begin
+    for (int f = 0; f < FRAMES; f++) begin
       cut_line[f] = -1;
       cut_beats[f] = 0;
       lines_sent[f] = 480;
+      epoch_wait[f] = 30;
       for (int y = 0; y < 484; y++) counts[f][y] = 640;
     end
     counts[0][5] = 100;
@@ -230,6 +260,23 @@ module cam_fill_tb;
     cut_line[1] = 300;
     cut_beats[1] = 25;
     lines_sent[2] = 483;
+
+    // cut frames: after line 1, which needs no release, after the last line
+    // of slot 15 with a walker slower than the camera, after the last line of
+    // slot 23, inside line 24 of a frame that follows a short one, and before
+    // the last line
+    lines_sent[5] = 2;
+    cut_line[5] = 2;
+    lines_sent[6] = 136;
+    cut_line[6] = 136;
+    epoch_wait[6] = 600;
+    lines_sent[7] = 144;
+    cut_line[7] = 144;
+    lines_sent[8] = 24;
+    cut_line[8] = 24;
+    cut_beats[8] = 10;
+    lines_sent[9] = 479;
+    cut_line[9] = 479;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -249,16 +296,16 @@ module cam_fill_tb;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
     for (int y = 100; y < 480; y++) send_line(3, y, 640, 1'b0);
-    send_frame(4);
+    for (int f = 4; f < FRAMES; f++) send_frame(f);
 
-    while (frames_finished < 4) @(negedge clk);
+    while (frames_finished < FRAMES - 1) @(negedge clk);
     repeat (20) @(negedge clk);
 
-    if (started != 4) begin
-      $display("ERROR: %0d frames started after the reset, expected frame 4 last", started);
+    if (started != FRAMES - 1) begin
+      $display("ERROR: %0d frames started after the reset, expected frame %0d last", started, FRAMES - 1);
       errors++;
     end
-    if (short_frames != 1 || short_lines != 3 || long_lines != 2 || long_frames != 1) begin
+    if (short_frames != 6 || short_lines != 3 || long_lines != 2 || long_frames != 1) begin
       $display("ERROR: events short frames %0d short lines %0d long lines %0d long frames %0d",
                short_frames, short_lines, long_lines, long_frames);
       errors++;
@@ -270,7 +317,7 @@ module cam_fill_tb;
   end
 
   initial begin
-    #30ms;
+    #60ms;
     $display("FAIL cam_fill: watchdog");
     $finish;
   end
