@@ -33,7 +33,7 @@ case $unit in
              "$partition/fetch_issue.sv" "$partition/line_cache.sv" "$partition/bilinear.sv"
              "$root/tests/unit/fetch_chain_check.sv")
     ;;
-  ldc_partition)
+  ldc_partition|ldc_partition_peak)
     sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
     sources=("$partition/ldc_pkg.sv" "$partition/ldc_cordic_pkg.sv")
     for file in "$partition"/*.sv; do
@@ -85,6 +85,9 @@ elif [ "$unit" = reg_port ]; then
   arguments+=("+seed=${SEED:-1}")
 elif [ "$unit" = ldc_partition ]; then
   python3 tests/unit/ldc_partition_vectors.py "$build" 32
+  arguments+=("+vectors=$build")
+elif [ "$unit" = ldc_partition_peak ]; then
+  python3 tests/unit/ldc_partition_peak_vectors.py "$build" 12
   arguments+=("+vectors=$build")
 fi
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
