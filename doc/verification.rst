@@ -32,8 +32,8 @@ lines stop early and that no later ``cam_sof`` closes is checked as far
 as the walker gets, which is how a run checks the first 120 lines of a
 frame without paying for the whole of it.
 
-A frame costs about 540,000 core cycles in the RTL with ``LANES`` = 1,
-whatever the camera does, because a partition renders about 0.6 face
+A frame costs about 450,000 core cycles in the RTL with ``LANES`` = 1,
+whatever the camera does, because a partition renders about 0.73 face
 pixels a cycle. So the
 runs share each frame time between the four cameras: each camera of a
 run tests something else, and only the workload sends whole frames on
@@ -363,7 +363,7 @@ these checks now reach them:
      - ``frames``, the stall of ``pix_ready`` at the end of camera 2's
        frame 1
 
-The other five points cannot be reached by any input. Their
+The other four points cannot be reached by any input. Their
 ``[[coverage.exclude]]`` entries, with the reasons below, belong in the
 sign-off configuration of each level (the ``out_arbiter`` one at the
 top level only). With them both levels read 100% of lines and
@@ -382,11 +382,6 @@ added.
        the cycle its strip reaches 64, PROBE ends at the third probe
        and PIXELS at the last pixel of the segment, so the else arms
        never run.
-   * - ``face_walker``: ``end else if (~rows_left | probed) begin``
-     - A strip's probes come back through the 35-stage lane within 40
-       cycles, and the walker visits the 64 other strips, a cycle each
-       at least, before it returns to that strip, so it never finds a
-       cursor without its footprint.
    * - ``out_arbiter``: ``if (final_beat && tail != 3'd0 && 3'(j) >= tail) begin``
      - The strips make every segment 8, 16 or 64 pixels long, so the
        last pixel beat of a segment is always full.
@@ -624,23 +619,17 @@ Unit benches
 (``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
-does not end with ``PASS NAME``, fails the target. The eleven benches
-take about a minute in all (run 059). They came with the RTL, and before
-run 059 no build ran them: the register port's bench then failed to
-build, since it still tied a test-mode pin that the reset synchronizer
-lost at RTL freeze; with those two lines taken out it passes unchanged
-otherwise.
+does not end with ``PASS NAME``, fails the target. The twelve benches
+take about a minute and a half in all.
 
-``make unit-eco`` runs the same benches on release 1.1's patched copy
-(``build/eco/source``), and CI runs it after ``make unit``. The patch
-``eco/1.1-unit.patch`` brings two of them to release 1.1, with the
-MIN_SCORE register of *Mudstone-LDC interface*, section "Registers":
+Two of them check the MIN_SCORE register of *Mudstone-LDC interface*,
+section "Registers":
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - What release 1.1 adds
+     - MIN_SCORE checks
    * - ``reg_port``
      - ID 0x4C444302 at every read. MIN_SCORE reads 0 after reset,
        keeps bits 11:0 of a write and reads 0 above them, is cleared by
@@ -657,13 +646,72 @@ MIN_SCORE register of *Mudstone-LDC interface*, section "Registers":
        records come from the model's ``loaded``. The cameras keep 5,667
        of 11,548, 220 of 4,536, 190 of 859 and 5,590 of 14,327 records.
 
-Each was seen to fail on a planted fault in a copy of the patched RTL
-(run 060): ``>`` in the emitter's compare (``FAIL fast9: 11295
-errors``, the first at camera 0's record 13, score 1680), MIN_SCORE
-read back as 11 bits (``FAIL reg_port: 9 errors``), and the strobe sent
-for word 0x005 (``FAIL reg_port: 609 errors``). A MIN_SCORE write
-while the detector runs is not tested at unit level, since the
-specification names no record at which it takes effect.
+Each was seen to fail on a planted fault (run 060): ``>`` in the
+emitter's compare (``FAIL fast9: 11295 errors``, the first at camera
+0's record 13, score 1680), MIN_SCORE read back as 11 bits (``FAIL
+reg_port: 9 errors``), and the strobe sent for word 0x005 (``FAIL
+reg_port: 609 errors``). A MIN_SCORE write while the detector runs is
+not tested at unit level, since the specification names no record at
+which it takes effect.
+
+The bench ``reg_port_skew`` tests the register port under a core reset
+that a reset tree delivers 0.3 ns later, or earlier, to the request
+synchronizer (``u_request_sync``) than to the port's other core flops.
+By *Mudstone-LDC interface*, section "Resets", an access in progress is
+then still acknowledged exactly once. A read that the core had finished
+must return the data it read, and an access that it had not finished
+is carried out once after the reset. The instance's reset pin shares
+one net with the port's, so the bench can't delay it alone. While the
+reset has reached only one branch, the bench forces the synchronizer's
+two flops instead. In the late case it clocks them itself on
+``core_clk``, and in the early case it holds them cleared. A check in
+the bench fails every trial if the forced flops don't follow.
+
+Each trial first reads FAST_THRESHOLD, so that stale read data in the
+port can't pass for a right answer, and then makes one access during
+which a reset of 16 core cycles arrives. The sweep takes 49,000 trials
+and about 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Values
+   * - Access
+     - partition read of word 0x205 (0xCAFEF00D), CORNER_COUNT read
+       (37 corners), ID read, partition write, FAST_THRESHOLD write
+   * - Late branch
+     - the request synchronizer, or the other core flops
+   * - Clock phase
+     - all 25 (the clocks come back to the same phase every 25
+       ``reg_clk`` cycles)
+   * - Core edge
+     - 0 to 27 after ``reg_req`` rises, from before the core sees the
+       request until after ``done`` falls
+   * - Arrival of the first branch
+     - 0.35, 0.25, 0.2, 0.15, 0.1 and 0.05 ns before the edge, and
+       0.1 ns after it
+
+A trial is judged by what the reset found. If ``reg_ack`` had risen, or
+the register side's done synchronizer had taken ``done``, the access
+counts as finished. A read must then return the value read and a write
+must hold the reset value, and no partition request may follow the
+reset. If ``done`` was low, a read must return the value after the
+reset (0 for the partition register and CORNER_COUNT), a write must
+hold its data, and a partition access must send exactly one request
+after the reset. If ``done`` was high but not yet taken, the access may
+end either way, because the register side can't tell it from one in
+progress. The port then carries it out again after the reset, so a
+finished write can take effect twice.
+
+It passes on the current RTL (run 062), and fails on the register port of release 1.1 (1263 errors, run 062). It was also seen to fail on planted faults: without the forces
+(``request synchronizer not held apart from the reset``), with
+``start`` not waiting for ``done`` to fall (``3 partition requests
+after the reset (not finished)``), with ``done`` set by the reset
+(``0 partition requests after the reset (not finished)``), with a core
+reset of one cycle (``1 partition requests after the reset
+(finished)``), and with the acknowledge count taken before the
+FAST_THRESHOLD read (``2 acknowledges``).
 
 Results
 -------
