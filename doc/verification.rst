@@ -65,6 +65,10 @@ Throughout a run the testbench also checks these rules.
   100,000 cycles to be taken (the first may wait for the walker to
   finish the previous frame), and a run fails when nothing moves for
   200,000 cycles.
+* In the workload, whose cameras keep to a frame time, a frame start
+  is taken at most one line time (1,524 cycles) after it is due. A
+  camera cannot hold its frame start, so a walker that has not
+  finished the frame before then fails the run.
 
 When the expected output is complete the testbench waits 4,000 cycles
 for anything extra, then reads back every register it wrote, ID,
@@ -97,16 +101,22 @@ operation.
      - Checks
      - Covers
    * - ``+test=workload``
-     - Case ``workload``: all four cameras at 160 fps (a line every
-       1,667 cycles, cameras 400 cycles apart), one frame each, ready
-       always high.
-     - Segments and corners; prints ``FIGURE face_px_per_cycle``, the
-       lowest over the cameras of face pixels per cycle between the
-       first and the last pixel beat of its frame. It also prints, for
-       each camera and each half of the frame, the line whose first
-       beat was taken furthest behind the camera's pace, which is the
-       walker's backlog as the camera sees it. Its activity is the
-       power workload.
+     - Case ``workload``: all four cameras at 160 fps with 45 blank
+       lines in 525, as in the usual VGA timing (line ``y`` of frame
+       ``f`` due ``f * 800,000 + y * 800,000 / 525`` cycles after the
+       camera's start, cameras 400 cycles apart, a late line sent as
+       soon as the block takes it), one frame each and the first three
+       lines of the next, ready always high. Cameras 0 and 1 have the
+       reference geometry. Cameras 2 and 3 have equidistant lenses of
+       153 and 140 pixels per radian, r_max 511 and faces 163.5 face
+       pixels out with unit steps, whose up face runs against the
+       camera's scan and leaves many rows for the last epochs.
+     - Segments and corners; each frame start on time (see above);
+       prints ``FIGURE face_px_per_cycle`` (see Sustained rate below).
+       It also prints, for each camera and each half of the frame, the
+       line whose first beat was taken furthest behind the camera's
+       pace, which is the walker's backlog as the camera sees it. Its
+       activity is the power workload.
      - DR-3, DR-10, R4-4
    * - ``+test=backpressure +seed=2``
      - Case ``backpressure``, cameras unpaced, random ``pix_ready`` and
@@ -119,9 +129,10 @@ operation.
        a register-port reset during a write, a test-controller reset
        during a partition read, and both together, each followed by an
        ID read in the first register cycle after it.
-     - The first 64 lines of frame 1 on every camera; the read across
-       the core reset answered once with the ID; CORNER_COUNT and
-       FRAMES counted from the reset.
+     - The first 80 lines of frame 1 on every camera, which outlast
+       the port resets (the run fails if the output ends first); the
+       read across the core reset answered once with the ID;
+       CORNER_COUNT and FRAMES counted from the reset.
      - core, register-port and test-controller resets alone
    * - ``+test=geometry``
      - Case ``geometry``, threshold 0, one open frame on each camera.
@@ -149,9 +160,14 @@ operation.
      - Case ``frames``. Camera 0 sends a frame with 642 pixels on lines
        0 to 259 (long lines, except line 240 of 400 pixels and line 250
        of 720), a 12-pixel line 300 and two lines after line 479.
-       Camera 1 sends a frame cut short after line 207, so that the
-       first missing line takes slot 16 and slot 15 still holds line
-       207. Each is followed by the first 32 lines of a correct frame.
+       Camera 1 has a lens of 150 pixels per radian, r_max 511,
+       padding 0x6A and faces 163.5 face pixels out with unit steps,
+       and sends a frame cut short after line 135, so that the first
+       missing line takes slot 16 and slot 15 still holds line 135.
+       Its up-face rows of epochs 135 to 140 read the oldest line of
+       the window. Camera 0 is followed by the first 32 lines of a
+       correct frame and camera 1 by the first 78, which bring its
+       first segments.
        Camera 2 gets a second configuration whose
        writes start after line 100 of frame 0, a SOFT_RESET when a
        front-face segment of it that starts a row leaves ``pix_``
@@ -173,8 +189,10 @@ operation.
        during the soft reset; frame 1 of camera 2 entirely in the
        first set and frame 2 in the new one; PENDING and frame in
        progress read in the middle of the stall, and PENDING clears
-       only after a later frame start; OUT_OF_WINDOW on camera 3
-       alone, cleared by a write of 1; no camera line stalled.
+       only after a later frame start; image data from every received
+       line of camera 1's short frame, the oldest line of the window
+       included; OUT_OF_WINDOW on cameras 1 and 3 only, cleared by a
+       write of 1; no camera line stalled.
      - DR-5, DR-7, DR-8, soft reset alone, counter saturation, a
        copy that waits for the output queue
    * - ``+test=descending``
@@ -210,6 +228,15 @@ operation.
      - Segments and corners; prints ``FIGURE fast9_px_per_cycle`` (see
        below).
      - the detector's rate
+   * - ``+test=peak``
+     - Case ``peak``, detector off. Every front-face pixel of camera 0
+       has the same ray, which maps near the top of the image, so all
+       328 front-face rows are ready in epoch 10, and the half faces
+       wait for lines that the open frame of 12 lines never brings.
+       Cameras 1 to 3 send one line each. ``pix_ready`` stays high.
+     - Segments; prints ``FIGURE peak_px_per_cycle`` and fails below
+       0.95 (see Partition peak below).
+     - the partition's peak of one face pixel per lane per cycle
    * - ``+test=registers``
      - Reset values, two write patterns over every writable register,
        unlisted and read-only addresses, COMMIT, PENDING and
@@ -231,6 +258,55 @@ operation.
      - The functional ports stay quiet and ``scan_out`` is never
        unknown. This run gives the shift activity for power.
      - shift power
+
+Sustained rate
+--------------
+
+The ``workload`` run measures the rate that each partition keeps up
+while its camera runs at 160 frames per second. A frame start is
+taken only once the walker has finished the frame before, so the
+cycles between a camera's first two frame starts are the time that
+its partition needed for the whole frame, or the frame time of
+800,000 cycles if the partition kept up. ``FIGURE face_px_per_cycle``
+is the lowest over the cameras of the face pixels of the first frame
+(328,000) divided by those cycles. A partition that keeps up reads
+328,000 / 800,000 = 0.41, and the sign-off goal asks for at least
+0.4. The frame-start check fails the run whenever a start comes more
+than a line time late, since a camera cannot wait.
+
+The reference geometry on cameras 0 and 1 leaves little to do after
+the last line, and its cameras fall at most 3.2 lines behind their
+pace. Cameras 2 and 3 are the ones that show whether the walker keeps
+up. Their up faces become ready in a burst around epoch 140, which
+holds the camera up to 69 lines behind its pace, and many of their
+rows wait for the last epochs, which must be done within the 45 blank
+lines. About 40,000 of their pixels are out of window, since the outer
+up-face rows are emitted after their lines have left it. All four
+cameras start their second frame 800,000 cycles after the first, and
+the run reads 0.4100.
+
+Partition peak
+--------------
+
+The ``peak`` run measures the rate at which one partition emits face
+pixels when every row it visits is ready. Camera 0's front face is the
+only work, 1,968 segments back to back. ``FIGURE peak_px_per_cycle``
+is the pixels of its front-face segments 300 to 1,799 divided by the
+cycles from the header beat of segment 300 on ``pix_`` to that of
+segment 1,800, which leaves out the first and last rows. Each
+front-face row is 328 pixels in six segments. One lane takes one token
+a cycle, and a row needs 328 pixel tokens, six header tokens and three
+probes, so a walker that keeps the lane busy reads 328 / 337 = 0.973.
+The bound allows one idle lane cycle per segment on top of that, which
+gives 328 / 343 = 0.956, rounded down to 0.95.
+
+The partition's own bench ``ldc_partition_peak`` (see Unit benches
+below) measures the same face at ``rect_`` with one and with two
+lanes. Two lanes are held by the link instead, whose six segments a
+row take 12 header beats and 164 pixel beats, 328 / 176 = 1.864, and
+with the same allowance the bound is 328 / 182 = 1.80. The run reads
+0.9676 (328 pixels in 339 cycles a row, the three probes, six headers,
+the visit and the cursor update), and the unit bench 0.9676 and 1.8636.
 
 Detector rate
 -------------
@@ -619,8 +695,20 @@ Unit benches
 (``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
-does not end with ``PASS NAME``, fails the target. The twelve benches
-take about a minute and a half in all.
+does not end with ``PASS NAME``, fails the target. The thirteen benches
+take about two minutes in all.
+
+The fill's bench (``cam_fill``) checks every write against the epochs
+released and, for a short frame, that a missing line ``n`` is marked
+only once epoch ``n - 2`` has been released and that the missing
+flags of an epoch's 23 window lines match what was sent at every
+release. Its short frames are cut inside line 300, after line 1,
+after line 135 with a walker slower than the camera, after line 143
+(the last line of slot 23), inside line 24 of a frame that follows a
+short one, and before line 479. The peak bench (``ldc_partition_peak``)
+places the partition with one and with two lanes, sends each the
+first 12 lines of the ``peak`` case's camera 0 and checks every
+segment and the rate at ``rect_`` against 0.95 and 1.80.
 
 Two of them check the MIN_SCORE register of *Mudstone-LDC interface*,
 section "Registers":
