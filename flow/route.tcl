@@ -95,14 +95,15 @@ detailed_route -output_drc $results/route_drc.rpt {*}$routing_layers
 # Repair on extracted wires
 # Each round extracts the routed layout as sign-off does, repairs limits,
 # setup and hold in every mode and corner, and routes what changed. The
-# rounds end once nothing fails.
+# rounds end once nothing fails and setup keeps the project's margin.
+set routed_setup_margin 0.05
 for {set round 1} {$round <= $ROUTED_REPAIR_ROUNDS + 1} {incr round} {
   extract_like_signoff route_extracted
   report_corner_slacks route_$round
   lassign [worst_slacks] setup hold
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "Routed round %d: setup %.3f ns, hold %.3f ns, %d slew and load misses" $round $setup $hold $limits]
-  if {($setup >= 0 && $hold >= 0 && $limits == 0) || $round > $ROUTED_REPAIR_ROUNDS} {
+  if {($setup >= $routed_setup_margin && $hold >= 0 && $limits == 0) || $round > $ROUTED_REPAIR_ROUNDS} {
     break
   }
   remove_fillers
