@@ -83,10 +83,18 @@ in less of the frame shortens the line time by the same fraction. With
 1,524 cycles, and the walker keeps up on average as long as the lines
 take more than 55% of the frame. Rows bunch in some bands: near
 the top and bottom edges of the front face a single epoch can need about
-2,300 tokens, and the walker then falls up to about one line behind,
-which the camera sees as a short stall. The measured figure is
-``face_px_per_cycle`` from the workload run, which paces all cameras at
-160 frames per second and so expects about 0.41.
+2,300 tokens, and with four cameras in phase their front faces share
+the detector's two pixels per cycle, half of it each. The walker then
+falls behind the camera's pace, which the camera sees as stalls, and
+makes the time up in later lines and in the blanking. The measured
+figure is ``face_px_per_cycle`` from the workload run, which paces all
+four cameras at 160 frames per second with 45 blank lines in 525 and
+fails if a frame start is taken more than a line time late; each
+camera's frame pixels over the cycles between its frame starts give
+0.41. With the reference geometry the walker falls at most 3.2 lines
+behind, and with the equidistant lenses of cameras 2 and 3, whose up
+faces run against the camera's scan, up to 69 lines, and every frame
+still starts on time (run 062).
 
 The top needs 4 x 0.384 = 1.54 pixels per cycle on ``pix_``. A complete
 64-pixel segment leaves in nine beats and a 16-pixel strip row in
