@@ -261,17 +261,27 @@ def check(design):
         if spread > BALANCE:
             faults.append(f"chains differ by {100 * spread:.1f}%, more than {100 * BALANCE:.0f}%")
 
-    # a synchronizer's first stage, which takes another clock's flop, is
-    # followed in its chain by the flop that it feeds, so it feeds no other
+    # a synchronizer's first stage, which takes another clock's flop and
+    # feeds only the data pin of one flop on its own clock, is followed in
+    # its chain by that flop. A register that takes another clock's flop and
+    # feeds logic holds a qualified crossing's data and is no such stage.
+    stages = 0
     for instance in sorted(on_chains):
         source = design.source(instance, "D")
         if source is None or source[0] == "PIN" or not SCAN_FLOPS.match(design.master[source[0]]):
             continue
         if design.clock_root(source[0]) == design.clock_root(instance):
             continue
+        functional = [pin for pin in design.reached(design.net_of.get((instance, "Q")))
+                      if pin[0] == "PIN" or pin[1] != "SCD"]
+        if len(functional) != 1 or functional[0][1] != "D" or \
+                design.clock_root(functional[0][0]) != design.clock_root(instance):
+            continue
+        stages += 1
         after = following.get(instance)
         if after is None or (after, "D") not in design.reached(design.net_of.get((instance, "Q"))):
             faults.append(f"synchronizer stage {instance} is followed in its chain by {after}")
+    print(f"synchronizer stages: {stages}, each followed by the flop it feeds")
 
     # reset synchronizer stages, whose reset comes straight from a port
     def reset_synchronizer(instance):
