@@ -1,5 +1,10 @@
-Mudstone-LDC release 1.0
-========================
+Mudstone-LDC releases
+=====================
+
+@@R12@@
+
+Release 1.0
+-----------
 
 Release 1.0 is commit d460cf1 of this repository: the RTL, testbench,
 reference model, constraints, flow scripts, sign-off configurations and
@@ -25,7 +30,7 @@ detector section), ``signoff/pending`` (the goal's row removed) and
 documents.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +75,7 @@ whole runs of run 040, on the same GDS), and the figures are compared
 with ``runs/signoff.csv`` without being written.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +113,7 @@ manifest's DEF and GDS checksums are those of the layouts that the
 release runs judged. Generated files are not committed.
 
 Figures of the release runs
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +154,7 @@ rail, the drop is 0.456% at the workload and 0.104% at shift power (run
 040, ``make ir-merged ir-merged-shift``).
 
 Known misses
-------------
+~~~~~~~~~~~~
 
 Every open item is a row of ``signoff/pending``:
 
@@ -191,8 +196,13 @@ Release 1.1 ECO). Its candidate is commit d571d72: the patches in
 its figures. **It is not signed off.** At the release bars both of its
 configurations pass every check but one: the sign-off command's own
 equivalence proof leaves 16 registers of one score unit undecided
-(``signoff/pending``, a ``tool:`` row), and at the release bars an open
-item fails. Release 1.0 stays the current release.
+(a ``tool:`` row of ``signoff/pending`` then), and at the release bars
+an open item fails. Release 1.2 replaces it with a new layout of both
+levels. The patches in ``eco/``, the ECO's stage scripts
+(``flow/eco_*``, ``flow/eco.mk``), its design file and its sign-off
+configurations stay in the tree, outside the build and CI; they run as
+they stand at commit b196e27, the last at which the tree held release
+1.0's RTL.
 
 .. list-table::
    :header-rows: 1

@@ -522,7 +522,7 @@ With the two-pixel corner detector (commit 99e894f and later), the
 mutation check of the top's whole sign-off run (run 029) and a run of
 ``--only design,mutants`` before it both caught 26 of 30 and 19 of 20.
 The four survivors drawn over all modules are four of those below
-(``cam_fill.sv:209``, ``ldc_error_counter.sv:15``,
+(``cam_fill.sv:212``, ``ldc_error_counter.sv:15``,
 ``ldc_sram_512x64.sv:21``, ``ldc_sync.sv:13``). The control survivor
 was new: bit 0 of camera 0's blank-row counter inverted at the
 register's output (``fast9.sv:148``, ``blank_third``).
@@ -571,6 +571,15 @@ is unchanged at both levels (top 99.87% of lines and 99.23% of
 branches, partition 100% and 99.04%). The survivors at both levels are
 among those argued below.
 
+On the RTL of run 062 (``signoff run signoff/NAME.toml --only
+bench,mutants,coverage -j 4``), the top level catches 26 of 30 and 20 of
+20, with ``cam_fill.sv:212``, ``ldc_error_counter.sv:15``,
+``ldc_sram_512x64.sv:21`` and ``ldc_sync.sv:13`` surviving, and the
+partition level 28 of 30 and 17 of 20, with ``rect_out.sv:95``,
+``ldc_config.sv:290``, ``face_walker.sv:287`` and the two of
+``cam_fill.sv:195`` surviving. Every one is argued below; the line
+numbers are those of the current RTL.
+
 No check of specified behaviour can catch the survivors. We planted
 each of them except the LONG_FRAMES counter by hand in a copy of the
 RTL of commit 4a10012 and ran the eight runs from an all-ones start, as
@@ -586,7 +595,7 @@ input at the ports can show them:
      - Mutant
      - Why no port can show it
    * - top
-     - ``cam_fill.sv:209``, ``slot`` not cleared at a frame start
+     - ``cam_fill.sv:212``, ``slot`` not cleared at a frame start
      - The fill enters START only from reset, which clears the slot,
        or from DONE, after line 479 has wrapped the slot back to 0
        (480 lines are 20 rounds of 24 slots).
@@ -609,24 +618,20 @@ input at the ports can show them:
        reported (7 to 328), and the next row start takes either of
        them to 511.
    * - partition
-     - ``face_walker.sv:198``, pass end also at strip 72
-     - Only VISIT and PIXELS read the pass end, and there the strip
-       number runs from 0 to 64.
-   * - partition
      - ``ldc_config.sv:290``, ``cfg_rdata`` not reset
      - It copies ``read_data``, which is reset, on every clock edge,
        the partition's reset synchronizer gives it two edges in every
        reset, and the top reads it only with ``cfg_ack``.
    * - partition
-     - ``face_walker.sv:225``, INIT branch of ``valid_next`` lost
+     - ``face_walker.sv:287``, INIT branch of ``valid_next`` lost
      - The default branch then raises lane 0's valid, as INIT does for
        every strip from 0 to 64 when ``LANES`` is 1.
    * - partition
-     - ``cam_fill.sv:192``, ``long_frame_seen`` not reset
+     - ``cam_fill.sv:195``, ``long_frame_seen`` not reset
      - Only DONE reads it, and the fill reaches DONE only through
        START, which clears it.
    * - partition
-     - ``cam_fill.sv:192``, ``starting`` not reset
+     - ``cam_fill.sv:195``, ``starting`` not reset
      - Only LINE reads it, and the fill reaches LINE only through
        START, which sets it.
    * - partition
@@ -654,7 +659,7 @@ UNITS="ldc_config reg_port"`` fails on ``ldc_config`` (``read 02: got
 (run 059). The sign-off command's mutation check runs only the top-level
 bench, so its figure still counts the mutant as a survivor.
 
-The output register of ``rect_out.sv:94``, loaded only while
+The output register of ``rect_out.sv:95``, loaded only while
 ``rect_ready`` is high, keeps a beat one cycle longer in the partition
 when the beat arrives while that register is empty and the top's
 two-beat link queue is full. Segments keep their values and their

@@ -29,22 +29,23 @@ ldc_partition-shift,setup_slack_ns,0.420051
 ldc_partition-shift,synth_cells,52773
 ldc_partition-shift,timed_endpoints,72633
 ldc_partition-shift,wire_length_um,2.93919e+06
-mudstone_ldc,bench_cycles,812810
-mudstone_ldc,bench_face_px_per_cycle,0.412
-mudstone_ldc,bench_fast9_px_per_cycle,1.9993
-mudstone_ldc,cell_area_um2,903604
+mudstone_ldc,bench_cycles,816461
+mudstone_ldc,bench_face_px_per_cycle,0.41
+mudstone_ldc,bench_fast9_px_per_cycle,2.0007
+mudstone_ldc,bench_peak_px_per_cycle,0.9676
+mudstone_ldc,cell_area_um2,908234
 mudstone_ldc,core_area_um2,1.17029e+07
 mudstone_ldc,die_area_um2,1.1975e+07
-mudstone_ldc,excepted_endpoints,438
+mudstone_ldc,excepted_endpoints,432
 mudstone_ldc,exceptions,22
-mudstone_ldc,hold_slack_ns,0.075429
+mudstone_ldc,hold_slack_ns,0.071299
 mudstone_ldc,max_delays_ns,7.8125
 mudstone_ldc,period_ns,7.8125
-mudstone_ldc,power_mw,326.444
-mudstone_ldc,setup_slack_ns,0.107704
-mudstone_ldc,synth_cells,30382
-mudstone_ldc,timed_endpoints,61191
-mudstone_ldc,wire_length_um,4.53984e+06
+mudstone_ldc,power_mw,327.308
+mudstone_ldc,setup_slack_ns,0.137081
+mudstone_ldc,synth_cells,30676
+mudstone_ldc,timed_endpoints,61339
+mudstone_ldc,wire_length_um,4.65723e+06
 mudstone_ldc-eco,bench_cycles,812846
 mudstone_ldc-eco,bench_face_px_per_cycle,0.412
 mudstone_ldc-eco,bench_fast9_px_per_cycle,1.9993
