@@ -150,11 +150,11 @@ Release 1.1 on the ECO's layout (run 054), with the same locked limits:
 | `model/` | the bit-exact reference model and the test-case generator |
 | `tests/` | generated test cases (`cases/`), unit benches (`unit/`), model tests (`model/`) |
 | `constraints/` | SDC for each level and mode (func, shift, capture) |
-| `flow/` | one Tcl script per flow stage, release 1.1's ECO stages among them, the scan scripts and the make includes |
+| `flow/` | one Tcl script per flow stage, the scan scripts and the make includes; release 1.1's ECO stages (`eco_*`, `eco.mk`) stay outside the build |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration for each level, the locked limits and the pending list |
-| `designs/` | design descriptions that the sign-off command reads, release 1.1's among them |
-| `eco/` | release 1.1's RTL and testbench patches, which `make eco-source` applies to a copy in `build/eco` |
+| `designs/` | design descriptions that the sign-off command reads; `mudstone_ldc_eco.json` is release 1.1's |
+| `eco/` | release 1.1's RTL and testbench patches, which the tree's RTL now holds; with the ECO's scripts they run as they stand at commit b196e27 |
 | `scripts/` | the project's own checks (floorplan, chains, IR on the merged grid, TopMetal2 spacing, antennas, scan shift, reset, hold area, insertion delay, flat timing, timing models), the hand-off and integration figure scripts, and the CI driver |
 | `doc/` | specification, interface, plan, integration notes, design review, verification plan, release notes |
 | `runs/` | the run table and the records of deciding runs |
@@ -169,8 +169,8 @@ off.
 
 The test command is `make ci`, which `.ci/run` calls. At both levels it
 runs the lock, design, bench, mutation and coverage checks of the
-sign-off command, the reference model's tests and the unit benches (`make unit`,
-and `make unit-eco` on release 1.1's patched copy). Beside them it runs
+sign-off command, the reference model's tests and the unit benches (`make unit`).
+Beside them it runs
 synthesis and the flow through placement at full size, the sign-off
 command's early and layout checks on each placed design, and the rest of
 the flow through routing and GDS. On each routed layout it then runs the
@@ -200,23 +200,16 @@ runs the project's own checks on them (unit benches, floorplan, chains,
 TopMetal2 spacing and the antennas of the top's GDS). Then it runs every sign-off configuration whole, one
 at a time: the partition, the top and the shift-power configuration of
 each. It prints each configuration's verdict and fails unless every one
-says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout it took
-5 hours 35 minutes on this machine (run 040), before release 1.1 joined
-it: it now also builds the ECO, runs the project's checks and proof on
-its layout, the unit benches on the patched copy and the two 1.1
-configurations, which adds about 2 hours;
-it has not been run as one command since.
+says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout
+it took 5 hours 35 minutes on this machine for release 1.0 (run 040);
+it has not been run as one command on release 1.2, whose steps ran one
+by one (runs 063 to 068).
 
-Release 1.1: `make eco-source eco-synth eco` (the patched copy, its
-synthesis, and the ECO's three stages on release 1.0's routed top, into
-`build/eco`), `make equiv-mudstone_ldc_eco` (the ECO netlist against the
-patched RTL), `make eco-checks` (the project's checks on the 1.1
-layout), `make eco-antenna`, `make eco-power eco-ir-merged` and `make
-handoff-1.1 HANDOFF_RUN=NNN` (release 1.1's hand-off in
-`build/handoff-1.1`). CI makes the patched copy ahead of its function
-checks, runs `make eco` after the flow, then the 1.1 configuration's
-routed checks, the router's report and the ECO netlist's proof; a CI
-trial on a clean clone took 27 minutes for 27 steps (run 054).
+Release 1.1's ECO (`make eco-source eco-synth eco`, its checks, proof
+and hand-off) is no longer part of the build or CI. Its patches in
+`eco/` are already in the tree's RTL, so they no longer apply; its
+make include `flow/eco.mk`, stage scripts `flow/eco_*`, design file and
+sign-off configurations run as they stand at commit b196e27.
 
 Other targets: `make flow` (both levels to GDS), `make checks` (the
 project's own checks on the final layouts), `make handoff
