@@ -9,14 +9,17 @@ north edge. The chip places it as one macro, from the files that
 *Mudstone-LDC interface*, and these notes add what the chip team needs
 beyond it.
 
-Figures name the run that measured them. The final layouts are the
-partition of run 027 and the top of run 028. ``make flow`` builds both
-from commit c8c3f52 and later, and ``make signoff`` rebuilt them byte
-for byte from a clean checkout (run 040). Release 1.0 is commit d460cf1
-(*Mudstone-LDC release 1.0*): every configuration of both levels passes
-the release bars there (runs 047 to 050). Run 030 is the project's own checks and
-``make integration-figures`` on those two layouts, and run 035 the
-hand-off that ``make handoff`` made from them.
+Figures name the run that measured them. The current layouts are
+release 1.2's, built by ``make flow`` (run 063), and its sign-off runs
+are runs 064 to 068 (*Mudstone-LDC releases*). The figures of the
+sections Hand-off files to Test below come from release 1.0's layouts
+(the partition of run 027 and the top of run 028: run 030 for the
+project's own checks and ``make integration-figures``, run 035 for the
+hand-off) and were not measured again on release 1.2, except where a
+release 1.2 run is named. Release 1.2 keeps the outline, the pins and
+their order, the supply taps, the power grid and the clock structure,
+so they describe its structure, while its delays, currents and
+insertion figures differ by the new netlists.
 
 Hand-off files
 --------------
@@ -566,39 +569,33 @@ The register map is in *Mudstone-LDC interface*, under "Registers", with
 the outcome of requests that meet under "Where requests meet" and the
 effect of each reset under "Resets".
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes the register map and nothing else that the chip
-sees: MIN_SCORE at word 0x004 and the release byte of ID, 0x4C444302
-(*Mudstone-LDC interface*, Registers). The pins, their order and places,
-the outline, the supply taps, the clocks, the modes and the scan ports
-stay as in release 1.0; the frozen check of its configurations finds no
-change to ports, pin order, outline or the place of any release 1.0 cell
-(runs 054, 056), and its abstract is release 1.0's line for line. The
-ECO adds 676 cells, 13 of them scan registers, one in each of 13 chains,
-so those chains are one register longer (476 to 478 registers a chain).
+Release 1.2 is a new layout of both levels. Its register map is the
+one that release 1.1 introduced: MIN_SCORE at word 0x004 and the
+release byte of ID, 0x4C444302 (*Mudstone-LDC interface*, Registers).
+The pins, their order and edges, the outline (4.80 x 2.49 mm), the
+supply taps, the clocks, the modes and the scan ports are as in
+release 1.0, and each of the 16 top chains holds 477 or 478 registers.
 
 For the chip team:
 
-- Timing: setup at slow is +0.093 ns in func (release 1.0: +0.108),
-  +2.023 ns in shift and +0.297 ns in capture; hold +0.0755 ns (run
-  056). The worst func path is new, a partition's configuration read
-  data into the read-back gate of ``read_data[9]``, inside the block.
-- Power: 326.72 mW at the workload (release 1.0: 326.44 mW) and 77.95
-  mW in scan shift (run 055).
-- ``make handoff-1.1`` builds its views into ``build/handoff-1.1`` as
-  ``make handoff`` does for release 1.0, the top's from the ECO's
-  layout and the partition's as release 1.0 hands them off, with a
-  manifest that names the release; its timing models agree with flat
-  timing within 2.0 ps (28 arcs, run 057).
+- Function: three repairs that software and the frame-buffer writer
+  can see. A frame cut short by ``cam_sof`` keeps the image data of
+  every line that was received. A partition now emits a ready
+  front-face row at about one pixel per cycle, so ``pix_`` carries
+  longer bursts, and four cameras at 160 frames per second with
+  vertical blanking start every frame on time. A register read that
+  the core had finished before a core reset is acknowledged with the
+  data it read.
+- Timing: setup at slow func is +0.137 ns and hold +0.071 ns at the
+  top (run 064); the port budgets are unchanged.
+- Power: 327.31 mW at the workload (run 064).
+- ``make handoff HANDOFF_RUN=NNN`` builds its views as for release 1.0.
 
-Release 1.1 is not signed off: the sign-off command's own equivalence
-proof leaves 16 registers of a score unit undecided, which fails its
-release bars (run 056, ``signoff/pending``), while the project's proof
-and the command's rtl check pass. Release 1.0 remains the release to
-integrate; release 1.1's hand-off is for a chip that needs MIN_SCORE and
-accepts that open item.
+Release 1.1, an ECO on release 1.0's routed top, was never signed off
+and is replaced by release 1.2.
 
 Known misses
 ------------
