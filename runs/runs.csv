@@ -71,3 +71,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 060,2026-12-26,mudstone_ldc,unit-benches-eco,,,,,,,eco/1.1-unit.patch and make unit-eco: 11 of 11 unit benches pass on release 1.1's patched copy in 78 s; MIN_SCORE 1680 matched exactly by every camera; fails on > in the compare and on two planted register-port faults
 061,2026-12-27,mudstone_ldc,trial,0.237,0.000,0.058,,0,,release 1.1 top laid out on release 1.0's partition: scan_in timed on core_clk missed the crossing bound by 0.511 ns behind the shift hold delay; timed on reg_clk +1.083; sign-off sdc constrained exceptions equiv rtl pass
 062,2026-12-27,ldc_partition,rtl,,,,,,,fill missing-line permission; walker per-beat credit and strip skipping; register port read data from reset flops: frames peak workload cam_fill ldc_partition_peak reg_port_skew fail before and pass after; peak 0.9676 and 1.8636; workload 0.4100 with blanking
+063,2026-12-27,ldc_partition,final,0.504,0.000,0.057,,0,1100405,release 1.2 partition: 53133 synthesized cells; outline 1.19 x 2.01 mm as release 1.0; utilization 63.8%; router 0 violations
+063,2026-12-27,mudstone_ldc,final,0.137,0.000,0.071,,0,908234,release 1.2 top: first build +0.010 at slow func after two routed rounds; rounds now end at +0.05; final +0.137 / +1.973 / +0.309; project checks pass; chain check's synchronizer stages as the stitch defines them
