@@ -79,18 +79,19 @@ mudstone_ldc-eco-shift,synth_cells,30626
 mudstone_ldc-eco-shift,timed_endpoints,61321
 mudstone_ldc-eco-shift,wire_length_um,4.71768e+06
 mudstone_ldc-shift,bench_cycles,3867
-mudstone_ldc-shift,bench_face_px_per_cycle,0.412
-mudstone_ldc-shift,bench_fast9_px_per_cycle,1.9993
-mudstone_ldc-shift,cell_area_um2,903604
+mudstone_ldc-shift,bench_face_px_per_cycle,0.41
+mudstone_ldc-shift,bench_fast9_px_per_cycle,2.0007
+mudstone_ldc-shift,bench_peak_px_per_cycle,0.9676
+mudstone_ldc-shift,cell_area_um2,908234
 mudstone_ldc-shift,core_area_um2,1.17029e+07
 mudstone_ldc-shift,die_area_um2,1.1975e+07
-mudstone_ldc-shift,excepted_endpoints,438
+mudstone_ldc-shift,excepted_endpoints,432
 mudstone_ldc-shift,exceptions,22
-mudstone_ldc-shift,hold_slack_ns,0.075429
+mudstone_ldc-shift,hold_slack_ns,0.071299
 mudstone_ldc-shift,max_delays_ns,7.8125
 mudstone_ldc-shift,period_ns,7.8125
-mudstone_ldc-shift,power_mw,77.6437
-mudstone_ldc-shift,setup_slack_ns,0.107704
-mudstone_ldc-shift,synth_cells,30382
-mudstone_ldc-shift,timed_endpoints,61191
-mudstone_ldc-shift,wire_length_um,4.53984e+06
+mudstone_ldc-shift,power_mw,78.5392
+mudstone_ldc-shift,setup_slack_ns,0.137081
+mudstone_ldc-shift,synth_cells,30676
+mudstone_ldc-shift,timed_endpoints,61339
+mudstone_ldc-shift,wire_length_um,4.65723e+06
