@@ -1,34 +1,36 @@
 name,figure,value
-ldc_partition,bench_cycles,812810
-ldc_partition,bench_face_px_per_cycle,0.412
-ldc_partition,cell_area_um2,1.09454e+06
+ldc_partition,bench_cycles,816461
+ldc_partition,bench_face_px_per_cycle,0.41
+ldc_partition,bench_peak_px_per_cycle,0.9676
+ldc_partition,cell_area_um2,1.1004e+06
 ldc_partition,core_area_um2,2.37619e+06
 ldc_partition,die_area_um2,2.39304e+06
-ldc_partition,excepted_endpoints,12
+ldc_partition,excepted_endpoints,18
 ldc_partition,exceptions,11
-ldc_partition,hold_slack_ns,0.042013
+ldc_partition,hold_slack_ns,0.057084
 ldc_partition,max_delays_ns,7.8125
 ldc_partition,period_ns,7.8125
-ldc_partition,power_mw,72.6349
-ldc_partition,setup_slack_ns,0.420051
-ldc_partition,synth_cells,52773
-ldc_partition,timed_endpoints,72633
-ldc_partition,wire_length_um,2.93919e+06
+ldc_partition,power_mw,72.8307
+ldc_partition,setup_slack_ns,0.383404
+ldc_partition,synth_cells,53151
+ldc_partition,timed_endpoints,72716
+ldc_partition,wire_length_um,2.9906e+06
 ldc_partition-shift,bench_cycles,3867
-ldc_partition-shift,bench_face_px_per_cycle,0.412
-ldc_partition-shift,cell_area_um2,1.09454e+06
+ldc_partition-shift,bench_face_px_per_cycle,0.41
+ldc_partition-shift,bench_peak_px_per_cycle,0.9676
+ldc_partition-shift,cell_area_um2,1.1004e+06
 ldc_partition-shift,core_area_um2,2.37619e+06
 ldc_partition-shift,die_area_um2,2.39304e+06
-ldc_partition-shift,excepted_endpoints,12
+ldc_partition-shift,excepted_endpoints,18
 ldc_partition-shift,exceptions,11
-ldc_partition-shift,hold_slack_ns,0.042013
+ldc_partition-shift,hold_slack_ns,0.057084
 ldc_partition-shift,max_delays_ns,7.8125
 ldc_partition-shift,period_ns,7.8125
-ldc_partition-shift,power_mw,13.5262
-ldc_partition-shift,setup_slack_ns,0.420051
-ldc_partition-shift,synth_cells,52773
-ldc_partition-shift,timed_endpoints,72633
-ldc_partition-shift,wire_length_um,2.93919e+06
+ldc_partition-shift,power_mw,13.8977
+ldc_partition-shift,setup_slack_ns,0.383404
+ldc_partition-shift,synth_cells,53151
+ldc_partition-shift,timed_endpoints,72716
+ldc_partition-shift,wire_length_um,2.9906e+06
 mudstone_ldc,bench_cycles,816461
 mudstone_ldc,bench_face_px_per_cycle,0.41
 mudstone_ldc,bench_fast9_px_per_cycle,2.0007
