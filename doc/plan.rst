@@ -380,11 +380,13 @@ Budgets
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds MIN_SCORE to the top and changes the release byte of
+Release 1.1 added MIN_SCORE to the top and changed the release byte of
 ID (specification, corner detector, and the interface's register
-table). It is made as a change to a released block: a scripted ECO on
-release 1.0's routed top, so that ``make flow`` keeps giving release
-1.0 byte for byte. The partition is untouched.
+table) as a change to a released block: a scripted ECO on release
+1.0's routed top. Release 1.2 holds the same change in its RTL and is
+laid out afresh, so this section describes scripts that are no longer
+part of the build. They run as they stand at commit b196e27, where
+``make flow`` still gave release 1.0. The partition was untouched.
 
 The RTL and testbench change is a pair of patches in ``eco/``. ``make
 eco-source`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to

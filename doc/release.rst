@@ -1,7 +1,81 @@
 Mudstone-LDC releases
 =====================
 
-@@R12@@
+Release 1.2
+-----------
+
+Release 1.2 is commit @@COMMIT@@ of this repository. It lays out both
+levels again from RTL that holds release 1.1's register map (MIN_SCORE
+at word 0x004, ID 0x4C444302) and three repairs, each with a test that
+fails without it (run 062):
+
+- A frame cut short by ``cam_sof`` keeps the image data of every line
+  that was received. The fill gave a missing line the permission of the
+  line before it and flagged its slot an epoch early.
+- The face walker takes its output credit per beat as it issues the
+  beat and goes straight to the next strip with work. One lane now
+  peaks at 0.9676 face pixels per cycle (0.7146 before), and four
+  cameras at 160 frames per second with 45 blank lines in 525 start
+  every frame on time.
+- The register port loads its read data only on strobes from reset
+  flops, so a core reset cannot replace a finished read's data before
+  ``reg_ack`` takes it, whatever the skew of the reset tree.
+
+Two flow changes came with the new layout: ``scan_in`` is timed on
+reg_clk in functional mode, since every top chain begins with the
+register domain (run 061), and the routed repair rounds end only once
+setup keeps the 0.05 ns margin (run 063). The chain check takes a
+synchronizer stage as the stitch defines it (run 063).
+
+@@R12STATUS@@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Verdict
+   * - 063
+     - ``make flow``, the project's own checks on both layouts
+     - every check passes
+   * - 064
+     - ``--record`` runs of the four configurations with the checks
+       that give the recorded figures
+     - SIGNOFF PARTIAL, every check run passed
+@@R12RUNS@@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ldc_partition``
+     - ``mudstone_ldc``
+   * - Setup at slow (worst mode), hold
+     - +0.383 ns, +0.057 ns
+     - +0.137 ns, +0.071 ns
+   * - Power at the workload / in scan shift
+     - 72.83 / 13.90 mW
+     - 327.31 / 78.54 mW with the partitions stated
+@@R12FIG@@
+   * - Synthesized cells, die
+     - 53,151, 2.393 mm2
+     - 30,676 at the top, 11.975 mm2
+   * - Bench: face pixels per cycle (workload, peak), detector
+     - 0.41, 0.9676
+     - 0.41, 0.9676, 2.0007 (at least 1.998)
+   * - Mutants caught (all, control), coverage (lines, branches)
+     - 28 of 30, 17 of 20; 100%, 99.3%
+     - 26 of 30, 20 of 20; 99.9%, 99.4%
+
+Known misses, rows of ``signoff/pending``: the bench time (58 to 76 s
+under load against the project's 30 s target, runs 062 to 064) and the
+block area (11.975 mm2 against the specification's estimate of about
+6.8 mm2, within the locked 12.0 mm2).
+
+Not run for release 1.2: ``make signoff`` as one command from a clean
+checkout (its steps ran one by one in runs 063 to 068), ``make
+handoff`` and ``make check-views``, and ``make integration-figures``.
+
 
 Release 1.0
 -----------

@@ -969,51 +969,33 @@ fault:
 These runs used the testbench of commit 169adb0 with the RTL of commit
 ee0af25.
 
-Release 1.1
------------
+MIN_SCORE
+---------
 
-Release 1.1's testbench, model and cases are the patch
-``eco/1.1-bench.patch`` on release 1.0's, applied with the RTL patch to
-the copy in ``build/eco/source`` (``make eco-source``). The bench takes
-its cases from ``+cases=DIR``, which the design file of release 1.1
-points at the copy's ``tests/cases``. Release 1.0's bench and cases
-stay as they are.
+The detector's MIN_SCORE register (*Mudstone-LDC interface*, Registers)
+is checked by these parts of the testbench and model:
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
-     - What it checks
+   * - Check
+     - What it covers
    * - ``workload`` case: MIN_SCORE written to 1009 after FAST_THRESHOLD.
-       Of the case's 769 records, 8 score exactly 1009, 327 less and 434
-       more, so 442 are sent; with ``>`` in place of ``>=`` 434 would be.
+       Seven of the case's records score exactly 1009 (1, 3, 2 and 1 on
+       cameras 0 to 3), with records below and above it on every camera.
        The model drops a record below MIN_SCORE after suppression.
-     - every record against the model, and CORNER_COUNT against the
-       records taken
+     - every record against the model, so a ``>`` in place of ``>=``
+       changes the records, and CORNER_COUNT against the records taken
    * - ``registers`` run: ID reads 0x4C444302; MIN_SCORE's reset value,
        both write patterns (bits 11:0 kept, 31:12 read 0), a write in
        capture, and its value across each of the 14 reset offsets (kept
        by a register-port or test-controller reset, cleared by a core
        reset, old or new after a core reset during its write)
-     - the register map of release 1.1 and its resets
+     - the register map and its resets
    * - Model: ``tests/model/test_min_score.py``
      - the filter on hand-made records at m - 1, m and m + 1, the
        workload case regenerated with and without MIN_SCORE, and that
        an absent MIN_SCORE writes nothing
 
-With the patched RTL all nine runs pass in the sign-off bench check
-(``signoff run signoff/mudstone_ldc.eco.toml --only design,bench``, 14
-of 14 items, 28 s). The registers run fails on release 1.0's RTL, as it
-must, and the workload run fails on a copy of the patched RTL whose
-compare reads ``>`` (first miss: camera 3's record at x 162, y 18,
-score 1009), and the registers run on one without MIN_SCORE's read-back.
-Coverage of the patched RTL is 99.87% of lines and 99.24% of branches,
-and the mutation check catches 26 of 30 and 20 of 20, with the same four
-survivors as release 1.0 and none in the new logic (run 052). In the
-whole run of release 1.1's configuration all 18 gate-level runs pass on
-the patched synthesis and the ECO's netlist (run 053), and again on the
-netlist of the guarded ECO in its release run (run 056), where the
-bench check passes 14 of 14 in 30.9 s, coverage reads 99.868% of lines
-and 99.235% of branches and the mutation check 26 of 30 and 20 of 20. A write of
-MIN_SCORE while the detector runs is not tested, since the
+A write of MIN_SCORE while the detector runs is not tested, since the
 specification does not name the record at which it takes effect.

@@ -11,135 +11,84 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: signed off. Release 1.0 is commit d460cf1** (`doc/release.rst`).
-Both levels go from RTL to GDS at full size on their final outline, and
-each of the four sign-off configurations gives SIGNOFF PASS at the
-release bars, where nothing may be open, at that commit (runs 047 to
-050). `make signoff` ran as one command from a clean checkout of commit
-4a62d3e (run 040, 5 hours 35 minutes): it rebuilt both levels byte for
-byte from the committed files, every project check passed on them, and
-the four configurations ran whole.
+**Status: @@STATUS@@** (`doc/release.rst`). Release 1.2 is a new layout
+of both levels from RTL that holds release 1.1's MIN_SCORE register and
+ID 0x4C444302 and three repairs: a frame cut short by `cam_sof` keeps
+the lines that were received, the walker takes its output credit per
+beat and skips strips with nothing to do (about 0.97 face pixels per
+cycle at its peak with one lane, and every frame on time at 160 frames
+per second with vertical blanking), and the register port keeps a
+finished read's data through a core reset. `make flow` builds both
+levels from the committed files (run 063), and the sign-off
+configurations ran at the release bars on those layouts:
 
-| Configuration | Verdict | Run |
-|---|---|---|
-| `ldc_partition --release` | SIGNOFF PASS, 30 checks | 047 |
-| `mudstone_ldc --release` | SIGNOFF PASS, 31 checks | 048 |
-| `ldc_partition.shift --release` | SIGNOFF PASS, 30 checks | 049 |
-| `mudstone_ldc.shift --release` | SIGNOFF PASS, 31 checks | 050 |
-| `ldc_partition`, `ldc_partition.shift` (whole runs of `make signoff`) | SIGNOFF PASS | 040 |
-| `mudstone_ldc`, `mudstone_ldc.shift` (whole runs of `make signoff`) | SIGNOFF OPEN on the detector goal's first lock | 040 |
+@@VERDICTS@@
 
-Commit 3e6cc46 was first named release 1.0 and failed the release bars
-at the top on one locked goal alone (runs 044 and 046): the corner
-detector read 1.9993 pixels per cycle against a minimum of 2.0, which
-over whole faces admits no lost cycle at a peak of exactly two pixels
-per cycle (1.9998 measured inside the detector, run 043). The goal is now
-at least 1.998, derived in the specification's corner detector section,
-and d460cf1 differs from 3e6cc46 only in that limit, the pending list and
-documents.
-
-Release 1.1 (the corner detector's MIN_SCORE, ID 0x4C444302) is a
-scripted ECO on release 1.0's routed top, built by `make eco` from the
-patches in `eco/` (`doc/release.rst`, section Release 1.1); its
-candidate is commit d571d72. No release 1.0 cell moves or changes, and
-with release 1.0's critical wires guarded while the new nets are routed
-setup at slow is +0.093 / +2.023 / +0.297 ns in func, shift and capture
-(run 054). **It is not signed off**: at the release bars both of its
-configurations pass 31 checks and fail only the sign-off command's own
-equivalence proof, which leaves 16 registers undecided (runs 056, 057);
-the project's proof and the command's rtl check pass. Release 1.0 stays
-the current release.
-
-| Configuration | Verdict | Run |
-|---|---|---|
-| `mudstone_ldc.eco --release` | SIGNOFF FAIL, 31 checks passed, failed: equiv | 056 |
-| `mudstone_ldc.eco-shift --release` | SIGNOFF FAIL, 31 checks passed, failed: equiv | 057 |
+Release 1.0 (commit d460cf1, runs 047 to 050) was signed off on the
+earlier layouts. Release 1.1 added MIN_SCORE as a scripted ECO on
+release 1.0's top and was never signed off; its patches, scripts and
+configurations stay in the tree outside the build and CI, and run as
+they stand at commit b196e27.
 
 Open rows of `signoff/pending`, each with its figure and runs:
 
-- `bench-time`: the bench's runs on RTL read 24.0 to 26.8 s in the
-  release runs 047 to 050, 27.3 s at a load of about 13, and 32.5 to
-  39.2 s inside the whole sign-off runs of run 040, against the target
-  of 30 s under load (the sign-off command asks for under 40 s, which
-  they meet; runs 036, 040, 047 to 050).
+- `bench-time`: the sign-off bench's runs on RTL took 58 to 76 s under
+  a load of about 12 to 16 (runs 062 to 064), against the project's
+  target of 30 s under load; the sign-off command notes a time over its
+  40 s and does not fail on it.
 - `block-area`: 11.975 mm2 against the specification's estimate of
-  about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028).
-- `mudstone_ldc-eco*:equiv`: the sign-off command's proof leaves 16
-  registers of release 1.1 undecided, also with version 1.6d, tried
-  again in run 058; the project's own proof (`make
-  equiv-mudstone_ldc_eco`) stands in and passes (runs 053, 054, 056,
-  057, 058).
+  about 6.8 mm2, within the locked 12.0 mm2 (runs 001, 028, 063).
 
-RTL freeze: the RTL was frozen at commit 6fc452f. Two changes came
-after it, each for a reason from a report or a missed requirement: the
-lane's stage-valid bits became packed vectors (ee0af25), because the
-sign-off command's register check reads one-bit unpacked arrays in
-reverse, and the corner detector went to two pixels per cycle (99e894f),
-because it peaked at 1.33 against the specification's two.
+RTL freeze: the RTL was frozen at commit 6fc452f. Changes after it came
+each for a reason from a report or a missed requirement: the lane's
+stage-valid bits became packed vectors (ee0af25), the corner detector
+went to two pixels per cycle (99e894f), release 1.1's register map, and
+release 1.2's three repairs (run 062).
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
-The final layouts are those of runs 027 (partition) and 028 (top),
-which `make flow` rebuilds from the committed files byte for byte. Runs
-047 to 050 are the release runs of the four configurations at the
-release commit, on those layouts; every sign-off figure they share
-with run 040, `make signoff` from a clean checkout, is equal to it
-(their record check compares each with `runs/signoff.csv`). Runs 030,
-031 and 035 hold the checks that `make signoff` does not run (the shift
-hold and shift current, the timing models), and run 036 the
-testbench's blank-row stall.
+The final layouts are those of run 063, which `make flow` rebuilds from
+the committed files. Run 064 recorded the sign-off figures in
+`runs/signoff.csv`, runs 065 to 068 are the release runs of the four
+configurations on those layouts (their record check compares each
+figure with the file), and run 063 holds the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Face pixels per cycle (workload, 160 fps) | at least 0.4 | 0.412 | 040, bench `test=workload` |
-| Corner detector, front-face pixels per cycle over whole faces (locked goal) | at least 1.998 (specification, corner detector) | 1.9993 at the pins; 1.9998 inside the detector; the schedule's peak is 2.0 | 040, 048, 050, bench `test=fast9rate`; 043 |
-| Lines and branches covered by the bench | 90% | partition 100% and 99.0%, top 99.9% and 99.2% | 040 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 27 and 16, top 26 and 20 | 040, 047, 048 |
-| Bench time, all runs on RTL | 40 s (sign-off), under 30 s under load (target) | partition 24.0 s and top 24.7 s in the release runs 047 and 048, 33.5 s and 39.2 s inside the whole runs; 27.3 s at a load of about 13; listed | 036, 040, 047, 048 |
-| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.649 / +2.913 / +0.420 ns, top +0.108 / +2.026 / +0.342 ns (sign-off) | 040, 047, 048 |
-| Hold, every mode and corner | no negative slack | partition +0.042 ns, top +0.075 ns (sign-off) | 040, 047, 048 |
-| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.107, shift +2.026, capture +0.359 ns; worst hold +0.040 ns | 040, `make checks` |
-| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.421 ns slow, 1.487 ns fast | 040, `make checks` |
-| Hold buffers, every mode | under 2% of cell area | partition 0.09%, top 0.93% | 040, `make checks` |
-| Chain balance, lockups | within 5%, lockup at every crossing | 562 to 563 flops a chain in the partition, 476 to 477 at the top, pass | 040, `make check-chains` |
-| Scan shift through every chain, 1 to 3 capture cycles | every bit | 218,240 bits through the block, pass | 040, `make checks` |
-| Shift hold at every phase crossing, fast corner | no negative slack | worst +0.105 ns | 030, `make shift-hold` |
-| Shift current by 10 ns window | one group in each window | peak 92.0 mA, in the top's window | 030, `make shift-current` |
-| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 040, `make checks` |
-| Equivalence, final netlist to RTL | proved | both levels | 040, `make equiv`, CI |
-| Router violations | none | 0 at both levels (sign-off routing check) | 040, 047, 048 |
-| DRC and LVS | clean | pass at both levels on the final layouts (the kit's extra rules in run 040) | 040, 047, 048 |
-| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.025% at 72.6 mW, top 0.181% at 326.4 mW with the partitions stated | 040, 047, 048 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.006% at 13.5 mW, top 0.052% at 77.6 mW | 040, 049, 050 |
-| Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.456%, shift 0.104% | 040, `make ir-merged ir-merged-shift` |
-| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 040, `make check-tm2-spacing` |
-| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 040, `make check-antenna` |
-| Timing models against flat timing, 20 ps | every checked arc | partition 24 arcs within 1.2 ps; top 28 within 2.2 ps, capture on its capture-mode models | 035, `make check-views` |
-| Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 52,773 synthesized | 040 |
-| Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,382 synthesized | 040 |
-| Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 040 |
-| Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 040 |
-| Utilization, final | 63% +/- 1 point | partition 63.4%, top band 62.6% | 040, `make check-floorplan` |
+| Face pixels per cycle, sustained (workload, four cameras at 160 fps with 45 blank lines in 525) | at least 0.4 | 0.41, every frame start on time | 062, 064, bench `test=workload` |
+| Face pixels per cycle, peak (one lane) | one per lane per cycle | 0.9676 in the block (`test=peak`); 0.9676 and 1.8636 with one and two lanes in the partition's unit bench | 062, 064 |
+| Corner detector, front-face pixels per cycle over whole faces (locked goal) | at least 1.998 (specification, corner detector) | 2.0007 | 064, bench `test=fast9rate` |
+| Lines and branches covered by the bench | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | 062 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 20 | 062, @@RUNS_REL@@ |
+| Bench time, all runs on RTL | under 30 s under load (target) | 58 to 76 s under a load of 12 to 16; listed | 062, 064 |
+| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition @@PSETUP@@, top +0.137 / +1.973 / +0.309 ns | 063, 064 |
+| Hold, every mode and corner | no negative slack | partition +0.057 ns, top +0.071 ns (sign-off) | 064 |
+| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.137, shift +1.973, capture +0.412 ns; worst hold +0.033 ns | 063, `make checks` |
+| Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.325 ns slow, 1.435 ns fast | 063, `make checks` |
+| Hold buffers, every mode | under 2% of cell area | partition 0.07%, top 0.85% | 063, `make checks` |
+| Chain balance, lockups | within 5%, lockup at every crossing | 562 to 564 flops a chain in the partition, 477 to 478 at the top, pass | 063, `make check-chains` |
+| Scan shift through every chain, 1 to 3 capture cycles | every bit | 218,640 bits through the block, pass | 063, `make checks` |
+| Shift hold at every phase crossing, fast corner | no negative slack | worst +0.087 ns | 063, `make shift-hold` |
+| Shift current by 10 ns window | one group in each window | peak 93.3 mA, in the top's window | 063, `make shift-current` |
+| Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 063, `make checks` |
+| Equivalence, final netlist to RTL | proved | both levels | 063, `make equiv`, CI |
+| Router violations | none | 0 at both levels | 063, 064 |
+| DRC and LVS | clean | @@DRC@@ | @@RUNS_REL@@ |
+| Static IR drop, workload | partition 1.0%, top 0.6% | @@IRW@@ | @@RUNS_REL@@ |
+| Static IR drop, shift | partition 1.0%, top 0.6% | @@IRS@@ | @@RUNS_REL@@ |
+| Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.470%, shift 0.113% | 063, `make ir-merged ir-merged-shift` |
+| TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 063, `make check-tm2-spacing` |
+| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | @@ANT@@ | 063, `make check-antenna` |
+| Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 53,151 synthesized | 064 |
+| Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,676 synthesized | 064 |
+| Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 063, 064 |
+| Block die (locked goal) and shape | at most 12.0 mm2, about 2:1 | 11.975 mm2, 4.80 x 2.49 mm, 1.92:1 | 063, 064 |
+| Utilization, final | 63% +/- 1 point | partition 63.8%, top band 62.9% | 063, `make check-floorplan` |
+| Power, workload / scan shift | stated | partition 72.83 / 13.90 mW, top 327.31 / 78.54 mW | 064 |
 
-Release 1.1 on the ECO's layout (run 054), with the same locked limits:
-
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Release 1.0 cells moved, resized, removed (frozen check) | none | none; ports, pin order and outline unchanged | 054, 056 |
-| Cells added, nets routed again (goals) | at most 750 and 1,000 | 676 and 889 | 054, 056 |
-| Setup at slow, func / shift / capture (goals) | at least +0.05 ns | +0.093 / +2.023 / +0.297 ns | 056 |
-| Hold, every mode and corner | no negative slack | +0.0755 ns | 056 |
-| Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.100 ns | 054, `make eco-checks` |
-| Equivalence, ECO netlist to patched RTL | proved | the project's proof, EQUIVALENT; the command's rtl check passes; its equiv leaves 16 registers undecided (listed) | 054, 056 |
-| Bench, coverage, mutants on the patched RTL | as release 1.0 | 14 of 14; 99.87% and 99.24%; 26 of 30 and 20 of 20 | 056 |
-| Gatesim, DRC, LVS, router violations | pass, clean, none | 18 of 18, clean, clean, 0 | 056 |
-| Power and static IR drop, workload / shift | top 0.6% | 326.72 mW and 0.181% / 77.95 mW and 0.052% | 056, 057 |
-| Static IR drop, merged grid at the six taps | 1.6% | workload 0.456%, shift 0.104% | 057, `make eco-ir-merged` |
-| Scan shift, chains, shift hold, reset, hold buffers, insertion delay, floorplan, TopMetal2 | as release 1.0 | all pass; 476 to 478 registers a chain; 3.463 ns insertion | 054, `make eco-checks` |
-| Antennas, diode judged layer by layer | as release 1.0 | 0 markers | 057, `make eco-antenna` |
-| Timing models against flat timing | 20 ps | 28 arcs within 2.0 ps | 057, `make handoff-1.1` |
-| Release 1.0 rebuilt byte for byte | DEF and GDS unchanged | unchanged after `make eco`; CI on a clean clone | 054 |
+The timing models written for the hand-off (`make check-views`) and
+`make handoff` were not run on release 1.2's layouts.
 
 ## Layout of the repository
 
