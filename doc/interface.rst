@@ -180,7 +180,8 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
      - ID
      - RO
      - 0x4C444302
-     - block identifier; bits 7:0 are the release (0x01 in release 1.0)
+     - block identifier; bits 7:0 give the register map (0x01 in release
+       1.0, 0x02 in releases 1.1 and 1.2, whose maps are the same)
    * - 0x001
      - CONTROL
      - RW
@@ -201,7 +202,7 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
      - RW
      - 0
      - bits 11:0, the lowest score of a corner record that is sent
-       (release 1.1; in release 1.0 the address is unlisted)
+       (from release 1.1; in release 1.0 the address is unlisted)
 
 .. list-table:: Partition registers
    :header-rows: 1

@@ -10,11 +10,10 @@ SG13G2 for a 128 MHz core clock. The design has two levels. The partition
 detector, the corner FIFO, the register port and the test controller.
 
 This document is the functional specification. It describes release
-1.1, which differs from release 1.0 only in the corner detector's
-minimum score (MIN_SCORE) and the release byte of ID. The reference
-model in ``model/`` follows release 1.0 bit for bit, and its copy with
-the release 1.1 patch of ``eco/`` follows this document. The testbench
-checks the RTL of each release against its own model. Ports, registers, resets and the test protocol as an
+1.2, whose function is release 1.1's: release 1.0 with the corner
+detector's minimum score (MIN_SCORE) and the release byte of ID. The
+reference model in ``model/`` follows this document bit for bit, and
+the testbench checks the RTL against it. Ports, registers, resets and the test protocol as an
 integrator sees them are in ``doc/interface.rst``. The floorplan, clocks
 and budgets are in ``doc/plan.rst``.
 
