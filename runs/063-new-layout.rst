@@ -84,6 +84,9 @@ The project's own checks on these layouts, all passing:
      - worst +0.087 ns, at the top segment's lockup
    * - ``make shift-current``
      - peak 93.3 mA, in the top's window; 81.97 mW mean
+   * - ``make ir-merged ir-merged-shift``, with the instance power of
+       run 064's record runs
+     - 0.470% at the workload, 0.113% in shift, against 1.6%
 
 The chain check first failed on this layout: it took MIN_SCORE's twelve
 registers, which take the register port's held write data on a strobe,
