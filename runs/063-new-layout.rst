@@ -87,6 +87,9 @@ The project's own checks on these layouts, all passing:
    * - ``make ir-merged ir-merged-shift``, with the instance power of
        run 064's record runs
      - 0.470% at the workload, 0.113% in shift, against 1.6%
+   * - ``make check-antenna``, the top's GDS with the diode judged
+       layer by layer
+     - 0 markers
 
 The chain check first failed on this layout: it took MIN_SCORE's twelve
 registers, which take the register port's held write data on a strobe,
