@@ -4,7 +4,7 @@ Mudstone-LDC releases
 Release 1.2
 -----------
 
-Release 1.2 is commit @@COMMIT@@ of this repository. It lays out both
+Release 1.2 is commit 5fb3c05 of this repository. It lays out both
 levels again from RTL that holds release 1.1's register map (MIN_SCORE
 at word 0x004, ID 0x4C444302) and three repairs, each with a test that
 fails without it (run 062):
@@ -27,7 +27,7 @@ register domain (run 061), and the routed repair rounds end only once
 setup keeps the 0.05 ns margin (run 063). The chain check takes a
 synchronizer stage as the stitch defines it (run 063).
 
-@@R12STATUS@@
+Release 1.2's release runs are in progress.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ synchronizer stage as the stitch defines it (run 063).
      - ``--record`` runs of the four configurations with the checks
        that give the recorded figures
      - SIGNOFF PARTIAL, every check run passed
-@@R12RUNS@@
+
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ synchronizer stage as the stitch defines it (run 063).
    * - Power at the workload / in scan shift
      - 72.83 / 13.90 mW
      - 327.31 / 78.54 mW with the partitions stated
-@@R12FIG@@
+
    * - Synthesized cells, die
      - 53,151, 2.393 mm2
      - 30,676 at the top, 11.975 mm2

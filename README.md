@@ -11,7 +11,7 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: @@STATUS@@** (`doc/release.rst`). Release 1.2 is a new layout
+**Status: release 1.2 laid out; its release runs are in progress** (`doc/release.rst`). Release 1.2 is a new layout
 of both levels from RTL that holds release 1.1's MIN_SCORE register and
 ID 0x4C444302 and three repairs: a frame cut short by `cam_sof` keeps
 the lines that were received, the walker takes its output credit per
@@ -22,7 +22,16 @@ finished read's data through a core reset. `make flow` builds both
 levels from the committed files (run 063), and the sign-off
 configurations ran at the release bars on those layouts:
 
-@@VERDICTS@@
+| Configuration | Verdict | Run |
+|---|---|---|
+| `ldc_partition --release` | running | 065 |
+| `mudstone_ldc --release` | not run yet | 066 |
+| `ldc_partition.shift --release` | not run yet | 067 |
+| `mudstone_ldc.shift --release` | not run yet | 068 |
+
+Every check of the four configurations that the record runs made
+(lock, design, bench, size, placement, routing, power, slack,
+constraints and exceptions) passed (run 064).
 
 Release 1.0 (commit d460cf1, runs 047 to 050) was signed off on the
 earlier layouts. Release 1.1 added MIN_SCORE as a scripted ECO on
@@ -60,9 +69,9 @@ figure with the file), and run 063 holds the project's own checks.
 | Face pixels per cycle, peak (one lane) | one per lane per cycle | 0.9676 in the block (`test=peak`); 0.9676 and 1.8636 with one and two lanes in the partition's unit bench | 062, 064 |
 | Corner detector, front-face pixels per cycle over whole faces (locked goal) | at least 1.998 (specification, corner detector) | 2.0007 | 064, bench `test=fast9rate` |
 | Lines and branches covered by the bench | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | 062 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 20 | 062, @@RUNS_REL@@ |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 20 | 062, 065 to 068 |
 | Bench time, all runs on RTL | under 30 s under load (target) | 58 to 76 s under a load of 12 to 16; listed | 062, 064 |
-| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition @@PSETUP@@, top +0.137 / +1.973 / +0.309 ns | 063, 064 |
+| Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.503 / +3.969 / +0.383 ns, top +0.137 / +1.973 / +0.309 ns | 063, 064 |
 | Hold, every mode and corner | no negative slack | partition +0.057 ns, top +0.071 ns (sign-off) | 064 |
 | Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.137, shift +1.973, capture +0.412 ns; worst hold +0.033 ns | 063, `make checks` |
 | Insertion delay, core_clk pin to every sink | at most 5.1 ns | 3.325 ns slow, 1.435 ns fast | 063, `make checks` |
@@ -74,12 +83,12 @@ figure with the file), and run 063 holds the project's own checks.
 | Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 063, `make checks` |
 | Equivalence, final netlist to RTL | proved | both levels | 063, `make equiv`, CI |
 | Router violations | none | 0 at both levels | 063, 064 |
-| DRC and LVS | clean | @@DRC@@ | @@RUNS_REL@@ |
-| Static IR drop, workload | partition 1.0%, top 0.6% | @@IRW@@ | @@RUNS_REL@@ |
-| Static IR drop, shift | partition 1.0%, top 0.6% | @@IRS@@ | @@RUNS_REL@@ |
+| DRC and LVS | clean | to be read from the release runs | 065 to 068 |
+| Static IR drop, workload | partition 1.0%, top 0.6% | to be read from the release runs | 065 to 068 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | to be read from the release runs | 065 to 068 |
 | Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.470%, shift 0.113% | 063, `make ir-merged ir-merged-shift` |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 063, `make check-tm2-spacing` |
-| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | @@ANT@@ | 063, `make check-antenna` |
+| Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 063, `make check-antenna` |
 | Partition cells (sign-off size check) | 52,000 planned; synthesis up to 78,000 | 53,151 synthesized | 064 |
 | Top cells (sign-off size check) | 36,000 planned; synthesis up to 54,000 | 30,676 synthesized | 064 |
 | Partition die (locked goal) | at most 2.41 mm2 | 2.393 mm2, 1.19 x 2.01 mm | 063, 064 |
