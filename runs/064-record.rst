@@ -52,3 +52,9 @@ run 062, against the project's target of 30 s under load (the
 ``bench-time`` row of ``signoff/pending``); the command notes a time
 over 40 s and passes. The release runs then run at the commit that
 holds these rows.
+
+The shift configurations' static drop was then checked with ``--only
+ir`` runs of their own (2 jobs each, beside the partition's release
+run): 0.0067% at the partition (VDD, 0.08 mV, limit 1.0%) and 0.056%
+at the top with the partitions stated (VDD, 0.67 mV, limit 0.6%), both
+PASS.
