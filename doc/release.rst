@@ -27,7 +27,7 @@ register domain (run 061), and the routed repair rounds end only once
 setup keeps the 0.05 ns margin (run 063). The chain check takes a
 synchronizer stage as the stitch defines it (run 063).
 
-Release 1.2's release runs are in progress.
+The partition gives SIGNOFF PASS at the release bars (run 065). The top's release run is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,10 @@ Release 1.2's release runs are in progress.
      - ``--record`` runs of the four configurations with the checks
        that give the recorded figures
      - SIGNOFF PARTIAL, every check run passed
-
+   * - 065
+     - ``signoff run signoff/ldc_partition.toml --release`` at 5fb3c05,
+       100 minutes
+     - SIGNOFF PASS, 30 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +59,9 @@ Release 1.2's release runs are in progress.
    * - Power at the workload / in scan shift
      - 72.83 / 13.90 mW
      - 327.31 / 78.54 mW with the partitions stated
-
+   * - Static IR drop at the workload
+     - 0.043%
+     - to be read from run 066
    * - Synthesized cells, die
      - 53,151, 2.393 mm2
      - 30,676 at the top, 11.975 mm2
