@@ -11,7 +11,7 @@ beyond it.
 
 Figures name the run that measured them. The current layouts are
 release 1.2's, built by ``make flow`` (run 063), and its sign-off runs
-are runs 064 to 068 (*Mudstone-LDC releases*). The figures of the
+are runs 064 to 066 (*Mudstone-LDC releases*). The figures of the
 sections Hand-off files to Test below come from release 1.0's layouts
 (the partition of run 027 and the top of run 028: run 030 for the
 project's own checks and ``make integration-figures``, run 035 for the
@@ -600,12 +600,14 @@ and is replaced by release 1.2.
 Known misses
 ------------
 
-Release 1.0 is signed off (runs 047 to 050). These items stay listed
-in ``signoff/pending`` with the run that measured each; they are the
-project's own targets, beyond the locked limits that the sign-off
-command judges. The
-top band's utilization is 62.6% of its rows on the final layout (run
-030), inside the 63% +/- 1 target.
+Release 1.2's partition and top are signed off at the release bars
+(runs 065 and 066); the release runs of the two shift configurations
+were not made (run 064 holds their record and IR drop runs). These
+items stay listed in ``signoff/pending`` with the runs that measured
+each; they are the project's own targets, beyond the locked limits that
+the sign-off command judges. The top band's utilization is 62.9% of
+its rows and the partition's 63.8% on the final layouts (run 063),
+inside the 63% +/- 1 target.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +618,8 @@ top band's utilization is 62.6% of its rows on the final layout (run
    * - Block area
      - 11.975 mm2 (4.80 x 2.49 mm, 1.92:1) against the estimate of
        about 6.8 mm2, within the locked 12.0 mm2
-     - 001, 028
+     - 001, 028, 063
    * - Bench time, all runs on RTL (target)
-     - 24.0 to 26.8 s in the release runs 047 to 050 against 30 s under
-       load; 32.5 to 39.2 s inside the whole runs of run 040
-     - 040, 047 to 050
+     - 58 to 76 s under load against 30 s; the sign-off command notes a
+       time over 40 s and passes
+     - 062 to 066

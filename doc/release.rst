@@ -27,7 +27,11 @@ register domain (run 061), and the routed repair rounds end only once
 setup keeps the 0.05 ns margin (run 063). The chain check takes a
 synchronizer stage as the stitch defines it (run 063).
 
-The partition gives SIGNOFF PASS at the release bars (run 065). The top's release run is in progress.
+**The partition and the top are signed off at the release bars** (runs
+065 and 066). The release runs of the two shift configurations were not
+made; their record runs and IR drop runs passed every check they made
+(run 064), so they are not signed off, and release 1.2 is signed off
+only in its functional configurations.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +50,10 @@ The partition gives SIGNOFF PASS at the release bars (run 065). The top's releas
      - ``signoff run signoff/ldc_partition.toml --release`` at 5fb3c05,
        100 minutes
      - SIGNOFF PASS, 30 checks passed
+   * - 066
+     - ``signoff run signoff/mudstone_ldc.toml --release``, inputs of
+       5fb3c05, 50 minutes
+     - SIGNOFF PASS, 31 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +67,12 @@ The partition gives SIGNOFF PASS at the release bars (run 065). The top's releas
    * - Power at the workload / in scan shift
      - 72.83 / 13.90 mW
      - 327.31 / 78.54 mW with the partitions stated
-   * - Static IR drop at the workload
-     - 0.043%
-     - to be read from run 066
+   * - Static IR drop at the workload / in shift
+     - 0.043% / 0.0067%
+     - 0.179% / 0.056%
+   * - Merged grid at the six taps, workload / shift
+     - 0.470% / 0.113%
+     - 
    * - Synthesized cells, die
      - 53,151, 2.393 mm2
      - 30,676 at the top, 11.975 mm2
@@ -78,7 +89,8 @@ block area (11.975 mm2 against the specification's estimate of about
 6.8 mm2, within the locked 12.0 mm2).
 
 Not run for release 1.2: ``make signoff`` as one command from a clean
-checkout (its steps ran one by one in runs 063 to 068), ``make
+checkout (its steps ran one by one in runs 063 to 066),
+the release runs of ``ldc_partition.shift`` and ``mudstone_ldc.shift``, ``make
 handoff`` and ``make check-views``, and ``make integration-figures``.
 
 
