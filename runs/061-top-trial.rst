@@ -1,5 +1,5 @@
 Run 061: the release 1.1 top laid out afresh on release 1.0's partition
-======================================================================
+=======================================================================
 
 A trial ahead of the new layout: the top's RTL with MIN_SCORE, the new
 ID and the register port's read data mend, synthesized and laid out by

@@ -1,5 +1,5 @@
 Run 063: both levels laid out again (release 1.2)
-================================================
+=================================================
 
 ``make flow`` at 8 threads on 2026-12-27 built both levels from the
 RTL of run 062, the partition first and the top against the new

@@ -1,5 +1,5 @@
 Run 065: the partition of release 1.2 at the release bars
-========================================================
+=========================================================
 
 ``signoff run signoff/ldc_partition.toml --release -j 8`` at commit
 5fb3c05, on the partition of run 063, from 04:26 to 06:07 on 2026-12-27.

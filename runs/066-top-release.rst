@@ -1,5 +1,5 @@
 Run 066: the top of release 1.2 at the release bars
-==================================================
+===================================================
 
 ``signoff run signoff/mudstone_ldc.toml --release -j 8`` on the top of
 run 063, after run 065 had left the partition's PASS in
