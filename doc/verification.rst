@@ -346,6 +346,8 @@ The chain flush (every chain shifted through and compared) needs the
 chain definition of a netlist, so the project's scan shift simulation
 checks it on the netlist, not this testbench. The coordinate-to-pixel
 latency of DR-2 is an assertion in the RTL that is active in every run.
+It and the RTL's other assertions are disabled while ``test_mode`` is
+high, where scan replaces the state whose function they check.
 The round-robin order of the output arbiter cannot be seen at the
 ports and is not checked.
 

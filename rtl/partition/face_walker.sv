@@ -12,6 +12,7 @@ module face_walker
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic [4:0]                descending,
   input  logic                      pending,
@@ -634,7 +635,7 @@ module face_walker
     end
   end
 
-  behind_scan : assert property (@(posedge clk) disable iff (!rst_n)
+  behind_scan : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (state == VISIT) && !last_epoch |-> strip < scan);
 
 endmodule

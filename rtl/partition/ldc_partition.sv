@@ -151,6 +151,7 @@ module ldc_partition
   ) u_walker (
     .clk           (clk),
     .rst_n         (datapath_rst_n),
+    .test_mode     (test_mode),
     .descending    (lens_config.descending),
     .pending       (pending),
     .copy_request  (copy_request),
@@ -231,6 +232,7 @@ module ldc_partition
   ) u_fetch (
     .clk             (clk),
     .rst_n           (datapath_rst_n),
+    .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_token      (head_token),
     .pop             (pop),
@@ -300,7 +302,8 @@ module ldc_partition
   );
 
   // A pixel pair that leaves fetch issue without a conflict is filtered
-  // four cycles later; the walker's schedule relies on it.
+  // four cycles later; the walker's schedule relies on it. Scan test
+  // replaces the datapath's state, so the check holds outside test mode.
   logic pair_issued;
 
   if (LANES == 1) begin : g_issued_one
@@ -310,8 +313,8 @@ module ldc_partition
                          || (pop[1] && !pop[0]);
   end
 
-  latency_four : assert property (@(posedge clk) disable iff (!datapath_rst_n)
-    $past(datapath_rst_n && pair_issued, 4) |-> out_valid && !out_header);
+  latency_four : assert property (@(posedge clk) disable iff (!datapath_rst_n || test_mode)
+    $past(datapath_rst_n && !test_mode && pair_issued, 4) |-> out_valid && !out_header);
 
   assign datapath_idle = ~|lane_busy & (&queue_empty) & ~fetch_busy & ~filter_busy;
 

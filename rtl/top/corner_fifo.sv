@@ -5,6 +5,7 @@
 module corner_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        push,
@@ -76,6 +77,6 @@ module corner_fifo (
   end
 
   // no record is pushed into a full FIFO
-  assert property (@(posedge clk) push |-> count != 9'd256);
+  assert property (@(posedge clk) disable iff (test_mode) push |-> count != 9'd256);
 
 endmodule

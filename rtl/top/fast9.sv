@@ -7,6 +7,7 @@
 module fast9 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             enable,
   input  logic [7:0]       threshold,
@@ -550,7 +551,7 @@ module fast9 (
   end
 
   // the select copies follow stages 5 to 8
-  assert property (@(posedge clk) disable iff (!rst_n) pass_select == {6{stage[8:5]}});
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) pass_select == {6{stage[8:5]}});
 
   // Pending scores of each camera's last two steps
   // Entry e of a step holds the score at column 8k - 5 + e: entries 0 and 1 are
@@ -612,7 +613,7 @@ module fast9 (
   end
 
   // the select copies follow stage 3
-  assert property (@(posedge clk) disable iff (!rst_n) second_half == {7{stage[3]}});
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) second_half == {7{stage[3]}});
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -754,7 +755,7 @@ module fast9 (
   end
 
   // a new step's records never meet more than the last record of the step before
-  assert property (@(posedge clk) disable iff (!rst_n) stage[3] |-> $countones(emit) <= 1);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) stage[3] |-> $countones(emit) <= 1);
 
   assign record_valid = emit != 9'd0;
   assign record_data = lowest == 4'd0

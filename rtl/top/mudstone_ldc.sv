@@ -259,6 +259,7 @@ module mudstone_ldc (
   out_arbiter u_out_arbiter (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .detect_enable    (detect_enable),
     .rect_valid       (rect_valid),
     .rect_ready       (rect_ready),
@@ -281,6 +282,7 @@ module mudstone_ldc (
   fast9 u_fast9 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .enable           (detect_enable),
     .threshold        (fast_threshold),
@@ -301,6 +303,7 @@ module mudstone_ldc (
   corner_fifo u_corner_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .push         (record_valid),
     .push_data    (record_data),

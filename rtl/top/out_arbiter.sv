@@ -8,6 +8,7 @@
 module out_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             detect_enable,
 
   input  logic [3:0]       rect_valid,
@@ -39,6 +40,7 @@ module out_arbiter (
     out_segment_buffer u_buffer (
       .clk              (clk),
       .rst_n            (rst_n),
+      .test_mode        (test_mode),
       .detect_enable    (detect_enable),
       .rect_valid       (rect_valid[k]),
       .rect_ready       (rect_ready[k]),

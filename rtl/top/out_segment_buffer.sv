@@ -6,6 +6,7 @@
 module out_segment_buffer (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic          detect_enable,
 
   input  logic          rect_valid,
@@ -135,6 +136,6 @@ module out_segment_buffer (
   end
 
   // the detector takes only a pair that is offered
-  assert property (@(posedge clk) pair_take |-> pair_valid);
+  assert property (@(posedge clk) disable iff (test_mode) pair_take |-> pair_valid);
 
 endmodule

@@ -12,6 +12,7 @@ module face_walker_tb;
 
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
+  logic                      test_mode = 1'b0;
   logic [4:0]                descending = '0;
   logic                      pending = 1'b0;
   logic                      copy_request;

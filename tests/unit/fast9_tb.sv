@@ -30,6 +30,7 @@ module fast9_tb;
   fast9 dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .scan_en          (1'b0),
     .enable           (enable),
     .threshold        (8'd20),
@@ -50,6 +51,7 @@ module fast9_tb;
   corner_fifo fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .scan_en      (1'b0),
     .push         (record_valid),
     .push_data    (record_data),

@@ -75,6 +75,7 @@ module fetch_chain_check #(
   ) u_issue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .head_valid      (head_valid),
     .head_token      (head_token),
     .pop             (pop),

@@ -5,6 +5,7 @@ module out_arbiter_tb;
 
   logic clk;
   logic rst_n;
+  logic test_mode = 1'b0;
   logic detect_enable;
   logic [3:0] rect_valid;
   logic [3:0] rect_ready;
