@@ -196,7 +196,7 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
      - CORNER_COUNT
      - RO
      - 0
-     - corner records sent, wrapping
+     - corner records taken on ``corner_``, wrapping
    * - 0x004
      - MIN_SCORE
      - RW
@@ -216,10 +216,14 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
      - WO
      - bit 0 COMMIT arms the copy of the shadow set; bit 1 SOFT_RESET
        clears the datapath for 16 cycles and keeps registers and counters
+       (written again during a soft reset, it starts the 16 cycles again)
    * - 0x01
      - STATUS
      - RO, bit 1 W1C
-     - bit 0 PENDING, bit 1 OUT_OF_WINDOW (sticky), bit 2 frame in progress
+     - bit 0 PENDING, bit 1 OUT_OF_WINDOW (sticky), bit 2 frame in
+       progress, from the frame's start until the walker has finished
+       epoch 479 (after line 479 ends or the frame is cut, even where no
+       row needs those lines)
    * - 0x02
      - ERRORS
      - RO, write clears
@@ -228,7 +232,8 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
    * - 0x03
      - FRAMES
      - RO
-     - frames finished by the walker, wrapping
+     - frames finished by the walker, counted when it issues the frame's
+       last segment, wrapping
    * - 0x04
      - CENTRE
      - shadow
@@ -244,7 +249,7 @@ top and ``k + 1`` for partition ``k``, which sees ``reg_addr[7:0]`` as
    * - 0x07
      - LIMIT
      - shadow
-     - r_max in 15:0 (Q10.6), padding value in 23:16
+     - r_max in 15:0 (unsigned Q10.6), padding value in 23:16
    * - 0x08
      - ORDER
      - shadow
@@ -264,8 +269,9 @@ are sent and counted as before. With MIN_SCORE at 0 no record is
 dropped, and the block behaves exactly as release 1.0. The core reset
 clears MIN_SCORE, like FAST_THRESHOLD.
 
-Shadow registers reset to 0 and read back their shadow value, sign
-extended. The active set, which the datapath uses, is loaded from the
+Shadow registers reset to 0 and read back their shadow value. FACE
+words read back sign extended to 32 bits, CENTRE, K12 and K34 as
+written, and LIMIT and ORDER read 0 in their unlisted bits. The active set, which the datapath uses, is loaded from the
 shadow set at the start of the first frame after a COMMIT.
 
 Bits that the tables do not list read 0 and ignore writes. A read of
@@ -300,7 +306,9 @@ Where requests meet
    * - complete segments from several partitions
      - round robin after the last granted partition
    * - front-face beats from several partitions at the detector
-     - a group of two beats at most every third cycle, round robin
+     - each camera's pair is taken whenever its collection buffer has
+       room; a step starts every four cycles, round robin over the
+       cameras with a full buffer
    * - corner records of several cameras
      - free order; raster order within a camera
    * - ``rect_flush`` while a complete segment of that partition waits in
@@ -356,7 +364,8 @@ A reset of one domain alone has these effects.
   domain, and ``reg_ack`` is never raised without ``reg_req``.
 * SOFT_RESET: the partition's segment in progress is dropped at both
   levels, ``rect_flush`` is high during the reset, and the camera is
-  dropped until its next ``cam_sof``.
+  dropped until its next ``cam_sof``. That camera's corner records that
+  wait for later rows of the face are lost.
 
 Test protocol
 -------------

@@ -84,8 +84,8 @@ one access per cycle.
 
 Framing rules:
 
-* Data before the first ``cam_sof`` after a reset, a soft reset or an
-  enable is dropped.
+* Data before the first ``cam_sof`` after a reset or a soft reset is
+  dropped.
 * A line ends at its ``cam_eol`` beat. A line shorter than 640 pixels is
   completed with the padding value, and SHORT_LINES counts it. Pixels
   beyond 640 are dropped and LONG_LINES counts the line once.
@@ -98,15 +98,19 @@ Framing rules:
 Both pixels of every beat are taken, so a line of ``n`` beats holds
 ``2n`` pixels. A line that a ``cam_sof`` cuts off before its ``cam_eol``
 is missing like the lines after it, and it does not count as a short
-line. The beat with ``cam_sof`` is taken once the walker has finished
-epoch 479 of the frame before (at once after a reset or a soft reset),
-for every frame and not only after a short one, because lines 0 and 1
-of the new frame replace lines 456 and 457 of the old one.
+line. The fill queues up to four beats. A ``cam_sof`` beat waits at the
+head of the queue, and the new frame starts only once the walker has
+finished epoch 479 of the frame before (at once after a reset or a soft
+reset), for every frame and not only after a short one, because lines 0
+and 1 of the new frame replace lines 456 and 457 of the old one. A soft
+reset also drops a ``cam_sof`` beat that waits in the queue.
 
 Line ``n`` of a frame may be written once the walker has finished epoch
 ``n - 2`` (lines 0 and 1 at any time in the frame). Line ``n`` replaces
-line ``n - 24``, whose last user is epoch ``n - 2``. Until that epoch has
-finished, ``cam_ready`` stays low.
+line ``n - 24``, whose last user is epoch ``n - 2``. The fill takes up to
+eleven beats of a line before the line may be written (the queue, the
+word register and part of the next word), and then ``cam_ready`` is low
+until that epoch has finished.
 
 Walker schedule
 ---------------
