@@ -692,8 +692,8 @@ Unit benches
 (``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
-does not end with ``PASS NAME``, fails the target. The thirteen benches
-take about two minutes in all.
+does not end with ``PASS NAME``, fails the target. The fifteen benches
+take about five minutes in all.
 
 The fill's bench (``cam_fill``) checks every write against the epochs
 released and, for a short frame, that a missing line ``n`` is marked
@@ -797,6 +797,50 @@ after the reset (not finished)``), with ``done`` set by the reset
 reset of one cycle (``1 partition requests after the reset
 (finished)``), and with the acknowledge count taken before the
 FAST_THRESHOLD read (``2 acknowledges``).
+
+Two benches take a block from a busy datapath into scan test and back.
+``ldc_partition_scan`` places the partition with one and with two
+lanes. Each gets a lens of 150 pixels per radian centred at (320, 240),
+r_max 511 and faces 163.5 face pixels out with unit steps (camera 1's
+geometry in the ``frames`` case), a frame of random pixels and
+``rect_ready`` high. In each of 16 trials per lane count, 20,000 to
+120,000 cycles after the COMMIT, ``test_mode`` and ``scan_en`` rise in
+one cycle. Two to four shift bursts of 250 to 1,250 cycles follow, each
+followed by one to eight capture cycles, with random ``scan_in``
+throughout. The port reset is then asserted in test mode,
+``test_mode`` falls and the reset ends. The bench loads the registers
+again, sends the first 100 lines of the test image and checks their
+170 segments against the model (``tests/unit/scan_vectors.py``), and
+STATUS and ERRORS.
+
+``mudstone_ldc_scan`` runs the same case at the top under the test
+protocol of *Mudstone-LDC interface*, section "Test protocol". All four
+cameras have that geometry and send random frames, the detector is
+enabled, and ``pix_ready`` and ``corner_ready`` are high. Each of four
+trials enters test mode 160,000 to 400,000 core cycles after the
+set-up, while front-face rows and corner records are flowing. A shift
+cycle is five ``test_clk`` cycles with ``scan_in`` changed once, and
+the three resets are asserted in test mode and released after it. The
+bench then reads ID, loads the registers again, sends the first 360
+lines of each camera's test image, which complete the front faces, and
+checks the 49,312 segments and 775 corner records against the model,
+CORNER_COUNT, and each partition's STATUS and ERRORS. While
+``test_mode`` is high it checks that ``camK_ready``, ``pix_valid``,
+``corner_valid`` and ``reg_ack`` stay low.
+
+A failed assertion stops either simulation, and ``run.sh`` then
+reports the unit as failed. ``+seed``, ``+trials`` and ``+trial`` (and
+``+lanes`` at the partition) choose the trials, so that one trial can
+be run alone. Memories and registers without a reset keep their values
+from one trial to the next, so a trial run alone can differ from the
+same trial in a full run.
+
+The RTL has no scan chains, so a shift burst in these benches leaves
+every register to the function. Only the clock gates that ``scan_en``
+opens, the SRAM enables that it turns off and the test controller's
+shift clocks act. The top's own assertions therefore see consistent
+state in test mode, and the netlist's behaviour after the reset, where
+registers without a reset hold chain data, is not covered here.
 
 Results
 -------

@@ -33,7 +33,7 @@ case $unit in
              "$partition/fetch_issue.sv" "$partition/line_cache.sv" "$partition/bilinear.sv"
              "$root/tests/unit/fetch_chain_check.sv")
     ;;
-  ldc_partition|ldc_partition_peak)
+  ldc_partition|ldc_partition_peak|ldc_partition_scan)
     sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
     sources=("$partition/ldc_pkg.sv" "$partition/ldc_cordic_pkg.sv")
     for file in "$partition"/*.sv; do
@@ -66,6 +66,20 @@ case $unit in
              "$root/rtl/common/ldc_sram_256x32.sv" "$root/rtl/top/fast9_point.sv" "$root/rtl/top/fast9.sv"
              "$root/rtl/top/corner_fifo.sv")
     ;;
+  mudstone_ldc_scan)
+    cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    sources=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+             "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+             "$partition/ldc_pkg.sv" "$partition/ldc_cordic_pkg.sv")
+    for file in "$partition"/*.sv; do
+      case $file in
+        */ldc_pkg.sv|*/ldc_cordic_pkg.sv) ;;
+        *) sources+=("$file") ;;
+      esac
+    done
+    sources+=("$root"/rtl/common/*.sv "$root"/rtl/top/*.sv "$root/tb/mudstone_tb_pkg.sv")
+    ;;
   *)
     echo "FAIL $unit: no such unit testbench"
     exit 2
@@ -89,6 +103,12 @@ elif [ "$unit" = reg_port ]; then
 elif [ "$unit" = ldc_partition ]; then
   python3 tests/unit/ldc_partition_vectors.py "$build" 32
   arguments+=("+vectors=$build")
+elif [ "$unit" = ldc_partition_scan ]; then
+  python3 tests/unit/scan_vectors.py "$build" 100 1
+  arguments+=("+vectors=$build" "+seed=${SEED:-1}")
+elif [ "$unit" = mudstone_ldc_scan ]; then
+  python3 tests/unit/scan_vectors.py "$build" 360 4
+  arguments+=("+vectors=$build" "+seed=${SEED:-1}")
 elif [ "$unit" = ldc_partition_peak ]; then
   python3 tests/unit/ldc_partition_peak_vectors.py "$build" 12
   arguments+=("+vectors=$build")
@@ -101,7 +121,13 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -
   exit 1
 fi
 
-"$build/sim" "${arguments[@]}" | tee "$build/run.log"
+# A failed assertion stops the simulation with a nonzero status before any PASS line.
+status=0
+"$build/sim" "${arguments[@]}" | tee "$build/run.log" || status=$?
+if [ "$status" -ne 0 ]; then
+  echo "FAIL $unit: simulation stopped with status $status"
+  exit 1
+fi
 if ! grep -q "^PASS $unit" "$build/run.log"; then
   exit 1
 fi
