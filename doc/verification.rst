@@ -347,7 +347,8 @@ chain definition of a netlist, so the project's scan shift simulation
 checks it on the netlist, not this testbench. The coordinate-to-pixel
 latency of DR-2 is an assertion in the RTL that is active in every run.
 It and the RTL's other assertions are disabled while ``test_mode`` is
-high, where scan replaces the state whose function they check.
+high, where the function they check is not required (the unit benches
+``ldc_partition_scan`` and ``mudstone_ldc_scan`` below).
 The round-robin order of the output arbiter cannot be seen at the
 ports and is not checked.
 
