@@ -11,7 +11,7 @@ beyond it.
 
 Figures name the run that measured them. The current layouts are
 release 1.2's, built by ``make flow`` (run 063), and its sign-off runs
-are runs 064 to 066 (*Mudstone-LDC releases*). The figures of the
+are runs 064 and 068 to 071 (*Mudstone-LDC releases*). The figures of the
 sections Hand-off files to Test below come from release 1.0's layouts
 (the partition of run 027 and the top of run 028: run 030 for the
 project's own checks and ``make integration-figures``, run 035 for the
@@ -600,10 +600,8 @@ and is replaced by release 1.2.
 Known misses
 ------------
 
-Release 1.2's partition and top are signed off at the release bars
-(runs 065 and 066); the release runs of the two shift configurations
-were not made (run 064 holds their record and IR drop runs). These
-items stay listed in ``signoff/pending`` with the runs that measured
+Release 1.2 is signed off at the release bars in all four
+configurations (runs 068 to 071). These items stay listed in ``signoff/pending`` with the runs that measured
 each; they are the project's own targets, beyond the locked limits that
 the sign-off command judges. The top band's utilization is 62.9% of
 its rows and the partition's 63.8% on the final layouts (run 063),
@@ -620,6 +618,6 @@ inside the 63% +/- 1 target.
        about 6.8 mm2, within the locked 12.0 mm2
      - 001, 028, 063
    * - Bench time, all runs on RTL (target)
-     - 58 to 76 s under load against 30 s; the sign-off command notes a
+     - 58 to 78 s under load against 30 s; the sign-off command notes a
        time over 40 s and passes
-     - 062 to 066
+     - 062 to 071

@@ -4,7 +4,7 @@ Mudstone-LDC releases
 Release 1.2
 -----------
 
-Release 1.2 is commit 5fb3c05 of this repository. It lays out both
+Release 1.2 is commit af78a8c of this repository. It lays out both
 levels again from RTL that holds release 1.1's register map (MIN_SCORE
 at word 0x004, ID 0x4C444302) and three repairs, each with a test that
 fails without it (run 062):
@@ -21,17 +21,22 @@ fails without it (run 062):
   flops, so a core reset cannot replace a finished read's data before
   ``reg_ack`` takes it, whatever the skew of the reset tree.
 
-Two flow changes came with the new layout: ``scan_in`` is timed on
-reg_clk in functional mode, since every top chain begins with the
-register domain (run 061), and the routed repair rounds end only once
-setup keeps the 0.05 ns margin (run 063). The chain check takes a
-synchronizer stage as the stitch defines it (run 063).
+The RTL's assertions hold only outside test mode, where the function
+they check is required (run 067). Assertions are not synthesized, so
+this changes no netlist. Two flow changes came with the new layout:
+``scan_in`` is timed on reg_clk in functional mode, since every top
+chain begins with the register domain (run 061), and the routed repair
+rounds end only once setup keeps the 0.05 ns margin (run 063). The
+chain check takes a synchronizer stage as the stitch defines it (run
+063).
 
-**The partition and the top are signed off at the release bars** (runs
-065 and 066). The release runs of the two shift configurations were not
-made; their record runs and IR drop runs passed every check they made
-(run 064), so they are not signed off, and release 1.2 is signed off
-only in its functional configurations.
+**Release 1.2 is signed off.** The four configurations of both levels
+give SIGNOFF PASS at the release bars at commit af78a8c, on the layouts
+of run 063 (runs 068 to 071). The commits after it add the unit benches
+of run 067, records and documents, none of which is an input of
+``make flow``'s stages or of the sign-off configurations. Runs 065 and
+066 had signed off the partition and the top at commit 5fb3c05, before
+the assertion change.
 
 .. list-table::
    :header-rows: 1
@@ -46,14 +51,25 @@ only in its functional configurations.
      - ``--record`` runs of the four configurations with the checks
        that give the recorded figures
      - SIGNOFF PARTIAL, every check run passed
-   * - 065
-     - ``signoff run signoff/ldc_partition.toml --release`` at 5fb3c05,
-       100 minutes
+   * - 068
+     - ``signoff run signoff/ldc_partition.toml --release``, 92 minutes
      - SIGNOFF PASS, 30 checks passed
-   * - 066
-     - ``signoff run signoff/mudstone_ldc.toml --release``, inputs of
-       5fb3c05, 50 minutes
+   * - 069
+     - ``signoff run signoff/ldc_partition.shift.toml --release``, 59
+       minutes
+     - SIGNOFF PASS, 30 checks passed
+   * - 070
+     - ``signoff run signoff/mudstone_ldc.toml --release``, 43
+       minutes
      - SIGNOFF PASS, 31 checks passed
+   * - 071
+     - ``signoff run signoff/mudstone_ldc.shift.toml --release``,
+       39 minutes
+     - SIGNOFF PASS, 31 checks passed
+   * - 072
+     - ``make check-views`` and ``make handoff`` on the layouts of run
+       063
+     - models within 2.0 and 6.0 ps of flat timing; hand-off written
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +98,18 @@ only in its functional configurations.
    * - Mutants caught (all, control), coverage (lines, branches)
      - 28 of 30, 17 of 20; 100%, 99.3%
      - 26 of 30, 20 of 20; 99.9%, 99.4%
+   * - Timing models against flat timing (``make check-views``)
+     - 24 arcs, within 2.0 ps
+     - 28 arcs, within 6.0 ps
 
-Known misses, rows of ``signoff/pending``: the bench time (58 to 76 s
-under load against the project's 30 s target, runs 062 to 064) and the
-block area (11.975 mm2 against the specification's estimate of about
-6.8 mm2, within the locked 12.0 mm2).
+Known misses, rows of ``signoff/pending``: the bench time (58 to 78 s under load, runs 062 to 071,
+against the project's 30 s target) and the block area (11.975 mm2
+against the specification's estimate of about 6.8 mm2, within the
+locked 12.0 mm2).
 
 Not run for release 1.2: ``make signoff`` as one command from a clean
-checkout (its steps ran one by one in runs 063 to 066),
-the release runs of ``ldc_partition.shift`` and ``mudstone_ldc.shift``, ``make
-handoff`` and ``make check-views``, and ``make integration-figures``.
+checkout (its steps ran one by one in runs 063, 064 and 067 to 072) and
+``make integration-figures``.
 
 
 Release 1.0

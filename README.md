@@ -11,30 +11,24 @@ top, `mudstone_ldc`, with 20 SRAMs in all.
 
 ![Placed block: four partitions along the south edge, the top band with its SRAMs along the north edge](doc/images/mudstone_ldc.png)
 
-**Status: the partition and the top of release 1.2 are signed off at the release bars; the release runs of the two shift configurations were not made** (`doc/release.rst`). Release 1.2 is a new layout
+**Status: release 1.2 is signed off: its four sign-off configurations give SIGNOFF PASS at the release bars** (`doc/release.rst`). Release 1.2 is a new layout
 of both levels from RTL that holds release 1.1's MIN_SCORE register and
 ID 0x4C444302 and three repairs: a frame cut short by `cam_sof` keeps
 the lines that were received, the walker takes its output credit per
 beat and skips strips with nothing to do (about 0.97 face pixels per
 cycle at its peak with one lane, and every frame on time at 160 frames
 per second with vertical blanking), and the register port keeps a
-finished read's data through a core reset. `make flow` builds both
-levels from the committed files (run 063), and the sign-off
-configurations ran at the release bars on those layouts:
+finished read's data through a core reset. The RTL's assertions hold
+only outside test mode (run 067). `make flow` builds both levels from the
+committed files (run 063), and the sign-off configurations ran at the
+release bars on those layouts at commit af78a8c:
 
 | Configuration | Verdict | Run |
 |---|---|---|
-| `ldc_partition --release` | SIGNOFF PASS, 30 checks | 065 |
-| `mudstone_ldc --release` | SIGNOFF PASS, 31 checks | 066 |
-| `ldc_partition.shift --release` | not run | |
-| `mudstone_ldc.shift --release` | not run | |
-
-The shift configurations differ from the functional ones only in the
-activity behind power and IR drop. Their record runs passed every check
-they made (lock, design, bench, size, placement, routing, power, slack,
-constraints and exceptions), and their IR drop runs passed (0.0067% at
-the partition and 0.056% at the top, run 064), but no whole run of
-either was made, so they are not signed off.
+| `ldc_partition --release` | SIGNOFF PASS, 30 checks | 068 |
+| `ldc_partition.shift --release` | SIGNOFF PASS, 30 checks | 069 |
+| `mudstone_ldc --release` | SIGNOFF PASS, 31 checks | 070 |
+| `mudstone_ldc.shift --release` | SIGNOFF PASS, 31 checks | 071 |
 
 Release 1.0 (commit d460cf1, runs 047 to 050) was signed off on the
 earlier layouts. Release 1.1 added MIN_SCORE as a scripted ECO on
@@ -44,8 +38,8 @@ they stand at commit b196e27.
 
 Open rows of `signoff/pending`, each with its figure and runs:
 
-- `bench-time`: the sign-off bench's runs on RTL took 58 to 76 s under
-  a load of about 12 to 16 (runs 062 to 064), against the project's
+- `bench-time`: the sign-off bench's runs on RTL took 58 to 78 s under
+  a load of about 10 to 16 (runs 062 to 064 and 068 to 071), against the project's
   target of 30 s under load; the sign-off command notes a time over its
   40 s and does not fail on it.
 - `block-area`: 11.975 mm2 against the specification's estimate of
@@ -54,18 +48,18 @@ Open rows of `signoff/pending`, each with its figure and runs:
 RTL freeze: the RTL was frozen at commit 6fc452f. Changes after it came
 each for a reason from a report or a missed requirement: the lane's
 stage-valid bits became packed vectors (ee0af25), the corner detector
-went to two pixels per cycle (99e894f), release 1.1's register map, and
-release 1.2's three repairs (run 062).
+went to two pixels per cycle (99e894f), release 1.1's register map,
+release 1.2's three repairs (run 062), and the assertions' test-mode
+condition (run 067), which changes no netlist.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv` and `runs/*.rst`.
 The final layouts are those of run 063, which `make flow` rebuilds from
 the committed files. Run 064 recorded the sign-off figures in
-`runs/signoff.csv`, runs 065 and 066 are the release runs of the
-partition and the top on those layouts (their record check compares
-each figure with the file), and run 063 holds the project's own
-checks.
+`runs/signoff.csv`, runs 068 to 071 are the release runs of the four
+configurations on those layouts (their record check compares each
+figure with the file), and run 063 holds the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -73,8 +67,8 @@ checks.
 | Face pixels per cycle, peak (one lane) | one per lane per cycle | 0.9676 in the block (`test=peak`); 0.9676 and 1.8636 with one and two lanes in the partition's unit bench | 062, 064 |
 | Corner detector, front-face pixels per cycle over whole faces (locked goal) | at least 1.998 (specification, corner detector) | 2.0007 | 064, bench `test=fast9rate` |
 | Lines and branches covered by the bench | 90% | partition 100% and 99.3%, top 99.9% and 99.4% | 062 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 20 | 062, 065, 066 |
-| Bench time, all runs on RTL | under 30 s under load (target) | 58 to 76 s under a load of 12 to 16; listed | 062, 064 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 28 and 17, top 26 and 20 | 062, 068, 070 |
+| Bench time, all runs on RTL | under 30 s under load (target) | 58 to 78 s under a load of 10 to 16; listed | 062, 064, 068 to 071 |
 | Setup at slow, func / shift / capture | no negative slack; margin +0.05 ns | partition +0.503 / +3.969 / +0.383 ns, top +0.137 / +1.973 / +0.309 ns | 063, 064 |
 | Hold, every mode and corner | no negative slack | partition +0.057 ns, top +0.071 ns (sign-off) | 064 |
 | Flat timing across the hierarchy, every mode | no negative slack | pass; setup at slow func +0.137, shift +1.973, capture +0.412 ns; worst hold +0.033 ns | 063, `make checks` |
@@ -87,9 +81,9 @@ checks.
 | Four-state reset check | no unknown control output | pass, RTL and netlists, both levels | 063, `make checks` |
 | Equivalence, final netlist to RTL | proved | both levels | 063, `make equiv`, CI |
 | Router violations | none | 0 at both levels | 063, 064 |
-| DRC and LVS | clean | clean at both levels (590 rules; the kit's extra rules left out at a release of over 10,000 cells) | 065, 066 |
-| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.043% at 72.83 mW, top 0.179% at 327.31 mW with the partitions stated | 065, 066 |
-| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.0067% at 13.90 mW, top 0.056% at 78.54 mW (run 064, `--only ir`) | 065, 066 |
+| DRC and LVS | clean | clean at both levels (590 rules; the kit's extra rules left out at a release of over 10,000 cells) | 068 to 071 |
+| Static IR drop, workload | partition 1.0%, top 0.6% | partition 0.043% at 72.83 mW, top 0.179% at 327.31 mW with the partitions stated | 068, 070 |
+| Static IR drop, shift | partition 1.0%, top 0.6% | partition 0.0067% at 13.90 mW, top 0.056% at 78.54 mW | 069, 071 |
 | Static IR drop, merged grid fed at the six taps | 1.6% at 1x (2% at 1.25x) | workload 0.470%, shift 0.113% | 063, `make ir-merged ir-merged-shift` |
 | TopMetal2 spacing (TM2.bR) | none closer than 5 um | 0 places | 063, `make check-tm2-spacing` |
 | Antennas with the diode judged layer by layer, top GDS | no ratio over 200 without a diode at that layer (220 may stand) | 0 markers | 063, `make check-antenna` |
@@ -100,8 +94,10 @@ checks.
 | Utilization, final | 63% +/- 1 point | partition 63.8%, top band 62.9% | 063, `make check-floorplan` |
 | Power, workload / scan shift | stated | partition 72.83 / 13.90 mW, top 327.31 / 78.54 mW | 064 |
 
-The timing models written for the hand-off (`make check-views`) and
-`make handoff` were not run on release 1.2's layouts.
+The timing models written for the hand-off agree with flat timing
+within 2.0 ps over the partition's 24 arcs and 6.0 ps over the top's
+28 (`make check-views`, bound 20 ps), and `make handoff` writes the
+hand-off of release 1.2 (run 072).
 
 ## Layout of the repository
 
@@ -165,8 +161,7 @@ each. It prints each configuration's verdict and fails unless every one
 says SIGNOFF PASS, so a SIGNOFF OPEN fails it too. From a clean checkout
 it took 5 hours 35 minutes on this machine for release 1.0 (run 040);
 it has not been run as one command on release 1.2, whose steps ran one
-by one (runs 063 to 066), without the
-shift configurations' release runs.
+by one (runs 063, 064 and 067 to 071).
 
 Release 1.1's ECO (`make eco-source eco-synth eco`, its checks, proof
 and hand-off) is no longer part of the build or CI. Its patches in
