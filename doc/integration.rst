@@ -16,7 +16,9 @@ sections Hand-off files to Test below come from release 1.0's layouts
 (the partition of run 027 and the top of run 028: run 030 for the
 project's own checks and ``make integration-figures``, run 035 for the
 hand-off) and were not measured again on release 1.2, except where a
-release 1.2 run is named. Release 1.2 keeps the outline, the pins and
+release 1.2 run is named. Release 1.2's hand-off was written in run
+072, where its timing models agree with flat timing within 2.0 ps at
+the partition and 6.0 ps at the top. Release 1.2 keeps the outline, the pins and
 their order, the supply taps, the power grid and the clock structure,
 so they describe its structure, while its delays, currents and
 insertion figures differ by the new netlists.
