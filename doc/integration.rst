@@ -18,7 +18,8 @@ project's own checks and ``make integration-figures``, run 035 for the
 hand-off) and were not measured again on release 1.2, except where a
 release 1.2 run is named. Release 1.2's hand-off was written in run
 072, where its timing models agree with flat timing within 2.0 ps at
-the partition and 6.0 ps at the top. Release 1.2 keeps the outline, the pins and
+the partition and 6.0 ps at the top, and run 073 measured its supply
+tap currents and insertion delay. Release 1.2 keeps the outline, the pins and
 their order, the supply taps, the power grid and the clock structure,
 so they describe its structure, while its delays, currents and
 insertion figures differ by the new netlists.
@@ -188,14 +189,14 @@ block's only supply pins. Inside the block, TopMetal2 straps 20 um wide
 run east-west over the full width, TopMetal1 carries the current
 north-south, and the partitions are joined on TopMetal1.
 
-The workload draws 326.4 mW at the typical corner (run 031), with each
-partition counted at the 72.63 mW of its own whole run (run 027), which
-is 272 mA a rail at 1.2 V. In scan shift the groups shift one at a time,
-and the block draws 77.6 mW, 65 mA a rail, with each partition counted
-at the 13.53 mW of its own shift run. The south taps carry more, because
+The workload draws 327.31 mW at the typical corner (run 070), with each
+partition counted at the 72.83 mW of its own whole run (run 068), which
+is 273 mA a rail at 1.2 V. In scan shift the groups shift one at a time,
+and the block draws 78.54 mW, 65 mA a rail, with each partition counted
+at the 13.90 mW of its own shift run (runs 069 and 071). The south taps carry more, because
 the partitions stand along that edge.
 
-.. list-table:: Supply taps, centres in um (run 028), and their currents (run 031)
+.. list-table:: Supply taps, centres in um, and their currents (runs 070, 071 and 073)
    :header-rows: 1
 
    * - Rail
@@ -206,23 +207,23 @@ the partitions stand along that edge.
    * - VDD
      - 800, 2400, 4000
      - 2464.80 (north)
-     - 35.6, 37.9, 36.0 mA
-     - 9.8, 9.9, 8.8 mA
+     - 36.4, 37.8, 35.4 mA
+     - 10.0, 9.9, 9.1 mA
    * - VDD
      - 800, 2400, 4000
      - 66.00 (south)
-     - 54.3, 54.1, 54.2 mA
-     - 12.4, 12.0, 11.8 mA
+     - 54.9, 54.1, 54.1 mA
+     - 12.4, 12.0, 12.0 mA
    * - VSS
      - 800, 2400, 4000
      - 2428.80 (north)
-     - 24.3, 26.4, 24.5 mA
-     - 8.0, 7.6, 6.6 mA
+     - 25.4, 26.2, 24.0 mA
+     - 8.2, 7.6, 7.1 mA
    * - VSS
      - 800, 2400, 4000
      - 30.00 (south)
-     - 62.4, 72.1, 62.4 mA
-     - 13.5, 15.7, 13.1 mA
+     - 62.8, 72.1, 62.2 mA
+     - 13.5, 15.7, 13.2 mA
 
 The tap currents come from sign-off's static solution of each rail, fed
 only at its taps, with the partitions' power stated in the top's
@@ -241,15 +242,14 @@ taps, the drop inside the block is:
      - Workload, VDD / VSS
      - Shift, VDD / VSS
    * - partition (limit 1.0%)
-     - 0.025% / 0.023% at 72.6 mW (run 027)
-     - 0.0054% / 0.0060% at 13.53 mW (shift run on the layout of run
-       027)
+     - 0.043% / 0.024% at 72.83 mW (run 068)
+     - 0.0067% / 0.0057% at 13.90 mW (run 069)
    * - top (limit 0.6%)
-     - 0.181% / 0.136% at 326.4 mW (run 031)
-     - 0.052% at 77.6 mW (run 031)
+     - 0.179% / 0.118% at 327.31 mW (run 070)
+     - 0.056% / 0.047% at 78.54 mW (run 071)
    * - merged grid of both levels (limit 1.6%)
-     - 0.456% / 0.444% (run 031)
-     - 0.104% / 0.096% (run 031)
+     - 0.470% / 0.461% (run 063)
+     - 0.113% / 0.097% (run 063)
 
 The drop of the chip grid up to the taps comes on top of these.
 
@@ -357,7 +357,7 @@ Clocks
 The insertion delay of ``core_clk``, from the pin to every register and
 SRAM clock pin across the hierarchy, must stay at or below 5.1 ns at the
 slow corner. It is measured on the flat design with the final
-parasitics of both levels, over 43,676 clock pins (run 030,
+parasitics of both levels, over 43,722 clock pins (run 073,
 ``make integration-figures``):
 
 .. list-table::
@@ -369,27 +369,28 @@ parasitics of both levels, over 43,676 clock pins (run 030,
      - Spread
      - Margin to 5.1 ns
    * - slow
-     - 2.578 ns
-     - 3.421 ns
-     - 0.843 ns
-     - 1.679 ns
+     - 2.563 ns
+     - 3.325 ns
+     - 0.762 ns
+     - 1.775 ns
    * - typical
-     - 1.626 ns
-     - 2.182 ns
-     - 0.556 ns
-     - 2.918 ns
+     - 1.609 ns
+     - 2.124 ns
+     - 0.515 ns
+     - 2.976 ns
    * - fast
-     - 1.100 ns
-     - 1.487 ns
-     - 0.387 ns
-     - 3.613 ns
+     - 1.085 ns
+     - 1.435 ns
+     - 0.350 ns
+     - 3.665 ns
 
-The earliest arrivals are SRAM clock pins of the corner detector
-(``u_fast9``), which are tapped ahead of their registers on purpose to
-give the read data more time. The latest are registers of the same
-detector. Each partition's own spread is 0.538 ns at slow, 0.357 ns at
-typical and 0.243 ns at fast, and partition 2 is about 0.1 ns later than
-the other three (run 030). The insertion delays of
+The earliest arrivals are SRAM clock pins, those of the line cache in
+partitions 3 and 2 and those of the corner detector (``u_fast9``),
+which are tapped ahead of their registers on purpose to give the read
+data more time. The latest are registers of the detector. Each
+partition's own spread is 0.625 ns at slow, 0.409 ns at typical and
+0.277 ns at fast, and partitions 0 and 1 are about 0.04 ns later than
+partitions 2 and 3 (run 073). The insertion delays of
 ``reg_clk`` and ``test_clk`` were not extracted. The register port's
 arcs on ``reg_clk`` are in the timing models.
 

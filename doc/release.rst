@@ -70,6 +70,9 @@ the assertion change.
      - ``make check-views`` and ``make handoff`` on the layouts of run
        063
      - models within 2.0 and 6.0 ps of flat timing; hand-off written
+   * - 073
+     - ``make integration-figures``
+     - tap currents and insertion delay in the integration notes
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +111,8 @@ against the specification's estimate of about 6.8 mm2, within the
 locked 12.0 mm2).
 
 Not run for release 1.2: ``make signoff`` as one command from a clean
-checkout (its steps ran one by one in runs 063, 064 and 067 to 072) and
-``make integration-figures``.
+checkout. Its steps ran one by one in runs 063, 064 and 067 to 071, and
+``make handoff`` and ``make integration-figures`` in runs 072 and 073.
 
 
 Release 1.0
