@@ -27,8 +27,9 @@ Supply taps, mA (workload / shift)::
    VSS south  62.8 / 13.5   72.1 / 15.7  62.2 / 13.2
    total      272.8 / 65.5 (VDD), 272.8 / 65.4 (VSS)
 
-Not measured again: the pins by edge (written, and the pins are release
-1.0's), and the shift current by window, chains and shift hold, which
+Not compared: the pins by edge were written but not set against the
+notes' table. Not updated: the shift current by window, chains and
+shift hold, which
 run 063 measured on these layouts (93.3 mA peak, 477 to 478 registers a
 top chain, +0.087 ns) while the integration notes' tables of them stay
 release 1.0's.
