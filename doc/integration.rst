@@ -19,10 +19,11 @@ hand-off) and were not measured again on release 1.2, except where a
 release 1.2 run is named. Release 1.2's hand-off was written in run
 072, where its timing models agree with flat timing within 2.0 ps at
 the partition and 6.0 ps at the top, and run 073 measured its supply
-tap currents and insertion delay. Release 1.2 keeps the outline, the pins and
-their order, the supply taps, the power grid and the clock structure,
-so they describe its structure, while its delays, currents and
-insertion figures differ by the new netlists.
+tap currents, pins, insertion delay, chains and shift hold. Release
+1.2 keeps the outline, the pins' edges, layers and groups, the supply
+taps, the power grid and the clock structure. The placer put its pins
+at new places along their edges, and its delays and currents differ by
+the new netlists.
 
 Hand-off files
 --------------
@@ -142,7 +143,7 @@ and corner outputs are on the north edge with ``core_clk`` and
 ``core_rst_n``, and the register port and the test pins are together on
 the west edge. The east edge has no pins.
 
-.. list-table:: Signal pins by edge (run 028 layout, read in run 030)
+.. list-table:: Signal pins by edge (run 063 layout, read in run 073)
    :header-rows: 1
 
    * - Edge
@@ -152,18 +153,18 @@ the west edge. The east edge has no pins.
    * - north
      - 104
      - Metal4
-     - ``pix_`` 1970 to 2003, ``core_rst_n`` 2380.3, ``core_clk``
-       2400.0, ``corner_`` 4273 to 4373
+     - ``pix_`` 2338 to 2370, ``core_clk`` 2400.0, ``core_rst_n``
+       2419.7, ``corner_`` 4273 to 4373
    * - south
      - 80
      - Metal4
-     - ``cam0_`` 459 to 612, ``cam1_`` 1659 to 1812, ``cam2_`` 2859 to
-       3012, ``cam3_`` 4059 to 4212
+     - ``cam0_`` 631 to 690, ``cam1_`` 1831 to 1890, ``cam2_`` 3031 to
+       3090, ``cam3_`` 4230 to 4290
    * - west
      - 117
      - Metal5
      - ``scan_in``, ``scan_out``, ``test_`` and ``reg_`` between 2030
-       and 2138, ``scan_en`` at 2261.7
+       and 2139, ``scan_en`` at 2271.8
    * - east
      - 0
      -
@@ -261,7 +262,7 @@ current at the typical corner with the final parasitics of both levels.
 The currents are 10 ns means, so a window's peak is several times its
 figure, and glitches are not counted.
 
-.. list-table:: Supply current in each window of the shift cycle, mA (run 030)
+.. list-table:: Supply current in each window of the shift cycle, mA (run 063)
    :header-rows: 1
 
    * - Window
@@ -272,62 +273,62 @@ figure, and glitches are not counted.
      - Top
      - Block
    * - 0 to 10 ns (phase 0)
-     - 55.76
+     - 56.29
      - 0.01
      - 0.01
      - 0.01
-     - 1.35
-     - 57.16
+     - 1.53
+     - 57.86
    * - 10 to 20 ns (phase 1)
-     - 0.03
-     - 55.36
+     - 0.04
+     - 56.29
      - 0.01
      - 0.01
-     - 1.61
-     - 57.03
+     - 1.60
+     - 57.96
    * - 20 to 30 ns (phase 2)
      - 0.01
      - 0.04
-     - 56.43
+     - 56.73
      - 0.01
-     - 1.98
-     - 58.47
+     - 1.84
+     - 58.64
    * - 30 to 40 ns (phase 3)
      - 0.01
      - 0.01
-     - 0.03
-     - 69.52
-     - 2.14
-     - 71.73
+     - 0.04
+     - 71.80
+     - 1.97
+     - 73.84
    * - 40 to 50 ns (phase 4)
-     - 0.12
-     - 0.13
-     - 0.12
-     - 0.16
-     - 91.47
-     - 91.99
+     - 0.11
+     - 0.10
+     - 0.10
+     - 0.15
+     - 92.81
+     - 93.27
    * - Mean over the cycle
-     - 11.19
-     - 11.11
-     - 11.32
-     - 13.94
-     - 19.71
-     - 67.27
+     - 11.29
+     - 11.29
+     - 11.38
+     - 14.40
+     - 19.95
+     - 68.31
    * - Registers flipping per shift
+     - 24.4%
      - 24.6%
-     - 24.0%
-     - 25.1%
-     - 39.3%
-     - 49.4%
+     - 25.0%
+     - 39.1%
+     - 49.1%
      -
 
-The block's peak is 92.0 mA, in the top's window. With every group on
-one phase the same activity would draw 330.5 mA. The partitions flip
+The block's peak is 93.3 mA, in the top's window. With every group on
+one phase the same activity would draw 335.8 mA. The partitions flip
 fewer registers than a tester's random pattern would (about 50%, as in
 the top), because the run starts from reset and the chains have not
 filled with random data by the dumped stretch. Taking a partition's
-current as linear in that share, between partition 0 (24.6%, 55.8 mA)
-and partition 3 (39.3%, 69.5 mA), gives about 80 mA at 50%. That is an
+current as linear in that share, between partition 0 (24.4%, 56.3 mA)
+and partition 3 (39.1%, 71.8 mA), gives about 83 mA at 50%. That is an
 estimate from two points, not a run.
 
 Clocks
@@ -467,7 +468,7 @@ segments of the top (the register-clock domain, then the core domain),
 then partitions 3, 2, 1 and 0, and leaves at ``scan_out[k]``. Every
 segment ends in a lockup latch on its own group's clock.
 
-.. list-table:: Chains (layouts of runs 027 and 028, read in run 030)
+.. list-table:: Chains (layouts of run 063, read in run 072)
    :header-rows: 1
 
    * - Item
@@ -475,11 +476,11 @@ segment ends in a lockup latch on its own group's clock.
    * - Chains
      - 16, ``scan_in[k]`` to ``scan_out[k]``
    * - Flops a chain
-     - 2724 to 2728
+     - 2725 to 2733
    * - Top segments
-     - 476 or 477 flops, two lockup latches
+     - 477 or 478 flops, two lockup latches
    * - Each partition's segment
-     - 562 or 563 flops, one lockup latch
+     - 562 to 564 flops, one lockup latch
    * - Lockup latches a chain
      - 6
 
@@ -494,40 +495,40 @@ never add. Partition ``k`` shifts on phase ``k`` and the top on phase 4. A
 chain runs from later phases to earlier ones, so in each shift cycle a
 group captures before the group that feeds it launches. ``scan_in`` is
 applied and ``scan_out`` strobed once a shift cycle. A full load takes
-2728 shift cycles, 136.4 us at 100 MHz. Each burst is a whole number of
+2733 shift cycles, 136.7 us at 100 MHz. Each burst is a whole number of
 shift cycles and starts again at phase 0.
 
 Every crossing between groups meets hold in shift at the fast corner,
 timed flat with the final parasitics of both levels (``make
-shift-hold``, run 030). The tightest paths are those into a segment's
+shift-hold``, run 063). The tightest paths are those into a segment's
 own lockup latch, which closes on the same edge that launches the data.
 The paths between groups have over 15 ns, because the capturing group's
 edge comes 10 ns before the launching group's.
 
-.. list-table:: Shift hold at the fast corner, worst of the 16 chains (run 030)
+.. list-table:: Shift hold at the fast corner, worst of the 16 chains (run 063)
    :header-rows: 1
 
    * - Crossing
      - Hold slack
      - Hold buffers on the 16 paths
    * - ``scan_in`` to the top (phase 4)
-     - 0.179 ns
-     - 15
+     - 0.099 ns
+     - 22
    * - Register tree to core tree at the top, through the lockup latch
-     - 0.177 ns into the latch, 4.924 ns out of it
+     - 0.139 ns into the latch, 4.917 ns out of it
      - 0
    * - Top to partition 3 (phase 4 to 3)
-     - 15.215 ns
-     - 7
+     - 15.303 ns
+     - 5
    * - Partition 3 to 2, 2 to 1, 1 to 0
-     - 15.356 ns or more
-     - 18 each
+     - 15.460 ns or more
+     - 15 each
    * - Partition 0 to ``scan_out`` (phase 0)
-     - 5.303 ns
-     - 29
+     - 5.646 ns
+     - 41
    * - Into each segment's end lockup latch
-     - 0.105 ns (top), 0.114 ns (partitions)
-     - 0
+     - 0.087 ns (top), 0.127 ns (partitions)
+     - 0 (top), 1 (partitions)
 
 For capture, ``scan_en`` falls and any number of ``test_clk`` cycles
 follow, in which every group is clocked together. ``scan_en`` has one
@@ -578,9 +579,13 @@ Release 1.2
 Release 1.2 is a new layout of both levels. Its register map is the
 one that release 1.1 introduced: MIN_SCORE at word 0x004 and the
 release byte of ID, 0x4C444302 (*Mudstone-LDC interface*, Registers).
-The pins, their order and edges, the outline (4.80 x 2.49 mm), the
-supply taps, the clocks, the modes and the scan ports are as in
-release 1.0, and each of the 16 top chains holds 477 or 478 registers.
+The outline (4.80 x 2.49 mm), the pins' edges, layers and groups, the
+supply taps, the clocks, the modes and the scan ports are as in release
+1.0, and each of the 16 top chains holds 477 or 478 registers. The pins
+lie at new places along their edges (Outline and pins, run 073): the camera groups
+moved about 170 um east, ``pix_`` about 370 um east, and ``core_rst_n``
+is now east of ``core_clk``. A chip floorplan made for release 1.0
+must take release 1.2's LEF.
 
 For the chip team:
 

@@ -72,7 +72,8 @@ the assertion change.
      - models within 2.0 and 6.0 ps of flat timing; hand-off written
    * - 073
      - ``make integration-figures``
-     - tap currents and insertion delay in the integration notes
+     - tap currents, pins and insertion delay in the integration notes;
+       the pins lie at new places along their edges
 
 .. list-table::
    :header-rows: 1

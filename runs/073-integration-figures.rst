@@ -27,9 +27,18 @@ Supply taps, mA (workload / shift)::
    VSS south  62.8 / 13.5   72.1 / 15.7  62.2 / 13.2
    total      272.8 / 65.5 (VDD), 272.8 / 65.4 (VSS)
 
-Not compared: the pins by edge were written but not set against the
-notes' table. Not updated: the shift current by window, chains and
-shift hold, which
-run 063 measured on these layouts (93.3 mA peak, 477 to 478 registers a
-top chain, +0.087 ns) while the integration notes' tables of them stay
-release 1.0's.
+The pins by edge differ from release 1.0's table. The counts, edges
+and layers are the same (104 north and 80 south on Metal4, 117 west on
+Metal5), but the placer put the groups at new places within their
+regions: the camera groups about 170 um east (``cam0_`` 631 to 690 um
+from 459 to 612), ``pix_`` about 370 um east (2338 to 2370 from 1970 to
+2003), and ``core_rst_n`` east of ``core_clk`` (2419.7 from 2380.3).
+The integration notes' pin table and their statements that release 1.2
+keeps release 1.0's pins were corrected, since a chip floorplan made
+for release 1.0 needs release 1.2's LEF.
+
+The notes' tables of shift current by window, chains and shift hold
+now give run 063's figures on these layouts (93.3 mA peak in the top's
+window, 2725 to 2733 flops a chain, worst shift hold +0.087 ns into the
+top's end lockup latch), read from its reports and from the chain
+table of the hand-off (run 072).
