@@ -98,8 +98,8 @@ Framing rules:
 Both pixels of every beat are taken, so a line of ``n`` beats holds
 ``2n`` pixels. A line that a ``cam_sof`` cuts off before its ``cam_eol``
 is missing like the lines after it, and it does not count as a short
-line. The fill queues up to four beats. A ``cam_sof`` beat waits at the
-head of the queue, and the new frame starts only once the walker has
+line. The fill queues up to four beats, and ``cam_ready`` is high while
+the queue has room. A ``cam_sof`` beat waits at the head of the queue, and the new frame starts only once the walker has
 finished epoch 479 of the frame before (at once after a reset or a soft
 reset), for every frame and not only after a short one, because lines 0
 and 1 of the new frame replace lines 456 and 457 of the old one. A soft
