@@ -693,8 +693,8 @@ Unit benches
 (``NAME_tb.sv``, each with its sources in ``tests/unit/run.sh``) in
 Verilator, against the RTL of ``rtl/``; CI runs it beside the sign-off
 command's function checks. A bench that does not build, or whose run
-does not end with ``PASS NAME``, fails the target. The fifteen benches
-take about five minutes in all.
+does not end with ``PASS NAME``, fails the target. The sixteen benches
+take about three and a half minutes in all on an idle machine (run 074).
 
 The fill's bench (``cam_fill``) checks every write against the epochs
 released and, for a short frame, that a missing line ``n`` is marked
@@ -828,6 +828,36 @@ checks the 49,312 segments and 775 corner records against the model,
 CORNER_COUNT, and each partition's STATUS and ERRORS. While
 ``test_mode`` is high it checks that ``camK_ready``, ``pix_valid``,
 ``corner_valid`` and ``reg_ack`` stay low.
+
+``mudstone_ldc_reset`` asserts the core reset alone while a corner
+record waits at ``corner_``. By *Mudstone-LDC interface*, section
+"Resets", ``corner_valid`` stays low while the core is in reset and
+records in flight are lost. The bench loads the registers of
+``mudstone_ldc_scan`` and sends the test image on all four cameras. In
+trial 0 ``corner_ready`` is low from the start, and the reset comes 0 to
+3,000 cycles after the first record reaches the port, while the corner
+FIFO fills behind it. In trial 1 ``corner_ready`` is high, and the reset
+is asserted in a cycle in which ``corner_valid`` is high, after 1 to 400
+records. ``corner_ready`` keeps its level through the reset and for
+2,000 cycles after it, while the cameras are idle and the registers
+hold their reset values. From the second core cycle of the reset
+``camK_ready``, ``pix_valid`` and ``corner_valid`` must be low, in those
+2,000 cycles ``corner_valid`` must stay low and no record may be taken,
+and CORNER_COUNT must then read 0. The bench then loads the registers
+again, sends the first 360 lines of each camera's test image and
+checks the 49,312 segments and 775 corner records against the model,
+CORNER_COUNT, and each partition's STATUS and ERRORS. Outside a reset,
+a waiting record must stay unchanged until it is taken. It passes on
+the RTL, and with the corner FIFO's reset of ``corner_valid`` removed it
+fails in each trial run alone (``+trial=0``: 2,211 errors, from the
+reset's second cycle on; ``+trial=1``: 21 errors, 15 in the reset and
+the stale record taken after it; run 074).
+
+The top-level testbench does not show that fault from its usual start,
+in which every register starts at zero. It does from a start of all
+ones (``START=ones tests/run_bench.sh``), where nine of its ten runs
+fail on ``corner_valid not low in reset`` in the power-on reset and the
+RTL passes all ten (run 074).
 
 A failed assertion stops either simulation, and ``run.sh`` then
 reports the unit as failed. ``+seed``, ``+trials`` and ``+trial`` (and

@@ -66,7 +66,7 @@ case $unit in
              "$root/rtl/common/ldc_sram_256x32.sv" "$root/rtl/top/fast9_point.sv" "$root/rtl/top/fast9.sv"
              "$root/rtl/top/corner_fifo.sv")
     ;;
-  mudstone_ldc_scan)
+  mudstone_ldc_scan|mudstone_ldc_reset)
     cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
     sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
     sources=("$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
@@ -106,7 +106,7 @@ elif [ "$unit" = ldc_partition ]; then
 elif [ "$unit" = ldc_partition_scan ]; then
   python3 tests/unit/scan_vectors.py "$build" 100 1
   arguments+=("+vectors=$build" "+seed=${SEED:-1}")
-elif [ "$unit" = mudstone_ldc_scan ]; then
+elif [ "$unit" = mudstone_ldc_scan ] || [ "$unit" = mudstone_ldc_reset ]; then
   python3 tests/unit/scan_vectors.py "$build" 360 4
   arguments+=("+vectors=$build" "+seed=${SEED:-1}")
 elif [ "$unit" = ldc_partition_peak ]; then

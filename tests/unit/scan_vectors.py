@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Register writes and expected output for the scan-test benches.
+"""Register writes and expected output for the scan-test benches and the
+top's core-reset bench.
 
 Every camera gets a lens of 150 pixels per radian centred at (320, 240),
 r_max 511, padding 0x6A and faces 163.5 face pixels out with unit steps,
