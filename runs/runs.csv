@@ -83,3 +83,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 071,2026-12-27,mudstone_ldc,release-shift,0.137,0.000,0.071,,0,908230,mudstone_ldc.shift --release at af78a8c: SIGNOFF PASS 31 checks in 39 min; 78.54 mW in shift and 0.056% IR; release 1.2 signed off in all four configurations
 072,2026-12-27,both,handoff,,,,,,,make check-views: models within 2.0 ps (partition, 24 arcs) and 6.0 ps (top, 28 arcs) of flat timing; make handoff: 39 files with IR reports of runs 068 to 071
 073,2026-12-27,mudstone_ldc,integration,,,,,,,make integration-figures: insertion delay 3.325 ns slow (margin 1.775 ns) over 43722 clock pins; tap currents 272.8 mA a rail at the workload and 65.5 mA in shift; pins at new places along their edges (cam groups about 170 um and pix_ about 370 um east of release 1.0's)
+074,2026-12-28,mudstone_ldc,unit,,,,,,,unit bench mudstone_ldc_reset: PASS on the RTL; with corner_valid not reset in the corner FIFO FAIL in each trial (2211 and 21 errors); top-level testbench shows the fault only from an all-ones start (9 of 10 fail)
