@@ -33,7 +33,7 @@ chain check takes a synchronizer stage as the stitch defines it (run
 **Release 1.2 is signed off.** The four configurations of both levels
 give SIGNOFF PASS at the release bars at commit af78a8c, on the layouts
 of run 063 (runs 068 to 071). The commits after it add the unit benches
-of run 067, records and documents, none of which is an input of
+of runs 067 and 074, records and documents, none of which is an input of
 ``make flow``'s stages or of the sign-off configurations. Runs 065 and
 066 had signed off the partition and the top at commit 5fb3c05, before
 the assertion change.
