@@ -830,7 +830,10 @@ CORNER_COUNT, and each partition's STATUS and ERRORS. While
 ``corner_valid`` and ``reg_ack`` stay low.
 
 ``mudstone_ldc_reset`` asserts the core reset alone while a corner
-record waits at ``corner_``. By *Mudstone-LDC interface*, section
+record waits at ``corner_``. It shares with ``mudstone_ldc_scan`` the
+file ``tests/unit/mudstone_ldc_bench.svh``: clocks, ports, the register
+port master, the vectors, the segment and corner checkers, the cameras,
+the resets and the check of the test image after a reset. By *Mudstone-LDC interface*, section
 "Resets", ``corner_valid`` stays low while the core is in reset and
 records in flight are lost. The bench loads the registers of
 ``mudstone_ldc_scan`` and sends the test image on all four cameras. In

@@ -114,7 +114,7 @@ elif [ "$unit" = ldc_partition_peak ]; then
   arguments+=("+vectors=$build")
 fi
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --top-module "${unit}_tb" -Mdir "$build" -o sim \
+    -I"$root/tests/unit" --top-module "${unit}_tb" -Mdir "$build" -o sim \
     "${sources[@]}" "tests/unit/${unit}_tb.sv" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "FAIL $unit: build"
