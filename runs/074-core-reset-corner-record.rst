@@ -40,3 +40,8 @@ not changed.
 
 ``make unit`` then passed 16 of 16 on the RTL in 3 min 16 s on an idle
 machine.
+
+Commit c29fd3c then moved what the two top benches share into
+``tests/unit/mudstone_ldc_bench.svh``. On the RTL both printed the same
+logs as before, line for line. With the fault the reset bench again
+failed with 2,232 errors, and with 2,211 and 21 in each trial alone.
