@@ -861,6 +861,13 @@ in which every register starts at zero. It does from a start of all
 ones (``START=ones tests/run_bench.sh``), where nine of its ten runs
 fail on ``corner_valid not low in reset`` in the power-on reset and the
 RTL passes all ten (run 074).
+The four-state reset check of ``make checks`` (``scripts/reset_x.sh``)
+does not show it either: its RTL run of the top passes with the fault
+(run 074). That check holds ``pix_ready`` and ``corner_ready`` high and
+samples the control outputs only after every reset has ended, and by
+then the first cycle with ``corner_ready`` high has cleared the unknown
+``corner_valid``. It asks only that no control output be unknown, not
+that the outputs be low in a reset.
 
 A failed assertion stops either simulation, and ``run.sh`` then
 reports the unit as failed. ``+seed``, ``+trials`` and ``+trial`` (and

@@ -38,6 +38,12 @@ not changed.
      - FAIL, 9 of 10: ``corner_valid not low in reset`` from cycle 1 of
        the power-on reset; ``shift`` passes
 
+The RTL runs of the four-state reset check (``scripts/reset_x.sh``,
+the simulator in four states) on the scratch copy with the fault passed
+at both levels (299 samples of the top's control outputs after reset,
+``RESET PASS``). Its netlist runs were not made: no netlist was built
+on this machine.
+
 ``make unit`` then passed 16 of 16 on the RTL in 3 min 16 s on an idle
 machine.
 
