@@ -833,8 +833,8 @@ CORNER_COUNT, and each partition's STATUS and ERRORS. While
 record waits at ``corner_``. It shares with ``mudstone_ldc_scan`` the
 file ``tests/unit/mudstone_ldc_bench.svh``: clocks, ports, the register
 port master, the vectors, the segment and corner checkers, the cameras,
-the resets and the check of the test image after a reset. By *Mudstone-LDC interface*, section
-"Resets", ``corner_valid`` stays low while the core is in reset and
+the resets and the check of the test image after a reset. By
+*Mudstone-LDC interface*, section "Resets", ``corner_valid`` stays low while the core is in reset and
 records in flight are lost. The bench loads the registers of
 ``mudstone_ldc_scan`` and sends the test image on all four cameras. In
 trial 0 ``corner_ready`` is low from the start, and the reset comes 0 to
@@ -861,6 +861,7 @@ in which every register starts at zero. It does from a start of all
 ones (``START=ones tests/run_bench.sh``), where nine of its ten runs
 fail on ``corner_valid not low in reset`` in the power-on reset and the
 RTL passes all ten (run 074).
+
 The four-state reset check of ``make checks`` (``scripts/reset_x.sh``)
 does not show it either: its RTL run of the top passes with the fault
 (run 074). That check holds ``pix_ready`` and ``corner_ready`` high and
